@@ -1,0 +1,836 @@
+======================
+Ambriz-ERC design plan
+======================
+
+Ambriz-ERC caches embedding rows and reduces bags of them to BF16 sums for a
+recommendation inference accelerator, which carries 32 copies of it. It is built in
+ASAP7 for a core clock of 1.06 GHz (943 ps at SS, 0.63 V, 100 C). A lookup names a row
+of one of 16 tables. The block probes a 4-way, 128-set tag array, fetches missing rows
+over a 256-bit AXI4 read port, shifts each element of the row to the table's anchor
+exponent, and adds it into a 32-bit sum per element. When the last lookup of a bag has
+been added, the 128 sums are converted to BF16 and leave on a 512-bit AXI4-Stream port in
+four beats.
+
+This document is the specification of the design, with its floorplan and clocking. The
+ports, registers and the outcome of each collision that you can see from outside are
+specified in the interface document (Ambriz-ERC interface). What the chip must provide is
+in the integration notes (Integrating Ambriz-ERC).
+
+Structure
+=========
+
+The design has two levels. The top level ``erc_top`` holds the lookup pipeline, the tags,
+the miss table, the AXI4 ports and the control registers. It contains four copies of one
+hardened partition, ``erc_column``. Each column holds one 32-element block of every cached
+row, so a lookup reads all four columns in the same cycle and each column produces 32
+of the 128 results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 48
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+   * - top
+     - ``erc_top``
+     - one
+     - two tag macros and one replay-queue macro (``fakeregfile_128x64``)
+   * - partition
+     - ``erc_column``
+     - ``u_column0`` to ``u_column3``
+     - four mantissa macros (``fakeram_256x128``) and one exponent macro
+       (``fakeregfile_128x64``)
+
+The design holds 23 SRAMs. Each macro is reached through a wrapper (``erc_sram_256x128``,
+``erc_regfile_128x64``), and so are the clock gates (``erc_clock_gate``, the ASAP7 ICG)
+and the reset synchronizers (``erc_reset_sync``).
+
+The top is divided into four units: ``erc_control_regs`` (AXI4-Lite registers, status and
+counters), ``erc_fill_master`` (AXI4 read port and fill bus), ``erc_lookup_control`` (stages
+C0 to C2, tags, miss table, replay queue, invalidation walk and flush) and
+``erc_bag_control`` (banks, drain and result stream).
+
+The normalizer width ``NORM_LANES`` is a parameter of ``erc_column`` set once in
+``erc_pkg`` and not overridden at an instance. Only 8 and 16 keep the hit rate, because a
+bag of four lookups must drain in four cycles. The first synthesis counts, without the
+buffers that placement removes, give about 26,200 cells a column at 8 lanes and 28,800 at
+16, and about 19,200 for the top's own logic. That makes about 124,000 cells at 8 lanes and
+134,000 at 16, so 8 lanes comes nearest the planned 117,000, and ``NORM_LANES`` is 8. The
+placed count replaces these figures once the flow reaches placement.
+
+Number format
+=============
+
+The format is block floating point, as described in section 2.2 of the article
+"Efficient accelerator design for large language models based on bidirectional block
+floating point quantization". The sections below define it exactly for this design.
+
+Rows
+----
+
+A row has 128 elements in four blocks of 32. Element ``j`` of block ``c`` has an 8-bit
+two's-complement mantissa ``m`` (-128 to 127), and the block has one 8-bit unsigned
+exponent ``e`` (0 to 255). The value of the element is
+
+.. math::
+
+   x = m \cdot 2^{e - 133}
+
+which reads ``m`` as a fraction with six bits after the point and an exponent bias of 127.
+The exponent has no special codes, so ``e = 0`` and ``e = 255`` are ordinary values.
+
+Anchor shift
+------------
+
+Each table ``t`` has an 8-bit anchor exponent ``A`` (register ``ANCHOR[t]``). A bag takes
+the anchor of the table of its first lookup, sampled when that lookup is accepted. Every
+row of the bag, replays included, is shifted to that anchor, and the normalizer uses the
+same value. At stage C4 each element becomes a 32-bit two's-complement number ``a`` with
+the shift ``k = (e - A) + 8``, which lies between -247 and 263.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Shift
+     - Aligned value ``a``
+   * - 0 to 24
+     - ``m * 2^k``, exact. The extreme ``m = -128, k = 24`` gives exactly -2^31.
+   * - above 24
+     - saturated: 2^31 - 1 for ``m > 0``, -2^31 for ``m < 0``, 0 for ``m = 0``
+   * - below 0
+     - ``floor(m / 2^-k)``, an arithmetic right shift that rounds toward minus infinity.
+       For ``k <= -8`` the result is 0 for ``m >= 0`` and -1 for ``m < 0``.
+
+The sum is therefore a fixed-point number in units of 2^(A - 141).
+
+Accumulation
+------------
+
+At stage C5 the first row of a bag to reach its bank loads the sum (``S = a``). Each later
+row adds into it with saturation at 2^31 - 1 and -2^31. The sum never wraps and no flag
+records a saturation. Because saturating addition is not associative, the order of the
+adds matters when a partial sum saturates. Rows that hit are added in the order in which
+they were accepted. A row that misses or merges is added when its replay passes C2, so it
+can follow rows accepted after it.
+
+Conversion to BF16
+------------------
+
+At the drain each lane's sum ``S`` stands for ``S * 2^(A - 141)`` and is converted as
+follows:
+
+#. ``S = 0`` gives +0 (0x0000).
+#. Otherwise the sign is that of ``S`` and ``M = |S|`` (``M = 2^31`` for ``S = -2^31``).
+   Let ``p`` be the position of the leading one of ``M`` (0 to 31).
+#. For ``p <= 7`` the 8-bit significand is exact. For larger ``p``, ``M`` is rounded to a
+   multiple of 2^(p - 7), to nearest with ties to even. If the rounding carries to
+   2^(p + 1), ``p`` grows by one.
+#. The biased exponent is ``E = p + A - 14``, and the fraction is the seven bits below the
+   leading one.
+#. ``E >= 255`` gives a signed infinity (0x7F80 or 0xFF80). ``E <= 0`` gives a signed zero
+   (0x0000 or 0x8000), so no subnormal is produced. Otherwise the result is
+   ``{sign, E[7:0], fraction[6:0]}``.
+
+The most negative sum, -2^31, converts with ``p = 31`` to -2^(A - 110) exactly, or to
+negative infinity when ``A + 17`` reaches 255.
+
+Worked examples
+---------------
+
+In the first example one element of a bag of four rows is followed with ``A = 127``, so the
+sum counts units of 2^-14. The fourth row is far below the anchor and is lost in the right
+shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - ``m``
+     - ``e``
+     - Value
+     - ``k``
+     - Aligned
+   * - 1
+     - 64
+     - 127
+     - 1.0
+     - 8
+     - 16384
+   * - 2
+     - -96
+     - 125
+     - -0.375
+     - 6
+     - -6144
+   * - 3
+     - 100
+     - 130
+     - 12.5
+     - 11
+     - 204800
+   * - 4
+     - 37
+     - 110
+     - 4.41e-6
+     - -9
+     - 0
+
+The sum is 215040 (13.125). Its leading one is at ``p = 17``, and 215040 / 2^10 = 210
+exactly, so no rounding is needed. ``E = 17 + 127 - 14 = 130`` and the result is 0x4152
+(13.125).
+
+In the second example two rows give ``S = 131072 + 1536 = 132608`` (8.09375) with
+``A = 127``. With ``p = 17`` the significand is 132608 / 2^10 = 129.5, a tie, which rounds
+to the even 130. The result is 0x4102 (8.125). The same rows with negated mantissas give
+0xC102 (-8.125), because the rounding acts on the magnitude.
+
+In the third example two rows with ``m = 127, e = 143`` and ``A = 127`` each align exactly
+to 127 * 2^24 (``k = 24``). Their sum, 4261412864, saturates to 2^31 - 1. That sum has
+``p = 30`` and rounds up to 2^31, which carries to ``p = 31``, so ``E = 144`` and the result
+is 0x4800 (131072) where the exact sum is 260096. A single row with ``m = -128, e = 144``
+has ``k = 25`` and saturates in the shift to -2^31, which converts to 0xC800 (-131072). If
+you set an anchor too small for the rows of a table, the sums saturate in this way. For
+the limits of the output, ``A = 250`` with one row ``m = 64, e = 255`` gives ``S = 2^19``
+and ``E = 255``, so the result is +infinity (0x7F80), and ``A = 0`` with ``m = 1, e = 0``
+gives ``E = -6`` and a result of +0.
+
+Lookup pipeline
+===============
+
+A lookup moves through six stages from the port to its bank, so it is added in the sixth
+cycle counted from its acceptance, one inside the limit of seven that the specification
+sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Stage
+     - Where
+     - Work
+   * - C0
+     - top
+     - Register the accepted lookup with its table's base and, for the first lookup of a
+       bag, its anchor.
+   * - C1
+     - top
+     - Form the set index, drive the read address of the tag macros, compare the key with
+       the miss table. A lookup that does not get the next C2 slot waits here in a hold
+       register.
+   * - C2
+     - top, then columns
+     - Compare four tags, choose the way, drive set and way to the mantissa and exponent
+       macros of all four columns.
+   * - C3
+     - column
+     - Register the 256 mantissa bits and the shift that the way's exponent and the row's
+       anchor give.
+   * - C4
+     - column
+     - Shift the 32 mantissas to the anchor (32-bit two's complement).
+   * - C5
+     - column
+     - Load or add into the sums of the bag's bank.
+
+The set index is defined in the interface document, and the tag holds the valid bit, the
+table and ``row[31:7]``. Two tags of 30 bits share one 64-bit word of a tag macro, so
+the two macros hold the four ways. The spare cycle is kept for a register on the address
+path at the column boundary, if placed timing needs it.
+
+Each mantissa macro holds 16 lanes of two ways. Macro ``q = {way[1], lane half}`` holds
+lanes 0 to 15 (half 0) or 16 to 31 (half 1) of ways ``{way[1], 0}`` and ``{way[1], 1}``,
+at address ``{way[0], set}``, with lane ``j`` in bits ``8*(j mod 16)`` upward. A read
+enables the two macros of one pair. The exponent macro holds the four ways' exponents of a
+set in bytes 0 to 3 of the set's word, and bits 63:32 are unused.
+
+Misses, fills and replay
+========================
+
+The miss table has 16 entries, each with the key, set, way, a committed flag and a count of
+the lookups that wait on it. A lookup that misses both the tags and the miss table
+allocates an entry and a victim way, writes the new tag at once and issues one AXI4 read.
+A lookup whose key matches an entry that has not committed is merged into it. Both kinds
+are written to the replay queue, a FIFO of 128 entries in the top's replay macro, with the
+entry number and the bank.
+
+All reads use one ID, so fills return in order and their beats never interleave. Each
+column captures its mantissa beat and its byte of the exponent beat into a staging
+register. After the fifth beat the fill takes one C2 slot, in which all columns write
+their staged blocks into their macros and no lookup reads them. ``m_axi_rready`` is held low
+from the last beat until that slot has passed. The replays of the entry then enter at C2
+with its set and way, without another tag probe. A C2 slot goes to a fill commit first,
+then to a replay, then to a new lookup. The slot after a commit always goes to a replay,
+because the committed entry's first replay is eligible then.
+
+A lookup at C1 must see the allocation that the lookup at C2 makes in the same cycle, so
+that a second lookup of the same key merges instead of allocating again, and the new way
+counts as locked. ``erc_lookup_control`` does this with a stall rather than a forward: a
+lookup at C1 is not granted the next C2 slot while the lookup at C2 allocates in its set,
+and it probes again in the next cycle, when the new entry and the new tag are in place.
+This keeps the tag compare out of the grant path, at the cost of one cycle for a lookup
+of the same set right after a miss. The C2 slot is granted one cycle ahead. A lookup that will not get it
+stays in C1, where it reads the tags and compares with the miss table again every cycle, so
+its decision is at most one cycle old when it enters C2.
+
+A way is locked from its allocation until its last replay has read it. The victim choice
+(pseudo-LRU in flops) skips locked ways. Nothing that waits on a fill may stall C2, or the
+fill that would release it could never commit. A lookup is therefore admitted to C1 only
+while the miss table and the replay queue have room for all lookups in flight, and a
+lookup that matches no uncommitted entry while all four ways of its set are locked waits in
+C1. An entry that has committed, with or without an error, counts as no match. The wait is
+decided at C1, before the tag compare, so a lookup that would hit a row whose way is still
+locked by pending replays waits as well.
+
+A read that returns an error still commits, but the same commit slot invalidates the tag,
+so later lookups fetch the row again. The replays of that entry still read the locked way,
+and every bag that used the row is flagged. A later lookup of the same key misses the
+tags, matches no uncommitted entry and allocates a new one (or waits in C1 while its set
+is fully locked). Two live entries can then hold one key, and only the uncommitted one
+takes merges.
+
+Bags, banks and drain
+=====================
+
+Each column has two banks of 32 sums. Bags take the banks in turn (0, 1, 0, 1), so one bag
+accumulates while the previous one drains. The top counts, for each bank, the lookups that
+still wait for a replay. A bag is complete when its last lookup has passed C2 and that
+count is zero. Bags drain and leave in the order in which they arrived.
+
+A new bag may take a bank once the bag before it in that bank is complete, which for a bag
+of hits is three cycles before its last add. The drain starts in the cycle after the last
+add. It reads one group of ``NORM_LANES`` lanes per cycle, and a group is issued only when
+the result slots that it overwrites have been sent. The first row of the new bag is held
+at C4 only while the bank is still draining, which depends on ``m_axis_tready`` alone. A
+drain read in cycle D sees the sums before any add at the end of D, so the new bag's first
+load may happen in the cycle of the last drain read.
+
+You can follow bags of four hits in the table below, with ``NORM_LANES = 8`` and the
+stream always ready. Cycle 0 is the acceptance of the first lookup, and the entries are
+ranges of cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bag
+     - Bank
+     - Accepted (C0)
+     - C2
+     - Adds (C5)
+     - Drain reads
+     - Stream beats
+   * - 0
+     - 0
+     - 0-3
+     - 2-5
+     - 5-8
+     - 9-12
+     - 11-14
+   * - 1
+     - 1
+     - 4-7
+     - 6-9
+     - 9-12
+     - 13-16
+     - 15-18
+   * - 2
+     - 0
+     - 8-11
+     - 10-13
+     - 13-16
+     - 17-20
+     - 19-22
+
+Bag 0 is complete once its last lookup passes C2 in cycle 5, so bag 2 may take bank 0
+from cycle 6. Its first add in cycle 13 comes after the last drain read of bank 0 in cycle
+12, so nothing is held, the port accepts a lookup every cycle and the stream sends a beat
+every cycle from cycle 11. With bags of three lookups the drain of four cycles per bag
+limits the rate to 0.75 rows a cycle, which the specification allows for bags shorter than
+32 / ``NORM_LANES``.
+
+Two bags of one bank can need their own anchors at once (the first rows of bag 2 are
+shifted while the last group of bag 0 is normalized). Each row therefore carries its bag's
+anchor from C2 through C4 (``row_anchor``). When a drain starts, the bag's number, anchor
+and error flag are copied into drain registers, which supply ``drain_anchor`` and
+``tuser`` for its four beats, so the bank's registers are free for the next bag.
+
+Timing budgets
+==============
+
+The figures here are estimates made by hand before placement. The macro figures rest on
+the kit's typical-only Liberty models of the fake macros (218 ps clock to output, 50 ps
+setup), which timing derates by 10%, so the budgets that contain them are estimates.
+Cell delays are taken at SS with LVT cells.
+
+Stage C2
+--------
+
+C2 is the tightest stage. The way leaves the tag compare and must reach the address pins of
+16 mantissa macros spread over four columns within one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - ps
+     - Left
+   * - Period
+     - 943
+     - 943
+   * - Setup uncertainty
+     - 28
+     - 915
+   * - Tag macro clock to output, 218 ps typical plus 10%
+     - 240
+     - 675
+   * - Mantissa macro address setup, 50 ps typical plus 10%
+     - 55
+     - 620
+   * - 5% on-chip variation on the unshared clock paths (about 150 ps each)
+     - 15
+     - 605
+   * - 5% late derate on the logic and wires below (605 / 1.05 = 576)
+     - 29
+     - 576
+   * - Four 30-bit tag compares
+     - 120
+     - 456
+   * - Hit and way select, merge check, C2 slot multiplexer
+     - 120
+     - 336
+   * - Wire in the top to the farthest column pin (about 125 um, repeated)
+     - 100
+     - 236
+   * - Column pin to the farthest of its macros (about 150 um and 44 address and enable pins)
+     - 120
+     - 116
+
+That leaves 116 ps (about 122 ps after derating) at SS with LVT cells on the compare and
+the way select, and SLVT is kept for the few paths that need it. If placed timing takes the
+margin, the spare pipeline cycle adds a register at the column boundary.
+
+Other stages
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Path
+     - Content
+     - Budget
+   * - ``lkp_*`` in
+     - pin to the C0 register
+     - 943 - 470 - 28 = 445 ps
+   * - ``lkp_ready`` out
+     - register to the pin
+     - 445 ps
+   * - C1
+     - set index and tag macro read address, 16-entry key compare
+     - 943 - 28 - 55 = 860 ps to the macro
+   * - C3
+     - mantissa macro output (240 ps), exponent byte select, shift amount
+     - about 620 ps after the macro
+   * - C4
+     - 32 shifts of 8 to 32 bits with saturation
+     - one cycle
+   * - C5
+     - 32-bit saturating add with load, a one-cycle loop that is never pipelined
+     - one cycle
+   * - Drain
+     - bank group select in cycle D, sign, leading one, shift, rounding in D + 1
+     - one cycle each
+   * - Fill bus
+     - R beat register at the port to the staging registers of all four columns
+     - one cycle, up to about 150 um
+   * - ``m_axi_*``
+     - port registers
+     - 943 - 380 - 28 = 535 ps
+   * - ``m_axis_*``
+     - column result register, beat multiplexer, pin
+     - 535 ps in total
+   * - ``s_axil_*``
+     - port registers on ``lite_clk``
+     - 1886 - 850 - 28 = 1008 ps
+
+The first timed synthesis of ``erc_column`` (``flow/lib/synth.tcl`` at SS, ideal clock, no
+wires, the port budgets below) met the C5 loop only with SLVT cells allowed, and missed the
+first drain stage (group select and negation after the 300 ps arrival of ``drain_bank``
+and ``drain_group``) by 148 ps. That stage is not closed yet.
+
+Column port budgets
+-------------------
+
+The column is hardened, so its ports carry budgets that split each path between the top
+and the column. Times count from the mean clock arrival at the registers. A budget given as
+an arrival is the latest time at which the signal reaches the column pin, and the column
+must meet setup with the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 17 45
+
+   * - Ports
+     - Arrival
+     - Inside the column
+   * - ``access_read``, ``access_write``, ``access_set``, ``access_way``
+     - 700 ps
+     - 160 ps to the macro pins, after 28 ps uncertainty and 55 ps macro setup
+   * - ``row_bank``, ``row_first``, ``row_anchor``, ``hold``
+     - 300 ps
+     - 615 ps to the C3 and C4 registers and their clock gates
+   * - ``fill_valid``, ``fill_beat``, ``fill_data``
+     - 300 ps
+     - 615 ps to the staging registers
+   * - ``drain_valid``, ``drain_bank``, ``drain_group``, ``drain_anchor``
+     - 300 ps
+     - 615 ps to the normalizer stage register
+   * - ``rst_n``, ``column_index``
+     - 300 ps
+     - 615 ps
+   * - ``result_data`` (output)
+     - 250 ps
+     - The top has the remaining 285 ps of the stream's 535 ps for the beat multiplexer
+       and the wire to the pin below.
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in shift mode
+     - 3 ns
+     - at 10 ns
+
+The access arrival of 700 ps leaves the top 103 ps over its estimate of 597 ps (240 ps,
+and 340 ps that derate to 357 ps) and the column 34 ps over its 126 ps. The column's
+timing views made from its first global placement (before clock-tree synthesis, with the
+typical-only macro models) need 174 to 185 ps from the access pins to the macro clock edge
+at SS, within the 215 ps that the arrival leaves. The other
+inputs come from registers in the top, whose clock to output and wire of up to 150 um fit
+in 300 ps.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk``
+     - port ``clk``
+     - 943 ps (func), 10 ns (shift)
+     - all flops except the configuration registers
+   * - ``lite_clk``
+     - output of the clock gate ``u_lite_gate``
+     - 1886 ps
+     - configuration registers and the AXI4-Lite port
+
+``lite_clk`` is ``clk`` gated on every other cycle. The enable of ``u_lite_gate`` is the
+registered input ``lite_phase``: when ``lite_phase`` is sampled high at core edge ``n``,
+``lite_clk`` rises at edge ``n + 1``. The chip clocks the AXI4-Lite master on the same
+edges. In the constraints ``lite_clk`` is a generated clock on the gate output, with
+edges 1, 2 and 5 of ``clk`` (period 1886 ps, high for 471.5 ps). Because it shares the
+core tree and is synchronous, no path inside the block crosses clock domains. The test
+enable of the gate is ``scan_en``.
+
+Only the configuration (enable, bases, anchors) is clocked by ``lite_clk``. Status bits and
+event counters are clocked by ``clk``, because a core event lasts one ``clk`` cycle and a
+``lite_clk`` register would see only half of them. The AXI4-Lite read path reads them over
+the synchronous path. Writes that clear a counter, clear a status bit or request a flush
+act in the ``clk`` cycle that ends on a ``lite_clk`` edge, so each acts once per write.
+
+There are two resets, ``rst_n`` for the core and ``lite_rst_n`` for the configuration
+registers and the AXI4-Lite port. Each passes an ``erc_reset_sync`` of its own domain,
+which asserts at once and releases after two flops. Its output then passes two further
+plain flops of the domain before it drives any synchronous reset, so the logic enters and
+leaves reset on a clock edge. The other flops have a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous reset. When ``scan_mode`` is 1 the reset port drives
+the logic directly and the synchronizer flops are left out of the chains. What each reset
+alone does is specified in the interface document.
+
+The modes are ``func`` and ``shift``. In ``shift`` the constraints hold ``scan_en`` and
+``scan_mode`` at 1, the clock gates are on through their test enables, and ``clk`` runs at
+100 MHz. Full scan is inserted on the netlist with ASAP7 ``SDFH`` flops, which have only an
+inverted output, so chains invert. Each column has four chains stitched by location, and
+the top has four of its own (``scan_in[19:0]``, chains ``4c`` to ``4c + 3`` in column
+``c`` and 16 to 19 in the top).
+
+Floorplan
+=========
+
+Column
+------
+
+Each column is a tall partition. The four mantissa macros (16.72 um by 84 um) stand in two
+rows of two. In each row the left macro is placed ``S`` and the right one ``FS``, so their
+pins face a lane channel between them and their address pins are at the south end. Lanes
+0 to 15 sit in the lower channel and lanes 16 to 31 in the upper one. The exponent macro
+(8.36 um by 33.6 um) sits in the lower channel. A band along the south edge holds the fill
+staging, the normalizer and the result register, and all signal pins of the column are on
+its south edge. Columns route on M1 to M6, with their supply pins on M6 straps.
+
+Utilization is standard-cell area, taps included, over the core area that macros do not
+cover, measured after scan insertion at the floorplan. The width of a column is fixed at
+64 um by the die and its channels, so the height follows from the cell area. The first
+floorplan run of ``erc_column`` (``NORM_LANES = 8``, after scan insertion and taps) gave
+these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Cells after scan insertion, taps included
+     - 30,559 cells, 3,987 um2
+   * - Four mantissa macros and one exponent macro (LEF outlines)
+     - 5,899 um2
+   * - Core, inside a 0.54 um margin
+     - 62.92 um by 216.54 um (13,623 um2)
+   * - Utilization of the core outside the macros
+     - 51.6%
+   * - Outline
+     - 64.00 um by 217.62 um
+   * - Lane channel between the macros
+     - 29.5 um
+   * - South band below the lower macro row
+     - 48 um
+
+The two macro rows take 168 um of the height, and the rest is the south band. The 819
+signal pins stand 0.077 um apart on M3 and M5 along the south edge. Lane ``l``'s fill byte
+and its result half-word sit side by side, and the lanes run 0, 8, 16, 24, 1, 9 and so on,
+so the four lanes that feed one output of the top's beat multiplexer are neighbours. These
+figures come from a floorplan before placement, so clock-tree and hold buffers still have
+to fit in the same free area.
+
+Top
+---
+
+The four columns are placed side by side, west to east, over a strip along the south edge.
+The first floorplan run of ``erc_top`` derives each figure from the column's outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Item
+     - Value
+     - Reason
+   * - Column pitch and channel
+     - 74.304 um, 10.304 um
+     - a multiple of 0.432 um, so that column pins land on the top's M3 and M5 tracks
+   * - Side margins
+     - 6.48 um
+     - brings the width to about 300 um
+   * - Strip height
+     - 22.14 um
+     - 80 rows and the core margin
+   * - Die
+     - 299.872 um by 240.30 um
+     - strip, column (217.62 um) and margin
+   * - Column origins (x)
+     - 6.480, 80.784, 155.088, 229.392 um
+     - at y = 22.14 um, unrotated
+
+The channels stay within the specification's 12 um. The two tag macros and the
+replay-queue macro are turned by 90 degrees (33.6 um wide, 8.36 um high), because upright
+they do not fit in the strip, and their pin edge then faces south toward the lookup logic
+and the pins. The two tag macros meet under the middle of the channel between columns 1
+and 2 (x = 149.9 um), and the replay-queue macro stands west of them, nearer the lookup
+pins. The miss table, the C0 to C2 pipeline and the fill master sit around them, with the
+lookup, AR and R pins below. The fill bus runs east and west from there along the strip.
+Each column's 128 ``tdata`` pins and its beat multiplexer sit directly below that column.
+The pin order is given in the interface document, and the pins alternate between M3 and M5.
+
+The first synthesis of the top (columns as black boxes, LVT and SLVT at SS) gave 3,587
+flops and 21,643 cells of its own, of which 2,488 buffers are removed before placement.
+After scan insertion and taps the floorplan holds 3,318 um2 of cells, 22.2% of the core
+outside the columns and macros, so the strip and the channels have room for the buffers
+of the fill bus and the clock tree. The top routes on M1 to M7 and can cross the columns
+only on M7. About 3,000 signal bits leave the strip toward the columns (the 256-bit fill bus
+to each of four columns and four 512-bit result buses). Only the fill bus and the control
+run along the strip, on the horizontal layers M2, M4 and M6, which give about 1,400 tracks
+across its height. Each column's result bits drop straight down through its beat
+multiplexer to the pins below it.
+
+Power
+=====
+
+The macros draw 5 mW per ``fakeram_256x128`` and 2 mW per ``fakeregfile_128x64``, which
+makes 94 mW for the 16 mantissa macros and seven register files, about 1.3 W/mm2 over the
+die of 0.072 mm2. The whole block is expected at about 2.4 W/mm2 (an estimate, until the
+workload run gives the activity for a power analysis).
+
+M8 and M9 form the top's mesh. It is fed from bumps on M9 and reaches each column's M6
+straps through M7 vias. The static IR-drop limit of 3% per rail is shared out between the
+levels, because their drops add. A column may drop 0.5% and the top 2.5%. At this density
+a single feed point per bump does not meet 2.5%, so the top's analysis feeds the grid at
+points along the M9 straps under each bump (``power.sources`` in the top's sign-off
+configuration).
+
+Budgets and limits
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Budget
+     - Value
+     - Held by
+   * - Setup and hold uncertainty
+     - 28 ps, 6 ps at SS and FF
+     - locked limits
+   * - Data-net transition (base revision), clock nets
+     - 150 ps, 80 ps
+     - locked limits and constraints
+   * - Cells
+     - 52,000 a column, 26,000 for the top's own logic
+     - locked limits
+   * - IR drop
+     - 0.5% column, 2.5% top
+     - locked limits
+   * - Routing layers
+     - M6 column, M7 top
+     - locked limits
+   * - Hit throughput (``hit_rows_per_cycle``)
+     - at least 1.0 in the workload run
+     - locked goal
+   * - Start utilization, SLVT share, hold-buffer area
+     - 52%, at most 25% of cells, under 10% of cell area
+     - project scripts
+
+The cell limits stand at twice each level's estimate. ``NORM_LANES``, not the limit,
+brings the placed total nearest the planned 117,000 cells.
+
+The change order (10 ps hold uncertainty, 110 ps on data nets) is designed in now. Hold
+inside a column reads 4 to 6 ps worse in flat timing than in the column alone, and the
+change adds 4 ps, so the column's flow repairs hold to 16 ps and the top's to 12 ps, with
+the HB delay cells allowed. The columns keep placement room for buffers, and each closure
+run counts the data nets above 110 ps, so that the ECO stays under 3% of each level's
+instances without moving the clock tree, macros, pins or outlines.
+
+Model checking of the miss and replay protocol
+==============================================
+
+The ordering and replay rules of the lookup control are model-checked with rumur, and the
+miss table and replay queue follow the rules that the models confirmed. Two Murphi models are kept in ``model/`` and
+run with ``make model``, which generates each verifier, compiles it with
+``cc -O2 -mcx16 -pthread``, runs it with four threads and a limit of 300 s, and fails on a violated
+assertion or invariant, a failed liveness property, a deadlock, a crash or the time limit.
+``make model`` is not part of CI. You need the Debian package ``rumur``.
+
+Models
+------
+
+``erc_messages.m`` follows the messages between the lookup control, the fill master and
+the memory: lookups, read requests, R beats with OKAY or an error response, commits,
+replays, tag writes and tag invalidations. Each step is atomic. Every way has a state
+(open, filling for one entry, or replaying for one entry), and a tag write, commit or
+replay that reaches a way in the wrong state or for the wrong entry is an error.
+
+``erc_pipeline.m`` follows the lookup control cycle by cycle. One rule is one clock, and
+its parameters are the inputs of that cycle: the key offered at the port and its last
+flag, the last R beat of the oldest read with its folded response, and ``row_allow_next``.
+The model holds C0, C1 and C2, the tag array with its one-cycle read, the rows, the
+pseudo-LRU bits, the miss table with committed flags and waiting counts, the replay FIFO,
+the fill master's read order and commit request, and the two accumulator banks with their
+waiting counts. It contains only the stalls and bypasses of the plan: the C2 slot granted
+a cycle ahead with commit before replay before lookup, the C1 compare repeated every
+cycle, the forwarding of the C2 allocation to C1, the admission rule and the wait rule.
+
+.. table:: Model sizes and runs
+
+   ============== ===== ==== ======= ===== ==================== ====== ========= =========
+   Model          Sets  Ways Entries Queue Keys                 Beats  States    Time
+   ============== ===== ==== ======= ===== ==================== ====== ========= =========
+   erc_messages   2     2    3       3     4 (two a set)        2      4,765,880 130 s
+   erc_pipeline   2     2    3       3     3 (two in set 0)     1      3,833,536 123 s
+   ============== ===== ==== ======= ===== ==================== ====== ========= =========
+
+The times are from one ``make model`` run with four threads on the shared build machine. An
+earlier run of the same models took 112 s and 97 s. Three miss entries are the least at
+which a set can be fully locked while the miss table still has room.
+
+Properties
+----------
+
+Both models check the following:
+
+* Ownership: no two live entries hold one way, a locked way is never chosen as a victim or
+  written by another entry, at most one uncommitted entry exists for a key, and no key has a
+  valid tag in two ways.
+* Data: every hit and every replay reads the row of its own key, or, for a replay of a failed
+  fill, carries the error flag. A valid tag of a way whose fill has committed always holds its
+  key's row, so no hit returns a failed row without the flag.
+* Counts: each entry's waiting count and each bank's waiting count equal the replays queued for
+  them.
+* Progress: no reachable state is a deadlock, that is, a state in which no input changes the
+  state. The message model also proves that from every reachable state a state with no lookup,
+  fill or replay left can be reached.
+
+Replays of one entry leave in queue order because the queue is a FIFO, and bags complete
+only when their bank's waiting count reaches zero. The order in which bags leave the
+result port is not modelled.
+
+Rules confirmed
+---------------
+
+The pipeline model passes with the rules below, and fails with a counterexample when any
+of the first five is left out. The testbench runs each counterexample as a directed test.
+
+#. The merge compare at C1 matches only entries that have not committed. If it also matches
+   committed entries, the last replay of an entry can free it in the cycle in which C1 judges a
+   lookup a merge, and that lookup then merges into a free entry.
+#. The allocation made at C2 in a cycle is forwarded to the compare at C1 in the same cycle.
+   Without it, two lookups of one cold key in consecutive cycles allocate two entries.
+#. A lookup is accepted only while the free miss entries and the free replay slots each number
+   at least one more than the lookups in C0, C1 and C2. Counting only C0 and C1 overflows the
+   replay queue when the lookup at C2 takes the last slot.
+#. The commit request of the fill master is still high in the cycle of its own commit, so the
+   C2 arbiter ignores it in that cycle. Otherwise the arbiter grants a second commit slot with
+   no fill behind it.
+#. The commit slot of a failed fill invalidates the tag. Otherwise the next lookup of the key
+   hits the failed row without the error flag.
+#. A lookup that matches no uncommitted entry while every way of its set is locked waits in C1,
+   even if its tag would hit, because the hit is known only at C2. This never deadlocks.
+#. A probe (a lookup that may hit) and a replay are granted only when ``row_allow_next`` is 1.
+   A merge and a commit do not need it.
+
+The models also fix three points that the plan leaves open. A tag read at the end of C1
+returns the word from before a tag write on the same edge. A probe that reads the victim's
+old tag can therefore hit the victim way one cycle after its allocation, and reads the old
+row, which is still intact because the new fill cannot commit in that slot. A lookup
+judged a merge in the cycle in which its entry commits still merges in the next cycle,
+because the entry cannot be freed before its first replay. The replay arbiter needs the
+committed flag of the next replay's entry a cycle before the replay macro returns it, so
+the next entry number is kept in flops.
+
+The lock-mask part of the forwarding in rule 2 is not needed at the sizes modelled. A
+probe is granted only when replays can run, replays come before lookups, and fills return
+in order, so the lookup at C1 can never be granted while the forwarded allocation fills
+its set. The pipeline model with that part removed passed with the same state count. The
+forwarding is kept anyway, so that the rule holds without that argument.
+
+Limits
+------
+
+The models leave out the following:
+
+* Sizes. Four ways, 128 sets, 16 entries and a replay queue of 128 are not checked. The
+  pipeline model has two keys in set 0 and one in set 1, and a fill of one beat with the
+  response folded over the burst. A first build with two keys in each set and fills of two
+  beats did not finish within the limit, so it was cut to these sizes.
+* Progress in the pipeline model is checked only as freedom from deadlock. Its liveness
+  property (from every state a drained state is reachable) did not finish within the limit and
+  was removed. The message model checks that property.
+* The drain, the hold at C4 and the result stream appear only through ``row_allow_next``, which
+  is free in every cycle. Bag order at the result port, anchors, flush, the tag walk and both
+  resets are not modelled.
+* The pipeline model forwards the C2 allocation to C1 (rule 2). The stall that
+  ``erc_lookup_control`` uses in its place has not been model-checked yet.
+* The tag macro is assumed to return old data on a read during a write to the same word.
+  ``erc_lookup_control`` does not depend on it: a lookup whose tag read meets a tag write
+  to its set is decided again in the next cycle.
