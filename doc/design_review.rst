@@ -22,10 +22,12 @@ it measures.
        before the first's allocation is visible, so it allocates a second way and issues a
        second read.
      - serious
-     - Fixed. A lookup at C1 is held for one cycle while the lookup at C2 allocates in its
-       set, then probes again, so it merges and sees the new way as locked.
-     - ``test=misses``, ``test=collisions``, pipeline model (with the forward in place of
-       the stall)
+     - Fixed. The plan's forward of the C2 allocation to C1 was replaced by a one-cycle
+       stall. A lookup at C1 is not granted C2 while the lookup at C2 allocates in its set.
+       It probes again in the next cycle, so it merges and sees the new way as locked.
+     - ``test=misses``, ``test=collisions``, pipeline model with the stall (``make model``,
+       3,494,208 states, no error). A copy of the model without the stall fails with a
+       second entry for the key.
    * - 2
      - A lookup judged a merge at C1 loses C2 to the commit and the first replay of its
        entry, which is then freed. The lookup is queued on a freed entry and its bag never

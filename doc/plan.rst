@@ -716,11 +716,12 @@ Model checking of the miss and replay protocol
 ==============================================
 
 The ordering and replay rules of the lookup control are model-checked with rumur, and the
-miss table and replay queue follow the rules that the models confirmed. Two Murphi models are kept in ``model/`` and
-run with ``make model``, which generates each verifier, compiles it with
-``cc -O2 -mcx16 -pthread``, runs it with four threads and a limit of 300 s, and fails on a violated
-assertion or invariant, a failed liveness property, a deadlock, a crash or the time limit.
-``make model`` is not part of CI. You need the Debian package ``rumur``.
+miss table and replay queue follow the rules that the models confirmed. Two Murphi models
+are kept in ``model/`` and run with ``make model`` (the fragment ``model/model.mk``), which
+generates each verifier, compiles it with ``cc -O2 -mcx16 -pthread``, runs it with four
+threads and a limit of 300 s, and fails on a violated assertion or invariant, a failed
+liveness property, a deadlock, a crash or the time limit. ``make model`` is not part of CI.
+You need the Debian package ``rumur``.
 
 Models
 ------
@@ -737,22 +738,24 @@ flag, the last R beat of the oldest read with its folded response, and ``row_all
 The model holds C0, C1 and C2, the tag array with its one-cycle read, the rows, the
 pseudo-LRU bits, the miss table with committed flags and waiting counts, the replay FIFO,
 the fill master's read order and commit request, and the two accumulator banks with their
-waiting counts. It contains only the stalls and bypasses of the plan: the C2 slot granted
-a cycle ahead with commit before replay before lookup, the C1 compare repeated every
-cycle, the forwarding of the C2 allocation to C1, the admission rule and the wait rule.
+waiting counts. It contains only the stalls and bypasses of ``erc_lookup_control``: the C2
+slot granted a cycle ahead with commit before replay before lookup, the C1 compare repeated
+every cycle, the stall of a lookup at C1 while the lookup at C2 allocates in its set, the
+commit at C2 taken as the committed flag of the head replay, the admission rule and the
+wait rule.
 
 .. table:: Model sizes and runs
 
-   ============== ===== ==== ======= ===== ==================== ====== ========= =========
-   Model          Sets  Ways Entries Queue Keys                 Beats  States    Time
-   ============== ===== ==== ======= ===== ==================== ====== ========= =========
-   erc_messages   2     2    3       3     4 (two a set)        2      4,765,880 130 s
-   erc_pipeline   2     2    3       3     3 (two in set 0)     1      3,833,536 123 s
-   ============== ===== ==== ======= ===== ==================== ====== ========= =========
+   ============== ===== ==== ======= ===== ================= ===== ========= =====
+   Model          Sets  Ways Entries Queue Keys              Beats States    Time
+   ============== ===== ==== ======= ===== ================= ===== ========= =====
+   erc_messages   2     2    3       3     4 (two a set)     2     4,765,880 123 s
+   erc_pipeline   2     2    3       3     3 (two in set 0)  1     3,494,208 93 s
+   ============== ===== ==== ======= ===== ================= ===== ========= =====
 
-The times are from one ``make model`` run with four threads on the shared build machine. An
-earlier run of the same models took 112 s and 97 s. Three miss entries are the least at
-which a set can be fully locked while the miss table still has room.
+The states and times are from one ``make model`` run with four threads on the shared build
+machine, in which both models passed. Three miss entries are the least at which a set can
+be fully locked while the miss table still has room.
 
 Properties
 ----------
@@ -771,6 +774,7 @@ Both models check the following:
   state. The message model also proves that from every reachable state a state with no lookup,
   fill or replay left can be reached.
 
+The pipeline model also checks that no lookup is granted the C2 slot that follows a commit.
 Replays of one entry leave in queue order because the queue is a FIFO, and bags complete
 only when their bank's waiting count reaches zero. The order in which bags leave the
 result port is not modelled.
@@ -778,14 +782,19 @@ result port is not modelled.
 Rules confirmed
 ---------------
 
-The pipeline model passes with the rules below, and fails with a counterexample when any
-of the first five is left out. The testbench runs each counterexample as a directed test.
+The pipeline model passes with the rules below. A copy of the model with one of the first
+five rules left out, or with rule 8 or the ``row_allow_next`` condition on merges left out,
+fails with a counterexample. The testbench's ``collisions`` and ``errors`` tests hold a
+directed case for each of the first five.
 
 #. The merge compare at C1 matches only entries that have not committed. If it also matches
    committed entries, the last replay of an entry can free it in the cycle in which C1 judges a
    lookup a merge, and that lookup then merges into a free entry.
-#. The allocation made at C2 in a cycle is forwarded to the compare at C1 in the same cycle.
-   Without it, two lookups of one cold key in consecutive cycles allocate two entries.
+#. A lookup at C1 is not granted the next C2 slot while the lookup at C2 allocates in its set.
+   It compares and reads the tags again in the next cycle, when the new entry, its lock and
+   its tag are in place. Without the stall, two lookups of one cold key in consecutive
+   cycles allocate two entries, and the second can choose the way that the first has just
+   locked.
 #. A lookup is accepted only while the free miss entries and the free replay slots each number
    at least one more than the lookups in C0, C1 and C2. Counting only C0 and C1 overflows the
    replay queue when the lookup at C2 takes the last slot.
@@ -796,23 +805,16 @@ of the first five is left out. The testbench runs each counterexample as a direc
    hits the failed row without the error flag.
 #. A lookup that matches no uncommitted entry while every way of its set is locked waits in C1,
    even if its tag would hit, because the hit is known only at C2. This never deadlocks.
-#. A probe (a lookup that may hit) and a replay are granted only when ``row_allow_next`` is 1.
-   A merge and a commit do not need it.
+#. Every lookup, merge or probe, and every replay is granted only when ``row_allow_next`` is
+   1. A commit does not need it.
+#. A replay is eligible in the cycle in which its entry commits at C2. The slot after a
+   commit therefore goes to a replay or stays empty, and no lookup reads the tags in the
+   cycle in which a failed commit invalidates one. Without this rule, or with merges granted
+   without ``row_allow_next``, a lookup judged a merge before the commit takes that slot.
 
-The models also fix three points that the plan leaves open. A tag read at the end of C1
-returns the word from before a tag write on the same edge. A probe that reads the victim's
-old tag can therefore hit the victim way one cycle after its allocation, and reads the old
-row, which is still intact because the new fill cannot commit in that slot. A lookup
-judged a merge in the cycle in which its entry commits still merges in the next cycle,
-because the entry cannot be freed before its first replay. The replay arbiter needs the
-committed flag of the next replay's entry a cycle before the replay macro returns it, so
-the next entry number is kept in flops.
-
-The lock-mask part of the forwarding in rule 2 is not needed at the sizes modelled. A
-probe is granted only when replays can run, replays come before lookups, and fills return
-in order, so the lookup at C1 can never be granted while the forwarded allocation fills
-its set. The pipeline model with that part removed passed with the same state count. The
-forwarding is kept anyway, so that the rule holds without that argument.
+Because of rules 2 and 8, no lookup reads the tags of a set in a cycle in which a tag of
+that set is written, so the design does not depend on what the tag macro returns for a read
+during a write. The models take the lowest free miss entry. Any choice is safe.
 
 Limits
 ------
@@ -829,8 +831,10 @@ The models leave out the following:
 * The drain, the hold at C4 and the result stream appear only through ``row_allow_next``, which
   is free in every cycle. Bag order at the result port, anchors, flush, the tag walk and both
   resets are not modelled.
-* The pipeline model forwards the C2 allocation to C1 (rule 2). The stall that
-  ``erc_lookup_control`` uses in its place has not been model-checked yet.
-* The tag macro is assumed to return old data on a read during a write to the same word.
-  ``erc_lookup_control`` does not depend on it: a lookup whose tag read meets a tag write
-  to its set is decided again in the next cycle.
+* The pipeline model passes a lookup from a C0 register to a C1 register and decides
+  ``lkp_ready`` in the cycle of the offer. The C0 and hold registers of
+  ``erc_lookup_control`` and its registered ``lkp_ready`` are not modelled.
+* The model chooses the victim from the locks and pseudo-LRU bits at C2, and
+  ``erc_lookup_control`` from those read at C1, preferring an invalid way. The locks cannot
+  gain a way in between, because rule 2 keeps an allocation in the same set out of that
+  cycle, and a way released in between is only treated as locked for one more lookup.
