@@ -49,6 +49,9 @@ module erc_bag_control #(
   // A bank never has more lookups waiting than the replay queue holds.
   localparam int WAITING_WIDTH = 8;
 
+  // Groups of two beats are requested in the handshake cycle.
+  localparam bit REQUEST_ON_HANDSHAKE = NORM_LANES > 8;
+
   // Port side
   logic                        bag_open;
   logic [1:0]                  open_pointer;
@@ -89,7 +92,15 @@ module erc_bag_control #(
   logic                        row_error;
   logic                        row_generation;
 
-  // Rows in the columns' C3 and C4 registers
+  // Rows in the columns' skid, C3 and C4 registers
+  logic                        fetch_valid;
+  logic                        fetch_bank;
+  logic                        fetch_first;
+  logic                        fetch_generation;
+  logic                        skid_valid;
+  logic                        skid_bank;
+  logic                        skid_first;
+  logic                        skid_generation;
   logic                        shift_valid;
   logic                        shift_bank;
   logic                        shift_first;
@@ -259,6 +270,35 @@ module erc_bag_control #(
     end
   end
 
+  // Follow rows through the macro read
+  // The row read at C2 in cycle t leaves the macros in t+2. If that is a hold cycle the column
+  // parks it in its skid, and C3 takes it from there once the hold ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_bank <= 1'b0;
+      fetch_first <= 1'b0;
+      fetch_generation <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_bank <= 1'b0;
+      skid_first <= 1'b0;
+      skid_generation <= 1'b0;
+    end else begin
+      fetch_valid <= row_valid;
+      fetch_bank <= row_bank;
+      fetch_first <= row_first;
+      fetch_generation <= row_generation;
+      if (hold & fetch_valid) begin
+        skid_valid <= 1'b1;
+        skid_bank <= fetch_bank;
+        skid_first <= fetch_first;
+        skid_generation <= fetch_generation;
+      end else if (!hold) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
   // Follow rows through C4 and C5
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,10 +310,10 @@ module erc_bag_control #(
       add_bank <= 1'b0;
       add_first <= 1'b0;
     end else if (!hold) begin
-      shift_valid <= row_valid;
-      shift_bank <= row_bank;
-      shift_first <= row_first;
-      shift_generation <= row_generation;
+      shift_valid <= skid_valid | fetch_valid;
+      shift_bank <= skid_valid ? skid_bank : fetch_bank;
+      shift_first <= skid_valid ? skid_first : fetch_first;
+      shift_generation <= skid_valid ? skid_generation : fetch_generation;
       add_valid <= shift_valid;
       add_bank <= shift_bank;
       add_first <= shift_first;
@@ -281,8 +321,10 @@ module erc_bag_control #(
   end
 
   // Predict the hold
-  // hold_next covers the row due at C5 next cycle. A row read in the cycle before a hold
-  // would be lost, so row_allow_next looks one cycle further ahead.
+  // hold_next covers the row due at C5 next cycle. A first row may load its bank only after the
+  // bank's previous drain has requested its last group, one cycle before the load at the latest.
+  // A row read in the cycle before a hold would be lost, so row_allow_next looks one cycle
+  // further ahead.
   assign next_add_valid = hold ? add_valid : shift_valid;
   assign next_add_bank = hold ? add_bank : shift_bank;
   assign next_add_first = hold ? add_first : shift_first;
@@ -290,7 +332,7 @@ module erc_bag_control #(
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       adding_first[k] = add_valid & add_first & ~hold & add_bank == k[0];
-      free_within_one[k] = (~bank_loaded[k] | reading_last[k] | finish_within_one[k]) & ~adding_first[k];
+      free_within_one[k] = (~bank_loaded[k] | finish_within_one[k]) & ~adding_first[k];
     end
   end
 
@@ -308,14 +350,14 @@ module erc_bag_control #(
   // If the row due next cycle is held it is the one checked, otherwise the row behind it is,
   // and a row that is not held is free within one cycle, so also within two. Checking both
   // keeps hold_next out of this path.
-  assign later_add_valid = hold ? shift_valid : row_valid;
-  assign later_add_bank = hold ? shift_bank : row_bank;
-  assign later_add_first = hold ? shift_first : row_first;
+  assign later_add_valid = hold ? shift_valid : skid_valid | fetch_valid;
+  assign later_add_bank = hold ? shift_bank : skid_valid ? skid_bank : fetch_bank;
+  assign later_add_first = hold ? shift_first : skid_valid ? skid_first : fetch_first;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       next_add_loads[k] = next_add_valid & next_add_first & next_add_bank == k[0];
-      free_within_two[k] = (~bank_loaded[k] | reading_last[k] | finish_within_two[k]) & ~adding_first[k];
+      free_within_two[k] = (~bank_loaded[k] | finish_within_two[k]) & ~adding_first[k];
     end
   end
 
@@ -323,10 +365,14 @@ module erc_bag_control #(
                         & ~(later_add_valid & later_add_first & (~free_within_two[later_add_bank] | next_add_loads[later_add_bank]));
 
   // Start drains in bag order
-  // Only the C4 stage is checked for rows of the head bag. Completion is registered a cycle
-  // after the last row's C2, so that row has already left C3, and a held row is never the
-  // head bag's, because it waits for an older bag's drain.
-  assign head_rows_pending = shift_valid & {shift_generation, shift_bank} == head_pointer;
+  // The column reads the bank one cycle after the request, so the request may go out in the
+  // cycle of the last add. At 8 lanes it leaves one cycle after the decision, so a head row in
+  // C3 is still in time unless it is held. bag_complete rises two cycles after the last row's
+  // C2, when that row is at the macro output, and a held C4 row is never the head bag's,
+  // because it waits for an older bag's drain.
+  assign head_rows_pending = (fetch_valid & {fetch_generation, fetch_bank} == head_pointer)
+                           | (skid_valid & {skid_generation, skid_bank} == head_pointer)
+                           | (shift_valid & (hold | REQUEST_ON_HANDSHAKE) & {shift_generation, shift_bank} == head_pointer);
   assign head_ready = bag_valid[head_pointer] & bag_complete[head_pointer] & ~head_rows_pending;
 
   erc_drain_sequencer #(

@@ -39,6 +39,10 @@ module erc_column #(
   logic                        aligned_bank;
   logic [1:0]                  aligned_keep;
   logic [31:0][31:0]           aligned;
+  logic                        request_valid;
+  logic                        request_bank;
+  logic [1:0]                  request_group;
+  logic [7:0]                  request_anchor;
   logic [NORM_LANES-1:0][31:0] drain_sums;
   logic                        result_valid;
   logic [1:0]                  result_group;
@@ -109,6 +113,25 @@ module erc_column #(
     .aligned          (aligned)
   );
 
+  // Register drain request at the boundary
+  // The bank is read one cycle after the request, so the first normalizer stage starts from
+  // these flops instead of late pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= drain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_valid) begin
+      request_bank <= drain_bank;
+      request_group <= drain_group;
+      request_anchor <= drain_anchor;
+    end
+  end
+
   // Accumulate and read banks
   erc_accumulator #(
     .NORM_LANES (NORM_LANES)
@@ -120,8 +143,8 @@ module erc_column #(
     .aligned_bank  (aligned_bank),
     .aligned_keep  (aligned_keep),
     .aligned       (aligned),
-    .drain_bank    (drain_bank),
-    .drain_group   (drain_group),
+    .drain_bank    (request_bank),
+    .drain_group   (request_group),
     .drain_sums    (drain_sums)
   );
 
@@ -132,9 +155,9 @@ module erc_column #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .drain_valid  (drain_valid),
-    .drain_group  (drain_group),
-    .drain_anchor (drain_anchor),
+    .drain_valid  (request_valid),
+    .drain_group  (request_group),
+    .drain_anchor (request_anchor),
     .drain_sums   (drain_sums),
     .result_valid (result_valid),
     .result_group (result_group),

@@ -29,29 +29,30 @@ module erc_drain_sequencer #(
   localparam logic [3:0] GROUP_MASK = 4'((1 << BEATS_PER_GROUP) - 1);
   localparam logic [1:0] LAST_GROUP = 2'(GROUPS - 1);
 
-  logic [1:0] next_group;
-  logic [3:0] slot_busy;
-  logic       in_progress;
-  logic       candidate_ready;
-  logic       candidate_bank;
-  logic [3:0] candidate_beats;
-  logic [3:0] last_beats;
-  logic       issue_certain;
-  logic       issue;
-  logic       last_next;
-  logic       last_after;
+  logic [1:0]  next_group;
+  logic [3:0]  slot_busy;
+  logic        in_progress;
+  logic        candidate_ready;
+  logic        candidate_bank;
+  logic [3:0]  candidate_beats;
+  logic        issue_certain;
+  logic        issue;
+  logic        last_certain;
+  logic        copy_bank;
+  logic [7:0]  copy_anchor;
+  logic [15:0] copy_number;
+  logic        copy_error;
 
   // Choose the next group
   assign in_progress = next_group != 2'd0;
   assign candidate_ready = in_progress | head_ready;
-  assign candidate_bank = in_progress ? drain_bank : head_bank;
+  assign candidate_bank = in_progress ? copy_bank : head_bank;
   assign candidate_beats = GROUP_MASK << (int'(next_group) * BEATS_PER_GROUP);
-  assign last_beats = GROUP_MASK << (int'(LAST_GROUP) * BEATS_PER_GROUP);
 
   // Issue when the overwritten beats are sent
-  // A beat sent in this cycle frees its slot for a group requested next cycle, because the
-  // column writes result_data one cycle after the request. The registered part alone gives
-  // issue_certain, which the hold prediction uses.
+  // A beat sent in this cycle frees its slot, because the column writes result_data at the end
+  // of the second cycle after the request. The registered part alone gives issue_certain,
+  // which the hold prediction uses.
   assign issue_certain = candidate_ready & ((candidate_beats & slot_busy) == 4'd0);
   assign issue = candidate_ready & ((candidate_beats & slot_busy & ~beat_sent) == 4'd0);
   assign head_start = issue & ~in_progress;
@@ -60,44 +61,80 @@ module erc_drain_sequencer #(
     if (!rst_n) begin
       next_group <= 2'd0;
       slot_busy <= 4'd0;
-      drain_valid <= 1'b0;
-      drain_group <= 2'd0;
     end else begin
       if (issue) begin
         next_group <= next_group == LAST_GROUP ? 2'd0 : next_group + 2'd1;
       end
       slot_busy <= (slot_busy & ~beat_sent) | (issue ? candidate_beats : 4'd0);
-      drain_valid <= issue;
-      drain_group <= next_group;
     end
   end
 
   // Copy the head bag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_bank <= 1'b0;
-      drain_anchor <= 8'd0;
-      drain_number <= 16'd0;
-      drain_error <= 1'b0;
+      copy_bank <= 1'b0;
+      copy_anchor <= 8'd0;
+      copy_number <= 16'd0;
+      copy_error <= 1'b0;
     end else if (~in_progress & head_ready) begin
-      drain_bank <= head_bank;
-      drain_anchor <= head_anchor;
-      drain_number <= head_number;
-      drain_error <= head_error;
+      copy_bank <= head_bank;
+      copy_anchor <= head_anchor;
+      copy_number <= head_number;
+      copy_error <= head_error;
     end
   end
 
-  // Predict the end of the drain
-  // Both predictions rest on registered slot state only, so a low m_axis_tready can delay a
-  // drain but never break them.
-  assign last_next = issue_certain & next_group == LAST_GROUP;
-  assign last_after = issue_certain & next_group == LAST_GROUP - 2'd1 & (last_beats & slot_busy) == 4'd0;
+  // Predict the last request from registered slot state
+  assign last_certain = issue_certain & next_group == LAST_GROUP;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      reading_last[k] = drain_valid & drain_group == LAST_GROUP & drain_bank == k[0];
-      finish_within_one[k] = last_next & candidate_bank == k[0];
-      finish_within_two[k] = (last_next | last_after) & candidate_bank == k[0];
+  // Request the group
+  // At 16 lanes a group covers two beats, and the first of them is due three cycles after the
+  // handshake that frees the second slot. The request therefore leaves in the handshake cycle,
+  // so drain_valid carries the m_axis_tready path to the columns' drain registers. At 8 lanes a
+  // registered request keeps one beat a cycle.
+  if (BEATS_PER_GROUP > 1) begin : handshake_request
+    localparam logic [3:0] LAST_BEATS = GROUP_MASK << (int'(LAST_GROUP) * BEATS_PER_GROUP);
+
+    logic last_following;
+
+    assign last_following = issue_certain & next_group == LAST_GROUP - 2'd1 & (LAST_BEATS & slot_busy) == 4'd0;
+
+    assign drain_valid = issue;
+    assign drain_group = next_group;
+    assign drain_bank = candidate_bank;
+    assign drain_anchor = in_progress ? copy_anchor : head_anchor;
+    assign drain_number = in_progress ? copy_number : head_number;
+    assign drain_error = in_progress ? copy_error : head_error;
+
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        reading_last[k] = issue & next_group == LAST_GROUP & candidate_bank == k[0];
+        finish_within_one[k] = last_certain & candidate_bank == k[0];
+        finish_within_two[k] = (last_certain | last_following) & candidate_bank == k[0];
+      end
+    end
+  end else begin : registered_request
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_valid <= 1'b0;
+        drain_group <= 2'd0;
+      end else begin
+        drain_valid <= issue;
+        drain_group <= next_group;
+      end
+    end
+
+    assign drain_bank = copy_bank;
+    assign drain_anchor = copy_anchor;
+    assign drain_number = copy_number;
+    assign drain_error = copy_error;
+
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        reading_last[k] = drain_valid & drain_group == LAST_GROUP & drain_bank == k[0];
+        finish_within_one[k] = reading_last[k];
+        finish_within_two[k] = reading_last[k] | (last_certain & candidate_bank == k[0]);
+      end
     end
   end
 

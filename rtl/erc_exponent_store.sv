@@ -16,12 +16,14 @@ module erc_exponent_store (
   logic [1:0]  read_way;
 
   // Place exponent in byte of way
-  assign write_data = {32'd0, {4{staged_exponent}}};
+  // Bits 63:32 take an unread copy of the low word, so that no macro input is tied to a constant.
+  assign write_data = {8{staged_exponent}};
 
   always_comb begin
     write_mask = '0;
     for (int w = 0; w < 4; w++) begin
       write_mask[8*w +: 8] = {8{access_way == w[1:0]}};
+      write_mask[32 + 8*w +: 8] = {8{access_way == w[1:0]}};
     end
   end
 

@@ -53,7 +53,8 @@ module erc_replay_queue (
     end
   end
 
-  assign write_data = {59'd0, push_bank, push_entry};
+  // Fill the unused bits with copies of the word, so that no macro input is tied to a constant
+  assign write_data = {push_entry, {12{push_bank, push_entry}}};
 
   erc_regfile_128x64 u_queue (
     .clk           (clk),
@@ -63,7 +64,7 @@ module erc_replay_queue (
     .write_enable  (push_enable),
     .write_address (write_pointer_q),
     .write_data    (write_data),
-    .write_mask    ({64{1'b1}})
+    .write_mask    ({64{push_enable}})
   );
 
   assign head_valid = head_valid_q;

@@ -22,27 +22,34 @@ module erc_result_stream #(
   localparam int BEATS_PER_GROUP = NORM_LANES / 8;
   localparam logic [3:0] GROUP_MASK = 4'((1 << BEATS_PER_GROUP) - 1);
 
-  logic       written_valid;
-  logic [1:0] written_group;
-  logic [3:0] beat_full;
-  logic [1:0] beat_index;
-  logic       handshake;
-  logic [3:0] beat_loading;
-  logic [3:0] beat_present;
-  logic [1:0] following_index;
-  logic       user_load;
+  logic        request_valid;
+  logic [1:0]  request_group;
+  logic        written_valid;
+  logic [1:0]  written_group;
+  logic [3:0]  beat_full;
+  logic [1:0]  beat_index;
+  logic        handshake;
+  logic [3:0]  beat_loading;
+  logic [3:0]  beat_present;
+  logic [1:0]  following_index;
+  logic [16:0] user_next;
+  logic        user_load;
   logic [3:0][3:0] beat_select;
 
   // Track drain writes
-  // A group requested in cycle D is written into result_data at the end of D+1, so its beats
-  // count as full from D+2.
+  // A group requested in cycle D is written into result_data at the end of D+2, so its beats
+  // count as full from D+3.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_group <= 2'd0;
       written_valid <= 1'b0;
       written_group <= 2'd0;
     end else begin
-      written_valid <= drain_valid;
-      written_group <= drain_group;
+      request_valid <= drain_valid;
+      request_group <= drain_group;
+      written_valid <= request_valid;
+      written_group <= request_group;
     end
   end
 
@@ -71,16 +78,25 @@ module erc_result_stream #(
     end
   end
 
+  // Keep the bag of the last group 0
+  // The drain can move on to the next bag while beats of this one are still waiting, so the
+  // bag number is taken with its group 0 request and loaded into tuser only at a bag boundary.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      user_next <= 17'd0;
+    end else if (drain_valid & drain_group == 2'd0) begin
+      user_next <= {drain_error, drain_number};
+    end
+  end
+
   // Load tuser before beat 0
-  // The drain copy can already belong to the next bag while beats 1 to 3 of this one are
-  // waiting, so tuser is loaded only at a bag boundary.
   assign user_load = (beat_index == 2'd0 & ~m_axis_tvalid) | (handshake & m_axis_tlast);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tuser <= 17'd0;
     end else if (user_load) begin
-      m_axis_tuser <= {drain_error, drain_number};
+      m_axis_tuser <= user_next;
     end
   end
 

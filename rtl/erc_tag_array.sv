@@ -23,18 +23,22 @@ module erc_tag_array (
   logic [63:0]      word_data;
   logic [63:0]      word_mask;
   logic             unused_bits;
+  logic             stored_valid;
+
+  // Clear every way on a walk
+  assign stored_valid = write_valid & ~write_all;
 
   // Place the way in its half of the word
+  // The spare bits 31:30 and 63:62 take a copy of the tag's low bits, which nothing reads,
+  // so that no macro input is tied to a constant.
   always_comb begin
-    word_data = '0;
+    word_data = {write_tag[1:0], stored_valid, write_tag, write_tag[1:0], stored_valid, write_tag};
     word_mask = '0;
     if (write_all) begin
       word_mask = '1;
     end else if (write_way[0]) begin
-      word_data[61:32] = {write_valid, write_tag};
       word_mask[61:32] = '1;
     end else begin
-      word_data[29:0] = {write_valid, write_tag};
       word_mask[29:0] = '1;
     end
   end
