@@ -1,0 +1,154 @@
+# Ambriz-ERC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+export TMPDIR := /tmp
+
+THREADS := 8
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF := signoff
+
+COLUMN := build/erc_column
+TOP := build/erc_top
+NORM_LANES ?=
+
+# Sources named in a block's setup file, and the column's in its design description
+setup_sources = $(shell sed -n '/^set rtl_files {/,/^}/p' flow/$(1)/setup.tcl | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
+COLUMN_RTL := $(shell sed -n '/"files"/,/\]/p;/\]/q' designs/erc_column.json | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
+
+LIB_COMMON := flow/lib/common.tcl flow/lib/kit.tcl flow/lib/report.tcl
+
+# Content stamps
+# A stamp holds the checksums of a stage's inputs and settings. It is rewritten, and so gets
+# a new date, only when that content changes, so a stage reruns on content and not on dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'settings: $(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Run one OpenROAD stage of a block
+# $(1) block, $(2) build folder, $(3) stage script
+define openroad_stage
+	@echo "stage: $(notdir $(basename $@)) of $(1)"
+	@mkdir -p $(2)/logs
+	DESIGN=$(1) BUILD_DIR=$(2) $(OPENROAD) $(3) 2>&1 | tee $(2)/logs/$(notdir $(basename $@)).log | { grep -E '^(floorplan|scan|macro|pins|supply|check_setup|global placement|placement|detailed|repair|chains|clock)[ :]|ERROR' || true; }
+	@test -f $@
+endef
+
+.PHONY: FORCE ci ci-function-top ci-function-column column-synth column-floorplan column-power column-global column-chains column-place \
+	column-cts column-check ci-column clean-column
+
+# Column stages
+column-synth: $(COLUMN)/synth.v
+column-floorplan: $(COLUMN)/floorplan.odb
+column-power: $(COLUMN)/power.odb
+column-global: $(COLUMN)/global.odb
+column-chains: $(COLUMN)/chains.odb
+column-place: $(COLUMN)/place.odb
+column-cts: $(COLUMN)/cts.odb
+
+$(COLUMN)/synth.stamp: $(COLUMN_RTL) designs/erc_column.json flow/lib/synth.tcl flow/lib/kit.tcl \
+		flow/erc_column/setup.tcl FORCE
+	$(call content_stamp,NORM_LANES=$(NORM_LANES))
+
+$(COLUMN)/synth.v: $(COLUMN)/synth.stamp
+	@echo "stage: synthesis of erc_column"
+	@mkdir -p $(COLUMN)/logs
+	DESIGN=erc_column BUILD_DIR=$(COLUMN) NORM_LANES=$(NORM_LANES) \
+		$(YOSYS) -l $(COLUMN)/logs/synth.log -c flow/lib/synth.tcl
+	@grep -E 'cells$$|Chip area' $(COLUMN)/synth_stat.txt
+
+$(COLUMN)/floorplan.stamp: $(COLUMN)/synth.v $(LIB_COMMON) flow/lib/layout.tcl flow/lib/scan.tcl \
+		flow/lib/floorplan.tcl flow/erc_column/setup.tcl flow/erc_column/floorplan.tcl \
+		constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(COLUMN)/floorplan.odb: $(COLUMN)/floorplan.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/floorplan.tcl)
+
+$(COLUMN)/power.stamp: $(COLUMN)/floorplan.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/power.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(COLUMN)/power.odb: $(COLUMN)/power.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/power.tcl)
+
+$(COLUMN)/global.stamp: $(COLUMN)/power.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/global_place.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(COLUMN)/global.odb: $(COLUMN)/global.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/global_place.tcl)
+
+$(COLUMN)/chains.stamp: $(COLUMN)/global.odb $(LIB_COMMON) flow/lib/scan.tcl flow/lib/chains.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(COLUMN)/chains.odb: $(COLUMN)/chains.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/chains.tcl)
+
+$(COLUMN)/place.stamp: $(COLUMN)/chains.odb $(LIB_COMMON) flow/lib/place.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(COLUMN)/place.odb: $(COLUMN)/place.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/place.tcl)
+
+$(COLUMN)/cts.stamp: $(COLUMN)/place.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/cts.tcl \
+		flow/erc_column/setup.tcl flow/erc_column/clock.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(COLUMN)/cts.odb: $(COLUMN)/cts.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/cts.tcl)
+
+# Floorplan and scan targets of a placed column
+column-check: $(COLUMN)/floorplan.odb $(COLUMN)/chains.odb
+	DESIGN=erc_column BUILD_DIR=$(COLUMN) DATABASE=$(COLUMN)/floorplan.odb \
+		$(OPENROAD) flow/lib/check_floorplan.tcl 2>&1 | tee $(COLUMN)/logs/check_floorplan.log | grep -E '^(check|pass|FAIL)'
+	DESIGN=erc_column BUILD_DIR=$(COLUMN) DATABASE=$(COLUMN)/chains.odb \
+		$(OPENROAD) flow/lib/check_floorplan.tcl 2>&1 | tee $(COLUMN)/logs/check_placed.log | grep -E '^(check|pass|FAIL)' 
+
+# Continuous integration
+# The column through global placement and scan stitching, its floorplan and scan targets, and
+# the early sign-off of both levels. The top is synthesized against views of that column.
+ci-column: $(COLUMN)/chains.odb column-check
+	$(MAKE) --no-print-directory $(TOP)/synth.v COLUMN_DB=$(COLUMN)/chains.odb
+	$(SIGNOFF) run signoff/erc_column.toml --early $(COLUMN)/chains.odb
+	$(SIGNOFF) run signoff/erc_top.toml --early $(TOP)/synth.v
+
+clean-column:
+	rm -rf $(COLUMN)
+
+# Function checks of both levels
+# The top's bench holds the four columns, so its mutants are drawn over every module.
+ci-function-top:
+	$(SIGNOFF) run signoff/erc_top.toml --only lock,design,bench,mutants --out build/ci/erc_top
+
+ci-function-column:
+	$(SIGNOFF) run signoff/erc_column.toml --only lock,design,bench --out build/ci/erc_column
+
+# Every CI check, with a count of passes and failures
+CI_CHECKS := ci-function-top ci-function-column ci-column
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  echo "ci: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$check failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Protocol models, outside CI
+-include model/model.mk
+
+# Top stages
+-include flow/erc_top/top.mk

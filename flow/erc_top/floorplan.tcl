@@ -1,0 +1,168 @@
+# Top floorplan
+
+# Read the column outline
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set column_master [[ord::get_db] findMaster erc_column]
+set column_width [expr {[$column_master getWidth] / double($unit)}]
+set column_height [expr {[$column_master getHeight] / double($unit)}]
+
+# Size the die from the columns
+# A column's x is a multiple of 0.432 um, the least common multiple of the site (0.054) and the M3
+# (0.036) and M5 (0.048) pitches, so that its pins land on the top's tracks. A 10 um channel
+# therefore becomes 10.304 um. The strip under the columns is 80 rows (21.6 um).
+set column_grid 0.432
+set column_pitch [expr {ceil(($column_width + 10.0) / $column_grid - 1e-6) * $column_grid}]
+set channel [expr {$column_pitch - $column_width}]
+set side_margin [expr {15 * $column_grid}]
+set core_margin 0.54
+set strip_rows 80
+set column_y [expr {$core_margin + $strip_rows * $row_height}]
+set die_width [expr {2 * $side_margin + 4 * $column_width + 3 * $channel}]
+set die_height [expr {$column_y + $column_height + $core_margin}]
+puts [format "floorplan: columns %.2f x %.2f um, channels %.3f um, strip %.2f um, die %.3f x %.2f um" \
+  $column_width $column_height $channel $column_y $die_width $die_height]
+
+# Outline and tracks
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Keep rows only in the strip and the feet of the channels
+# With rows up to the die's top the placer spreads the top's cells far up the channels, and
+# repair buffers on nets between channels then land over the columns, where no row can take
+# them. The rows stop 200 rows (54 um) above the strip.
+set feet_rows 200
+set row_limit [expr {round(($column_y + $feet_rows * $row_height) * $unit)}]
+set removed 0
+foreach row [[ord::get_db_block] getRows] {
+  if {[lindex [$row getOrigin] 1] >= $row_limit} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts [format "floorplan: rows end %.2f um above the strip, %d rows removed" [expr {$feet_rows * $row_height}] $removed]
+
+# Columns west to east over the strip
+set columns [find_instances erc_column]
+if {[llength $columns] != 4} {
+  utl::error FLW 30 "expected four erc_column instances, found [llength $columns]"
+}
+set column_x {}
+foreach inst $columns {
+  if {![regexp {^u_column([0-3])$} [$inst getName] -> k]} {
+    utl::error FLW 31 "cannot tell the position of [$inst getName]"
+  }
+  set x [expr {$side_margin + $k * $column_pitch}]
+  dict set column_x $k $x
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $unit)}] [expr {round($column_y * $unit)}]
+  $inst setPlacementStatus FIRM
+  puts [format "macro: %s (erc_column) at %.3f %.3f R0" [$inst getName] $x $column_y]
+}
+
+# Tag and replay-queue macros at the middle of the strip
+# A macro stands 33.6 um, taller than the strip, so each lies on its side. R90 turns the pin
+# edge to the south, toward the lookup logic and the lookup and AXI4 pins. The two tag macros
+# meet at the center of the channel between columns 1 and 2, and the replay queue is west of
+# them, nearer the lookup pins.
+set regfiles [dict create]
+foreach inst [find_instances fakeregfile_128x64] {
+  set name [$inst getName]
+  if {[regexp {u_tag_array\.g_macro\\?\[([01])\\?\]} $name -> m]} {
+    dict set regfiles tag$m $inst
+  } elseif {[string match *u_replay_queue.* $name]} {
+    dict set regfiles replay $inst
+  } else {
+    utl::error FLW 32 "cannot tell the role of $name"
+  }
+}
+set regfile_master [[dict get $regfiles tag0] getMaster]
+set regfile_length [expr {[$regfile_master getHeight] / double($unit)}]
+set regfile_depth [expr {[$regfile_master getWidth] / double($unit)}]
+set channel_center [expr {[dict get $column_x 1] + $column_width + $channel / 2}]
+set regfile_gap [expr {2 * $halo}]
+set regfile_y [expr {$column_y - 2 * $halo - $regfile_depth}]
+set regfile_x [dict create \
+  replay [expr {$channel_center - 2 * $regfile_length - 1.5 * $regfile_gap}] \
+  tag0 [expr {$channel_center - $regfile_length - $regfile_gap / 2}] \
+  tag1 [expr {$channel_center + $regfile_gap / 2}]]
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+foreach role {replay tag0 tag1} {
+  set inst [dict get $regfiles $role]
+  place_macro_at $inst [dict get $regfile_x $role] $regfile_y R90
+
+  # Step east a site at a time until the pins sit on M5 tracks, from which the router drops onto them
+  set pin [[$inst findITerm rclk] getBBox]
+  set site_dbu [expr {round($site_width * $unit)}]
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < 8} {incr step} {
+    set center [expr {([$pin xMin] + [$pin xMax]) / 2 + $step * $site_dbu}]
+    if {($center - $m5_origin) % $m5_pitch == 0} {
+      break
+    }
+  }
+  if {$step == 8} {
+    utl::error FLW 33 "no site puts the pins of [$inst getName] on M5 tracks"
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $step * $site_dbu}] $y
+  $inst setPlacementStatus FIRM
+  puts [format "macro: %s moved %d sites east onto M5 tracks" [$inst getName] $step]
+}
+
+# Pin order along the south edge, west to east
+# Buses run from bit 0 in the west. Each group lies within its span, given in column positions.
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set lite_pins [concat s_axil_awvalid s_axil_awready [bus s_axil_awaddr 12] \
+  s_axil_wvalid s_axil_wready [bus s_axil_wdata 32] [bus s_axil_wstrb 4] \
+  s_axil_bvalid s_axil_bready [bus s_axil_bresp 2] \
+  s_axil_arvalid s_axil_arready [bus s_axil_araddr 12] \
+  s_axil_rvalid s_axil_rready [bus s_axil_rdata 32] [bus s_axil_rresp 2]]
+set tdata [bus m_axis_tdata 512]
+set c0 [dict get $column_x 0]
+set c1 [dict get $column_x 1]
+set c2 [dict get $column_x 2]
+set c3 [dict get $column_x 3]
+set half [expr {$column_width / 2}]
+set pin_groups [list \
+  [list $c0 [expr {$c0 + $half}] \
+    [concat scan_mode scan_en [bus scan_in 20] [bus scan_out 20] lite_rst_n lite_phase $lite_pins rst_n clk]] \
+  [list [expr {$c0 + $half}] [expr {$c0 + $column_width}] [lrange $tdata 0 127]] \
+  [list $c1 [expr {$c1 + $half}] [lrange $tdata 128 255]] \
+  [list [expr {$c1 + $half}] [expr {$c1 + $column_width}] \
+    [concat lkp_valid lkp_ready [bus lkp_data 64] \
+      m_axi_arvalid m_axi_arready [bus m_axi_araddr 40] [bus m_axi_arlen 8] [bus m_axi_arsize 3] [bus m_axi_arburst 2]]] \
+  [list [expr {$c1 + $column_width}] [expr {$c2 + $half}] \
+    [concat m_axi_rvalid m_axi_rready [bus m_axi_rdata 256] [bus m_axi_rresp 2] m_axi_rlast]] \
+  [list [expr {$c2 + $half}] [expr {$c2 + $column_width}] \
+    [concat m_axis_tvalid m_axis_tready m_axis_tlast [bus m_axis_tuser 17] [lrange $tdata 256 383]]] \
+  [list $c3 [expr {$c3 + $column_width}] [lrange $tdata 384 511]]]
+
+# Check that the order holds every port once
+set ordered {}
+foreach group $pin_groups {
+  lappend ordered {*}[lindex $group 2]
+}
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  lappend ports [$bterm getName]
+}
+if {[lsort $ordered] ne [lsort $ports] || [llength [lsort -unique $ordered]] != [llength $ordered]} {
+  utl::error FLW 34 "pin order holds [llength $ordered] names for [llength $ports] ports"
+}
+
+# Place the pins
+foreach group $pin_groups {
+  lassign $group x_start x_end pins
+  place_south_pins $pins $x_start $x_end $pin_layers
+}
+puts "pins: [llength $ordered] on the south edge in [llength $pin_groups] spans, on $pin_layers"

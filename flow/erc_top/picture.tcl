@@ -1,0 +1,16 @@
+# Top layout picture
+
+read_db $::env(BUILD_DIR)/place.odb
+
+# Hide the supply rails, straps and mesh
+# They cover the whole die, so only cells, macros, columns and pins are drawn.
+set options {}
+foreach layer {M1 M2 M5 M6 M7 M8 M9 V1 V2 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+
+# Write the picture
+set picture $::env(BUILD_DIR)/place.png
+save_image -width 2400 {*}$options $picture.tmp.png
+file rename -force $picture.tmp.png $picture
+puts "picture: wrote $picture"

@@ -1,0 +1,63 @@
+# Top settings
+
+set design erc_top
+
+# Sources
+# The columns come in as their own views, which slang takes as black boxes, so their RTL stays out.
+set rtl_files {
+  rtl/erc_pkg.sv
+  rtl/erc_clock_gate.sv
+  rtl/erc_regfile_128x64.sv
+  rtl/erc_reset_sync.sv
+  rtl/erc_control_regs.sv
+  rtl/erc_fill_master.sv
+  rtl/erc_tag_array.sv
+  rtl/erc_pseudo_lru.sv
+  rtl/erc_miss_table.sv
+  rtl/erc_replay_queue.sv
+  rtl/erc_lookup_control.sv
+  rtl/erc_drain_sequencer.sv
+  rtl/erc_result_stream.sv
+  rtl/erc_bag_control.sv
+  rtl/erc_top.sv
+}
+set black_boxes {}
+set macro_masters {fakeregfile_128x64 erc_column}
+set block_lef(erc_column) build/erc_top/erc_column.lef
+set block_lib(erc_column,slow) build/erc_top/erc_column_slow.lib
+set block_lib(erc_column,fast) build/erc_top/erc_column_fast.lib
+
+# Constraints
+set sdc_files(func) constraints/erc_top/func.sdc
+set sdc_files(shift) constraints/erc_top/shift.sdc
+set clock_period 943
+set setup_uncertainty 28
+
+# Synthesis
+set synth_flavors {L SL}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Scan
+# The top's own chains are 16 to 19. The reset synchronizers stay out of the chains, so that
+# no chain passes through a synchronizer stage.
+set scan_chains 4
+set scan_first_chain 16
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_enable_port scan_en
+set scan_exclude {u_core_reset.* u_lite_reset.*}
+
+# Floorplan
+set halo 1.08
+set pin_layers {M3 M5}
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_flavors {L SL}
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFL* SDFL*}
+# Rows stop above the strip, which leaves about 6,900 um2 of rows for 3,200 um2 of cells
+set place_density 0.55
+set max_fanout 24
+set setup_margin 0
+set threads 4

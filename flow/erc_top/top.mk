@@ -1,0 +1,103 @@
+# Top level stages
+
+COLUMN_DB ?= $(COLUMN)/place.odb
+TOP_CPUS ?= 0-3
+TOP_VIEWS := $(TOP)/erc_column.lef $(TOP)/erc_column_slow.lib $(TOP)/erc_column_typical.lib \
+	$(TOP)/erc_column_fast.lib
+
+# Pin the top's tools to four cores
+$(TOP)/%: private OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 4
+$(TOP)/%: private YOSYS := taskset -c $(TOP_CPUS) yosys -q
+
+.PHONY: top-abstract top-synth top-floorplan top-power top-global top-chains top-place top-picture \
+	clean-top
+
+top-abstract: $(TOP_VIEWS)
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-power: $(TOP)/power.odb
+top-global: $(TOP)/global.odb
+top-chains: $(TOP)/chains.odb
+top-place: $(TOP)/place.odb
+top-picture: $(TOP)/place.png
+
+# Column views, one session a corner
+$(TOP)/abstract.stamp: $(COLUMN_DB) flow/erc_top/abstract.tcl flow/lib/kit.tcl flow/erc_column/setup.tcl \
+		constraints/erc_column/func.sdc FORCE
+	$(call content_stamp,COLUMN_DB=$(COLUMN_DB))
+
+$(TOP)/erc_column_slow.lib $(TOP)/erc_column.lef &: $(TOP)/abstract.stamp
+	@echo "stage: slow view and abstract of erc_column from $(COLUMN_DB)"
+	@mkdir -p $(TOP)/logs
+	CORNER=slow COLUMN_DB=$(COLUMN_DB) BUILD_DIR=$(TOP) $(OPENROAD) flow/erc_top/abstract.tcl 2>&1 \
+		| tee $(TOP)/logs/abstract_slow.log | grep -E '^abstract:|ERROR'
+	@test -f $(TOP)/erc_column_slow.lib -a -f $(TOP)/erc_column.lef
+
+$(TOP)/erc_column_typical.lib $(TOP)/erc_column_fast.lib: $(TOP)/erc_column_%.lib: $(TOP)/abstract.stamp
+	@echo "stage: $* view of erc_column from $(COLUMN_DB)"
+	@mkdir -p $(TOP)/logs
+	CORNER=$* COLUMN_DB=$(COLUMN_DB) BUILD_DIR=$(TOP) $(OPENROAD) flow/erc_top/abstract.tcl 2>&1 \
+		| tee $(TOP)/logs/abstract_$*.log | grep -E '^abstract:|ERROR'
+	@test -f $@
+
+# Synthesis with the columns as black boxes
+$(TOP)/synth.stamp: $(call setup_sources,erc_top) $(TOP_VIEWS) flow/lib/synth.tcl flow/lib/kit.tcl \
+		flow/erc_top/setup.tcl FORCE
+	$(call content_stamp)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	@echo "stage: synthesis of erc_top"
+	@mkdir -p $(TOP)/logs
+	DESIGN=erc_top BUILD_DIR=$(TOP) $(YOSYS) -l $(TOP)/logs/synth.log -c flow/lib/synth.tcl
+	@grep -E 'cells$$|Chip area' $(TOP)/synth_stat.txt
+
+# Floorplan, columns, macros, pins and taps
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_VIEWS) $(LIB_COMMON) flow/lib/layout.tcl flow/lib/scan.tcl \
+		flow/lib/floorplan.tcl flow/erc_top/setup.tcl flow/erc_top/floorplan.tcl \
+		constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/lib/floorplan.tcl)
+
+# Power grid
+$(TOP)/power.stamp: $(TOP)/floorplan.odb $(LIB_COMMON) flow/lib/layout.tcl flow/erc_top/power.tcl \
+		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/power.odb: $(TOP)/power.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/erc_top/power.tcl)
+
+# Global placement
+$(TOP)/global.stamp: $(TOP)/power.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/global_place.tcl \
+		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/global.odb: $(TOP)/global.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/lib/global_place.tcl)
+
+# Scan chains and port buffers
+$(TOP)/chains.stamp: $(TOP)/global.odb $(LIB_COMMON) flow/lib/scan.tcl flow/lib/chains.tcl \
+		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/chains.odb: $(TOP)/chains.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/lib/chains.tcl)
+
+# Repair and detailed placement
+$(TOP)/place.stamp: $(TOP)/chains.odb $(LIB_COMMON) flow/lib/place.tcl \
+		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/lib/place.tcl)
+
+# Layout picture of the placed top
+$(TOP)/place.png: $(TOP)/place.odb flow/erc_top/picture.tcl
+	@echo "stage: picture of erc_top"
+	DESIGN=erc_top BUILD_DIR=$(TOP) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/erc_top/picture.tcl 2>&1 \
+		| tee $(TOP)/logs/picture.log | grep -E '^picture:|ERROR'
+	@test -f $@
+
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,39 @@
+# Power grid stage
+
+source flow/lib/common.tcl
+source flow/lib/layout.tcl
+source flow/lib/report.tcl
+load_stage floorplan $place_flavors
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6
+# The M6 straps are the block's supply pins, which the top reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch(M5) -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch(M6) -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macro grids on the SRAM supply pins
+# The macros' supply pins run across them on M4, so denser M5 straps over each macro pick them up.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+pdngen
+
+# Check the grid
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+save_stage power
