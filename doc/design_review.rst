@@ -5,7 +5,8 @@ Design review of Ambriz-ERC's plan
 The plan was reviewed before any design work by working concrete cases through it by
 hand. Nothing was simulated in either review. The first review found the faults 1 to 12,
 and the plan was fixed as shown. A second review of the changed plan found the cases R2-1
-to R2-5. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
+to R2-5. The cases P-1 and P-2 are architecture changes that placement runs of the design
+forced later. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
 it measures.
 
 .. list-table::
@@ -150,3 +151,26 @@ it measures.
        master's clock rise at edge n + 1. The constraints follow this rule, and the
        testbench makes its master's clock from the rule, independently of the block.
      - every run (the testbench's AXI4-Lite master follows the rule), ``test=lite_reset``
+   * - P-1
+     - C2 in one cycle from the tag macros to the mantissa macros of four columns. The
+       column's views asked 204 to 320 ps of setup at its access pins against the 215 ps
+       that an arrival of 700 ps leaves (column placement, run of 23:18), and the top missed
+       C2 by up to 50.0 ps at the column pins (top placement, run of 00:07).
+     - serious
+     - Fixed. The spare pipeline cycle holds a register at the column boundary on the
+       access path, so the macros are read one cycle after C2 and the add follows C2 by
+       four cycles, six cycles after acceptance. A one-entry skid in the column takes a row
+       that leaves the macros during a hold.
+     - top placement, C2 slack at the column pins (+1.8 ps, run of 00:20),
+       ``test=workload``. No testbench run measures the six-cycle latency itself.
+   * - P-2
+     - The first normalizer stage took ``drain_bank`` and ``drain_group`` at the column
+       pins 300 ps after the edge and then selected, negated and registered a group of sums
+       in the same cycle. The column stage estimate gave -198 ps, and the column's views
+       asked 754 ps of setup at ``drain_bank`` against 615 ps (column views, run of 23:50).
+     - serious
+     - Fixed. The column registers the drain request at its boundary. The bank is read one
+       cycle after the request and the lanes appear three cycles after it, and bag control
+       counts that latency.
+     - column placement (worst slack -2.1 ps, first normalizer stage -0.6 ps, run of
+       01:08)

@@ -94,11 +94,13 @@ drive the logic directly, so the tester controls ``rst_n`` and ``lite_rst_n``. I
 functional mode ``scan_mode`` and ``scan_en`` must be 0.
 
 There are 20 chains. Chains ``4c`` to ``4c + 3`` (``scan_in[4c+3:4c]`` and
-``scan_out[4c+3:4c]``) serve column ``c``, and chains 16 to 19 serve the top. The first
-floorplan runs swapped 4,396 flops to scan flops in a column and 3,583 in the top, so a
-column's chains are about 1,100 flops long and the top's about 900. The ASAP7 scan flops
-have only an inverted output, so a chain can invert, and the tester must take each chain's
-inversion from the scan-inserted netlist. Capture runs at the shift clock.
+``scan_out[4c+3:4c]``) serve column ``c``, and chains 16 to 19 serve the top. The column
+floorplan run of 01:01 swapped 4,734 flops to scan flops, which gives a column four chains
+of 1,183 or 1,184 flops. The top floorplan run of 00:12 swapped 3,564 flops, which gives
+the top four chains of 891 flops. The reset synchronizers and the two flops that follow
+each of them stay out of the chains. The ASAP7 scan flops have only an inverted output,
+so a chain can invert, and the tester must take each chain's inversion from the
+scan-inserted netlist. Capture runs at the shift clock.
 
 Power
 =====

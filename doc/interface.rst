@@ -615,11 +615,11 @@ All ports are synchronous to ``clk``, and ``rst_n`` is the top's synchronous cor
    * - ``access_read``
      - in
      - 1
-     - C2: read the row at ``access_set``, ``access_way``
+     - read the row at ``access_set``, ``access_way`` (C2 cycle)
    * - ``access_write``
      - in
      - 1
-     - C2: commit the staged fill to ``access_set``, ``access_way``
+     - commit the staged fill to ``access_set``, ``access_way`` (C2 cycle)
    * - ``access_set``, ``access_way``
      - in
      - 7, 2
@@ -627,11 +627,11 @@ All ports are synchronous to ``clk``, and ``rst_n`` is the top's synchronous cor
    * - ``row_bank``, ``row_first``
      - in
      - 1
-     - C3: the row's bank, and load (1) or add (0)
+     - the row's bank, and load (1) or add (0), one cycle after its read
    * - ``row_anchor``
      - in
      - 8
-     - C3: the anchor of the row's bag
+     - the anchor of the row's bag, one cycle after its read
    * - ``hold``
      - in
      - 1
@@ -647,7 +647,7 @@ All ports are synchronous to ``clk``, and ``rst_n`` is the top's synchronous cor
    * - ``drain_valid``, ``drain_bank``
      - in
      - 1
-     - normalize one group of a bank
+     - request the normalization of one group of a bank
    * - ``drain_group``
      - in
      - 2
@@ -665,24 +665,63 @@ All ports are synchronous to ``clk``, and ``rst_n`` is the top's synchronous cor
      - 1, 4, 4
      - scan chains (``scan_out`` is tied low in the RTL and connected by scan insertion)
 
-Cycle numbers count from the C2 cycle ``t`` of a row:
+Every input except ``hold`` ends in a register at the column boundary or in the staging
+registers. The table gives the cycles of a row read in the top's C2 cycle ``t`` and of a
+drain request in cycle ``D``.
 
-* In ``t`` the column sees ``access_read`` with set and way. The mantissa pair ``way[1]``
-  (address ``{way[0], set}``) and the exponent macro (address ``set``) are clocked at the
-  end of ``t``.
-* In ``t + 1`` (C3) ``row_bank``, ``row_first`` and ``row_anchor`` are valid, and the C3
-  register captures the row at the end of the cycle.
-* In ``t + 2`` (C4) the 32 shifts are made, and in ``t + 3`` (C5) the row is loaded or added
-  into bank ``row_bank``.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Cycle
+     - At the column pins
+     - Inside the column
+   * - ``t`` (C2)
+     - ``access_read`` (or ``access_write``) with ``access_set`` and ``access_way``
+     - The access register captures them at the end of ``t``.
+   * - ``t + 1``
+     - ``row_bank``, ``row_first`` and ``row_anchor`` of the row
+     - The access register drives the mantissa pair ``way[1]`` at address
+       ``{way[0], set}`` and the exponent macro at address ``set``, which are clocked at the
+       end of ``t + 1``. The row's attributes are registered.
+   * - ``t + 2`` (C3)
+     -
+     - The C3 register captures the macro outputs, the way's exponent and the attributes
+       at the end of the cycle.
+   * - ``t + 3`` (C4)
+     -
+     - The 32 shifts are made and registered.
+   * - ``t + 4`` (C5)
+     -
+     - The row is loaded or added into bank ``row_bank`` at the end of the cycle.
+   * - ``D``
+     - ``drain_valid`` with ``drain_bank``, ``drain_group`` and ``drain_anchor``
+     - The drain register captures them at the end of ``D``.
+   * - ``D + 1``
+     -
+     - The group's sums are read as they are in ``D + 1``, before any add at the end of
+       ``D + 1``, and the first normalizer stage runs.
+   * - ``D + 2``
+     -
+     - The second normalizer stage runs, and the result register takes the group's lanes
+       at the end of the cycle.
+   * - ``D + 3``
+     - ``result_data`` shows the group's lanes
+     - The other lanes keep their values.
+
+The top and the column keep these rules:
+
 * In a cycle with ``hold`` high the C3 and C4 registers keep their data and valid bits and
   no bank is written. The top never sets ``access_read`` in the cycle before a cycle with
-  ``hold`` high.
+  ``hold`` high. A row read two cycles before a hold cycle reaches the macro outputs while
+  C3 is held, and the column keeps it in a one-entry skid register until C3 takes it when
+  the hold ends.
 * A beat with ``fill_beat`` equal to ``column_index`` is captured into the mantissa staging
   register (lane l is byte l), and beat 4 gives byte ``column_index`` to the exponent
-  staging register. ``access_write`` writes the staged lanes into the pair ``way[1]`` at
-  ``{way[0], set}`` and the staged exponent into byte ``way`` of word ``set``. The top keeps
-  the staging stable from beat 4 until the commit, and ``access_read`` and ``access_write``
-  are never high together.
-* ``drain_valid`` in cycle D reads the bank's sums as they are in D, before any add at the
-  end of D, and the group's lanes appear on ``result_data`` from cycle D + 2. The other
-  lanes keep their values.
+  staging register. ``access_write`` in cycle ``t`` writes the staged lanes into the pair
+  ``way[1]`` at ``{way[0], set}`` and the staged exponent into byte ``way`` of word ``set``
+  at the end of ``t + 1``. The top keeps the staging stable from beat 4 until then, and
+  ``access_read`` and ``access_write`` are never high together.
+* A first row of a bag may be loaded into a bank in cycle ``h`` when the last drain request
+  of the bank's previous bag was made in ``h - 1`` or earlier, because that request's read,
+  in ``h`` at the latest, comes before the load at the end of ``h``.

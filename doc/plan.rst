@@ -53,12 +53,14 @@ C0 to C2, tags, miss table, replay queue, invalidation walk and flush) and
 ``erc_bag_control`` (banks, drain and result stream).
 
 The normalizer width ``NORM_LANES`` is a parameter of ``erc_column`` set once in
-``erc_pkg`` and not overridden at an instance. Only 8 and 16 keep the hit rate, because a
-bag of four lookups must drain in four cycles. The first synthesis counts, without the
-buffers that placement removes, give about 26,200 cells a column at 8 lanes and 28,800 at
-16, and about 19,200 for the top's own logic. That makes about 124,000 cells at 8 lanes and
-134,000 at 16, so 8 lanes comes nearest the planned 117,000, and ``NORM_LANES`` is 8. The
-placed count replaces these figures once the flow reaches placement.
+``erc_pkg`` and not overridden at an instance. It is 8. Only 8 and 16 keep the hit rate,
+because a bag of four lookups must drain in four cycles, and 8 is the smaller of the two.
+The column synthesis run gives 26,091 cells at 8 lanes and 30,878 at 16, so 16 lanes would
+add about 4,800 cells to each column while the placed total already lies above the planned
+117,000 cells (see Floorplan). At 16 lanes the drain request would also leave bag control
+through logic from ``m_axis_tready`` in the same cycle (see Bags, banks and drain), and
+that input arrives 380 ps after the edge, later than the 300 ps budget of the column's
+drain pins.
 
 Number format
 =============
@@ -200,51 +202,76 @@ gives ``E = -6`` and a result of +0.
 Lookup pipeline
 ===============
 
-A lookup moves through six stages from the port to its bank, so it is added in the sixth
-cycle counted from its acceptance, one inside the limit of seven that the specification
-sets.
+A lookup accepted in cycle A reaches C2 in cycle A + 2 and is added into its bank at the
+end of cycle A + 6. The add is therefore six cycles after acceptance, within the
+specification's limit of seven cycles from port to accumulator. The cycle between C2 and C3
+is taken by a register at the column boundary on the access path (see Stage C2 under
+Timing budgets for the reason).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 78
+   :widths: 12 8 14 66
 
    * - Stage
+     - Cycle
      - Where
      - Work
    * - C0
+     - A
      - top
      - Register the accepted lookup with its table's base and, for the first lookup of a
        bag, its anchor.
    * - C1
+     - A + 1
      - top
      - Form the set index, drive the read address of the tag macros, compare the key with
        the miss table. A lookup that does not get the next C2 slot waits here in a hold
        register.
    * - C2
-     - top, then columns
-     - Compare four tags, choose the way, drive set and way to the mantissa and exponent
-       macros of all four columns.
+     - A + 2
+     - top
+     - Compare four tags, choose the way, drive the read or write with its set and way to
+       the access pins of all four columns.
+   * - Access
+     - A + 3
+     - column
+     - The access register at the column boundary drives the mantissa and exponent macros,
+       which are clocked at the end of the cycle.
    * - C3
+     - A + 4
      - column
      - Register the 256 mantissa bits and the shift that the way's exponent and the row's
        anchor give.
    * - C4
+     - A + 5
      - column
      - Shift the 32 mantissas to the anchor (32-bit two's complement).
    * - C5
+     - A + 6
      - column
      - Load or add into the sums of the bag's bank.
 
 The set index is defined in the interface document, and the tag holds the valid bit, the
 table and ``row[31:7]``. Two tags of 30 bits share one 64-bit word of a tag macro, so
-the two macros hold the four ways. The spare cycle is kept for a register on the address
-path at the column boundary, if placed timing needs it.
+the two macros hold the four ways.
 
 Each mantissa macro holds 16 lanes of two ways. Macro ``q = {way[1], lane half}`` holds
 lanes 0 to 15 (half 0) or 16 to 31 (half 1) of ways ``{way[1], 0}`` and ``{way[1], 1}``,
 at address ``{way[0], set}``, with lane ``j`` in bits ``8*(j mod 16)`` upward. A read
 enables the two macros of one pair. The exponent macro holds the four ways' exponents of a
 set in bytes 0 to 3 of the set's word, and bits 63:32 are unused.
+
+Bag control drives a row's bank, load flag and anchor (``row_bank``, ``row_first``,
+``row_anchor``) in the cycle after its C2, and the column registers them in the access
+cycle beside the macro read. A fill commit at C2 writes the macros at the end of the access
+cycle from the staging registers, which stay stable until then because the next fill beat
+reaches them one cycle later at the earliest.
+
+The input ``hold`` stops C3 and C4 and the bank write for one cycle. The top never reads at
+C2 in the cycle before a hold cycle, but a row read two cycles before a hold cycle leaves
+the macros while C3 is held full. The column takes that row into a one-entry skid register
+(mantissas, shift and attributes) and passes it to C3 when the hold ends, so no row is lost
+and the order of rows is kept.
 
 Misses, fills and replay
 ========================
@@ -258,8 +285,9 @@ entry number and the bank.
 
 All reads use one ID, so fills return in order and their beats never interleave. Each
 column captures its mantissa beat and its byte of the exponent beat into a staging
-register. After the fifth beat the fill takes one C2 slot, in which all columns write
-their staged blocks into their macros and no lookup reads them. ``m_axi_rready`` is held low
+register. After the fifth beat the fill takes one C2 slot, in which no lookup reads, and
+all columns write their staged blocks into their macros from the access register one cycle
+later. ``m_axi_rready`` is held low
 from the last beat until that slot has passed. The replays of the entry then enter at C2
 with its set and way, without another tag probe. A C2 slot goes to a fill commit first,
 then to a replay, then to a new lookup. The slot after a commit always goes to a replay,
@@ -300,12 +328,15 @@ still wait for a replay. A bag is complete when its last lookup has passed C2 an
 count is zero. Bags drain and leave in the order in which they arrived.
 
 A new bag may take a bank once the bag before it in that bank is complete, which for a bag
-of hits is three cycles before its last add. The drain starts in the cycle after the last
-add. It reads one group of ``NORM_LANES`` lanes per cycle, and a group is issued only when
-the result slots that it overwrites have been sent. The first row of the new bag is held
-at C4 only while the bank is still draining, which depends on ``m_axis_tready`` alone. A
-drain read in cycle D sees the sums before any add at the end of D, so the new bag's first
-load may happen in the cycle of the last drain read.
+of hits is four cycles before its last add. The drain asks for one group of
+``NORM_LANES`` lanes per cycle, starting in the cycle of the last add, and a group is
+asked for only when the result slots that it overwrites have been sent (a beat sent in the
+same cycle counts). The column registers each drain request at its boundary, as it does
+the access. A group requested in cycle D is read from the bank in D + 1 and its lanes are
+on ``result_data`` from D + 3. The read in D + 1 sees the sums before any add at the end
+of D + 1, so the first row of the next bag in that bank may load it in the cycle after the
+last request. That row is held at C4 only while the bank is still draining, which depends
+on ``m_axis_tready`` alone.
 
 You can follow bags of four hits in the table below, with ``NORM_LANES = 8`` and the
 stream always ready. Cycle 0 is the acceptance of the first lookup, and the entries are
@@ -319,56 +350,73 @@ ranges of cycles.
      - Accepted (C0)
      - C2
      - Adds (C5)
-     - Drain reads
+     - Drain requests
+     - Bank reads
      - Stream beats
    * - 0
      - 0
      - 0-3
      - 2-5
-     - 5-8
+     - 6-9
      - 9-12
-     - 11-14
+     - 10-13
+     - 12-15
    * - 1
      - 1
      - 4-7
      - 6-9
-     - 9-12
+     - 10-13
      - 13-16
-     - 15-18
+     - 14-17
+     - 16-19
    * - 2
      - 0
      - 8-11
      - 10-13
-     - 13-16
+     - 14-17
      - 17-20
-     - 19-22
+     - 18-21
+     - 20-23
 
-Bag 0 is complete once its last lookup passes C2 in cycle 5, so bag 2 may take bank 0
-from cycle 6. Its first add in cycle 13 comes after the last drain read of bank 0 in cycle
-12, so nothing is held, the port accepts a lookup every cycle and the stream sends a beat
-every cycle from cycle 11. With bags of three lookups the drain of four cycles per bag
-limits the rate to 0.75 rows a cycle, which the specification allows for bags shorter than
-32 / ``NORM_LANES``.
+Bag 0 is complete once its last lookup passes C2 in cycle 5, and bag 2 may take bank 0
+from cycle 7. Its first row loads bank 0 in cycle 14, one cycle after the last read of
+bag 0, so nothing is held, the port accepts a lookup every cycle and the stream sends a
+beat every cycle from cycle 12. Group ``g`` of a bag is decided in the cycle in which beat
+``g`` of the bag before it is sent, and bag control requests it from a register in the
+next cycle. At 8 lanes the bank has one cycle to spare and the result slots none.
+
+With ``NORM_LANES = 16`` a group covers two beats, and each request is made in the cycle
+in which the second of those beats of the previous bag is sent (cycles 13 and 15 for bag
+1). Here ``drain_valid`` is decided in that cycle, from ``m_axis_tready``, and not
+registered in bag control. A registered request would put the lanes on ``result_data`` one
+cycle after their beat is due, and a bag of four would then take five cycles (0.8 rows a
+cycle).
+
+With bags of three lookups the drain of four cycles per bag limits the rate to 0.75 rows a
+cycle, which the specification allows for bags shorter than 32 / ``NORM_LANES``.
 
 Two bags of one bank can need their own anchors at once (the first rows of bag 2 are
 shifted while the last group of bag 0 is normalized). Each row therefore carries its bag's
-anchor from C2 through C4 (``row_anchor``). When a drain starts, the bag's number, anchor
-and error flag are copied into drain registers, which supply ``drain_anchor`` and
-``tuser`` for its four beats, so the bank's registers are free for the next bag.
+anchor from the access cycle through C4 (``row_anchor``). When a drain starts, the bag's
+number, anchor and error flag are copied into drain registers, which supply
+``drain_anchor`` and ``tuser`` for its four beats, so the bank's registers are free for the
+next bag.
 
 Timing budgets
 ==============
 
-The figures here are estimates made by hand before placement. The macro figures rest on
-the kit's typical-only Liberty models of the fake macros (218 ps clock to output, 50 ps
-setup), which timing derates by 10%, so the budgets that contain them are estimates.
-Cell delays are taken at SS with LVT cells.
+The budgets below were first set by hand and then checked in the synthesis and placement
+runs named with each figure. Every figure from a placement run is an estimate, because the
+runs use placement parasitics and an ideal clock, and the macros have only the kit's
+typical Liberty models (218 ps clock to output, 50 ps setup), which timing derates by 10%.
+Cell delays are at SS.
 
 Stage C2
 --------
 
-C2 is the tightest stage. The way leaves the tag compare and must reach the address pins of
-16 mantissa macros spread over four columns within one cycle.
+C2 is the tightest stage of the top. The way leaves the tag compare and must reach all four
+columns. The first budget gave the whole path from the tag macro to the mantissa macros
+one cycle, split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +456,36 @@ C2 is the tightest stage. The way leaves the tag compare and must reach the addr
      - 120
      - 116
 
-That leaves 116 ps (about 122 ps after derating) at SS with LVT cells on the compare and
-the way select, and SLVT is kept for the few paths that need it. If placed timing takes the
-margin, the spare pipeline cycle adds a register at the column boundary.
+That split left 116 ps of margin, but it assumed 120 ps inside the column, and placement
+did not bear this out. The address pins of the upper macro pair stand about 130 um north
+of the column's pins, and the way also drives a decode to the write-mask pins of the
+exponent macro. The
+column's views therefore asked for 204 to 320 ps of setup at the access pins against the
+215 ps that an arrival of 700 ps leaves, and the top missed C2 at its column pins.
+
+The spare cycle of the pipeline was used to fix this. The column registers
+``access_read``, ``access_write``, ``access_set`` and ``access_way`` in its south band and
+drives the macros from that register in the next cycle. The column's path from its access
+pins is then a short wire to a flop, and the top keeps the cycle up to the column pin for
+its tag compare and way select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure at SS
+     - Without the access register
+     - With the access register
+   * - Setup asked at the column's access pins
+     - 204 to 320 ps (column placement, run of 23:18)
+     - 55 to 103 ps (column placement, run of 00:07)
+   * - Worst C2 slack at the column pins, in the top
+     - -50.0 ps (top placement, run of 00:07)
+     - +1.8 ps (top placement, run of 00:20)
+
+The worst C2 path now ends at ``access_read`` of column 3, which waits for the hit, the
+merge flag and the replay flag. The 29-bit tag compare was mapped as a chain of seven gate
+levels (top placement, run of 00:07), so a balanced compare is the first thing to change if that margin shrinks.
 
 Other stages
 ------------
@@ -431,6 +506,9 @@ Other stages
    * - C1
      - set index and tag macro read address, 16-entry key compare
      - 943 - 28 - 55 = 860 ps to the macro
+   * - Access
+     - access register to the macro address, enable and write-mask pins
+     - 943 - 28 - 55 = 860 ps
    * - C3
      - mantissa macro output (240 ps), exponent byte select, shift amount
      - about 620 ps after the macro
@@ -441,7 +519,8 @@ Other stages
      - 32-bit saturating add with load, a one-cycle loop that is never pipelined
      - one cycle
    * - Drain
-     - bank group select in cycle D, sign, leading one, shift, rounding in D + 1
+     - request registered at the column boundary in D, group select, magnitude and
+       leading one in D + 1, shift, rounding and exponent in D + 2
      - one cycle each
    * - Fill bus
      - R beat register at the port to the staging registers of all four columns
@@ -456,56 +535,81 @@ Other stages
      - port registers on ``lite_clk``
      - 1886 - 850 - 28 = 1008 ps
 
-The first timed synthesis of ``erc_column`` (``flow/lib/synth.tcl`` at SS, ideal clock, no
-wires, the port budgets below) met the C5 loop only with SLVT cells allowed, and missed the
-first drain stage (group select and negation after the 300 ps arrival of ``drain_bank``
-and ``drain_group``) by 148 ps. That stage is not closed yet.
+The first stage of the normalizer did not fit one cycle while it took ``drain_bank`` and
+``drain_group`` straight from the column pins. It selects a group from 2,048 bits of sums,
+forms the magnitude with a 32-bit increment and finds the leading one. The column stage
+estimate (synthesis, ideal clock, no wires) put it at -198 ps, and the column's views asked
+for 754 ps of setup at ``drain_bank`` (column views, run of 23:50) against the 615 ps that
+an arrival of 300 ps leaves. The column therefore registers ``drain_valid``,
+``drain_bank``, ``drain_group`` and ``drain_anchor`` at its boundary, which moves the bank
+read to D + 1 and the lanes to D + 3. The same estimate then gives the stage +3.8 ps.
+
+.. list-table:: Column placement, run of 01:08 (``NORM_LANES = 8``, access and drain registers)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Result at SS
+     - Value
+   * - Worst setup slack, total negative slack
+     - -2.1 ps, -13.9 ps
+   * - Failing endpoints
+     - 24 (21 in the C5 loop, 3 in the first normalizer stage at -0.6 ps at worst)
+   * - SLVT share of cells
+     - 8.4%
 
 Column port budgets
 -------------------
 
 The column is hardened, so its ports carry budgets that split each path between the top
-and the column. Times count from the mean clock arrival at the registers. A budget given as
-an arrival is the latest time at which the signal reaches the column pin, and the column
-must meet setup with the rest of the cycle.
+and the column. Times count from the mean clock arrival at the registers. An input budget
+is the latest arrival at the column pin, and the column meets setup in the rest of the
+cycle less 28 ps of uncertainty. An output budget is the time that the top needs after the
+column pin, before the next edge. Every input of the column except ``hold`` ends in a
+register at the boundary or in the staging registers.
 
 .. list-table::
    :header-rows: 1
    :widths: 38 17 45
 
    * - Ports
-     - Arrival
+     - Budget
      - Inside the column
    * - ``access_read``, ``access_write``, ``access_set``, ``access_way``
-     - 700 ps
-     - 160 ps to the macro pins, after 28 ps uncertainty and 55 ps macro setup
-   * - ``row_bank``, ``row_first``, ``row_anchor``, ``hold``
-     - 300 ps
-     - 615 ps to the C3 and C4 registers and their clock gates
+     - arrival 700 ps
+     - 215 ps to the access register
+   * - ``hold``
+     - arrival 200 ps
+     - 715 ps to the enables of the C3, C4, skid and bank clock gates
+   * - ``row_bank``, ``row_first``, ``row_anchor``
+     - arrival 300 ps
+     - 615 ps to their registers
    * - ``fill_valid``, ``fill_beat``, ``fill_data``
-     - 300 ps
+     - arrival 300 ps
      - 615 ps to the staging registers
    * - ``drain_valid``, ``drain_bank``, ``drain_group``, ``drain_anchor``
-     - 300 ps
-     - 615 ps to the normalizer stage register
-   * - ``rst_n``, ``column_index``
-     - 300 ps
+     - arrival 300 ps
+     - 615 ps to the drain register
+   * - ``rst_n``, ``column_index``, ``scan_en``, ``scan_in``
+     - arrival 300 ps
      - 615 ps
    * - ``result_data`` (output)
-     - 250 ps
-     - The top has the remaining 285 ps of the stream's 535 ps for the beat multiplexer
-       and the wire to the pin below.
-   * - ``scan_in``, ``scan_out``, ``scan_en`` in shift mode
-     - 3 ns
-     - at 10 ns
+     - 480 ps before the edge
+     - 435 ps from the result register to the pin, which leaves the top 100 ps for the
+       beat multiplexer and the wire to ``m_axis_tdata``
+   * - ``scan_out`` (output)
+     - 300 ps before the edge
+     - 615 ps
+   * - every port in shift mode
+     - 3 ns at 10 ns
+     -
 
-The access arrival of 700 ps leaves the top 103 ps over its estimate of 597 ps (240 ps,
-and 340 ps that derate to 357 ps) and the column 34 ps over its 126 ps. The column's
-timing views made from its first global placement (before clock-tree synthesis, with the
-typical-only macro models) need 174 to 185 ps from the access pins to the macro clock edge
-at SS, within the 215 ps that the arrival leaves. The other
-inputs come from registers in the top, whose clock to output and wire of up to 150 um fit
-in 300 ps.
+The top is repaired against the setup times in the column's views, not against these
+budgets. In the top placement run of 00:20 the latest arrivals at the column pins were
+810.6 ps on the access pins, 240.0 ps on ``hold``, 301.3 ps on the row pins, 353.1 ps on
+the drain pins, 384.3 ps on the fill pins and 417.3 ps on ``rst_n``, each above its budget.
+They hold only while the column keeps the slack that its view shows, so the column budgets
+are confirmed only by flat timing, which has not been run. The worst endpoint of that run
+was ``m_axis_tdata[135]`` at -54.6 ps, on the 100 ps that the result path leaves the top.
 
 Clocks, resets and modes
 ========================
@@ -567,93 +671,152 @@ Each column is a tall partition. The four mantissa macros (16.72 um by 84 um) st
 rows of two. In each row the left macro is placed ``S`` and the right one ``FS``, so their
 pins face a lane channel between them and their address pins are at the south end. Lanes
 0 to 15 sit in the lower channel and lanes 16 to 31 in the upper one. The exponent macro
-(8.36 um by 33.6 um) sits in the lower channel. A band along the south edge holds the fill
-staging, the normalizer and the result register, and all signal pins of the column are on
-its south edge. Columns route on M1 to M6, with their supply pins on M6 straps.
+(8.36 um by 33.6 um) sits at the foot of the lower channel. A band along the south edge
+holds the access and drain registers, the fill staging, the normalizer and the result
+register, and all signal pins of the column are on its south edge. Columns route on M1 to
+M6, with their supply pins on M6 straps.
 
 Utilization is standard-cell area, taps included, over the core area that macros do not
 cover, measured after scan insertion at the floorplan. The width of a column is fixed at
-64 um by the die and its channels, so the height follows from the cell area. The first
-floorplan run of ``erc_column`` (``NORM_LANES = 8``, after scan insertion and taps) gave
-these figures:
+64 um by the die and its channels, so the height follows from the cell area at the start
+utilization of 52%.
 
-.. list-table::
+.. list-table:: Column floorplan, run of 01:01 (``NORM_LANES = 8``)
    :header-rows: 1
    :widths: 70 30
 
    * - Item
      - Value
    * - Cells after scan insertion, taps included
-     - 30,559 cells, 3,987 um2
+     - 28,374 cells, 3,962 um2
    * - Four mantissa macros and one exponent macro (LEF outlines)
      - 5,899 um2
    * - Core, inside a 0.54 um margin
-     - 62.92 um by 216.54 um (13,623 um2)
+     - 62.92 um by 215.73 um (13,572 um2)
    * - Utilization of the core outside the macros
      - 51.6%
    * - Outline
-     - 64.00 um by 217.62 um
+     - 64.00 um by 216.81 um
    * - Lane channel between the macros
      - 29.5 um
    * - South band below the lower macro row
-     - 48 um
+     - 46 um
 
-The two macro rows take 168 um of the height, and the rest is the south band. The 819
-signal pins stand 0.077 um apart on M3 and M5 along the south edge. Lane ``l``'s fill byte
-and its result half-word sit side by side, and the lanes run 0, 8, 16, 24, 1, 9 and so on,
-so the four lanes that feed one output of the top's beat multiplexer are neighbours. These
-figures come from a floorplan before placement, so clock-tree and hold buffers still have
-to fit in the same free area.
+The height of 183 um first estimated for the column does not hold, because it rested on
+an estimate of the cell area. At that height the core outside the macros is 5,548 um2, which holds about
+2,880 um2 of cells at 52%. The floorplan run needs 3,962 um2 with taps, about 37% more,
+although the synthesized count of 26,091 cells is close to the estimate of 26,000 behind
+the cell limit,
+so the cells are larger on average than the estimate assumed. At 183 um they would fill
+71% of the free core.
+
+The 819 signal pins stand 0.077 um apart on M3 and M5 along the south edge. Lane ``l``'s
+fill byte and its result half-word sit side by side, and the lanes run 0, 8, 16, 24, 1, 9
+and so on, so the four lanes that feed one output of the top's beat multiplexer are
+neighbours.
+
+After placement (column placement, run of 01:08) the column holds 28,372 cells and 2,288
+taps and endcaps, 4,229 um2 of cell area and 55.1% of the free core. Clock-tree and hold
+buffers still have to fit in the same area.
 
 Top
 ---
 
 The four columns are placed side by side, west to east, over a strip along the south edge.
-The first floorplan run of ``erc_top`` derives each figure from the column's outline:
+The top's floorplan script derives each figure from the column's outline.
 
-.. list-table::
+.. list-table:: Top floorplan, run of 00:12
    :header-rows: 1
-   :widths: 40 25 35
+   :widths: 30 25 45
 
    * - Item
      - Value
      - Reason
    * - Column pitch and channel
      - 74.304 um, 10.304 um
-     - a multiple of 0.432 um, so that column pins land on the top's M3 and M5 tracks
+     - The pitch is a multiple of 0.432 um, the least common multiple of the site width
+       (0.054 um) and the M3 and M5 track pitches (0.036 um and 0.048 um), so column pins
+       land on the top's tracks. A 10 um channel rounds up to 10.304 um.
    * - Side margins
      - 6.48 um
-     - brings the width to about 300 um
+     - 15 steps of 0.432 um, which bring the width to about 300 um
    * - Strip height
      - 22.14 um
-     - 80 rows and the core margin
+     - 80 rows of 0.27 um and the 0.54 um core margin
    * - Die
-     - 299.872 um by 240.30 um
-     - strip, column (217.62 um) and margin
+     - 299.872 um by 239.49 um
+     - width 2 x 6.48 + 4 x 64 + 3 x 10.304 um, height strip, column (216.81 um) and
+       core margin
    * - Column origins (x)
      - 6.480, 80.784, 155.088, 229.392 um
      - at y = 22.14 um, unrotated
+   * - Tag and replay-queue macros
+     - ``R90``, 33.6 um by 8.36 um, at y = 10.80 um
+     - Upright they are 33.6 um tall and do not fit in the strip. Turned, their pin edge
+       faces south toward the lookup logic and the pins.
+   * - Macro x
+     - replay queue 79.704 um, tags 115.560 and 150.984 um
+     - The tags meet under the middle of the channel between columns 1 and 2, and the
+       replay queue stands west of them, nearer the lookup pins. Each is stepped east by
+       up to six sites so that its pins sit on M5 tracks.
+   * - Rows
+     - up to 54.0 um above the strip (200 rows), 603 rows removed
+     - keeps the top's cells in the strip and the feet of the channels
 
-The channels stay within the specification's 12 um. The two tag macros and the
-replay-queue macro are turned by 90 degrees (33.6 um wide, 8.36 um high), because upright
-they do not fit in the strip, and their pin edge then faces south toward the lookup logic
-and the pins. The two tag macros meet under the middle of the channel between columns 1
-and 2 (x = 149.9 um), and the replay-queue macro stands west of them, nearer the lookup
-pins. The miss table, the C0 to C2 pipeline and the fill master sit around them, with the
-lookup, AR and R pins below. The fill bus runs east and west from there along the strip.
-Each column's 128 ``tdata`` pins and its beat multiplexer sit directly below that column.
-The pin order is given in the interface document, and the pins alternate between M3 and M5.
+The channels stay within the specification's 12 um. The rows stop 54 um above the strip
+because of the first top placement (top placement, run of 23:18). With rows up to the top
+of the die, global placement spread the top's cells about 217 um up the channels and the
+side margins. Nets between channels then crossed the columns, and their repair buffers
+landed over the columns, more than the 27 um that detailed placement may move a cell from
+any row, so legalization failed. The remaining rows give about 6,874 um2 outside the macros and halos, so the top
+places at a density of 0.55.
 
-The first synthesis of the top (columns as black boxes, LVT and SLVT at SS) gave 3,587
-flops and 21,643 cells of its own, of which 2,488 buffers are removed before placement.
-After scan insertion and taps the floorplan holds 3,318 um2 of cells, 22.2% of the core
-outside the columns and macros, so the strip and the channels have room for the buffers
-of the fill bus and the clock tree. The top routes on M1 to M7 and can cross the columns
-only on M7. About 3,000 signal bits leave the strip toward the columns (the 256-bit fill bus
-to each of four columns and four 512-bit result buses). Only the fill bus and the control
-run along the strip, on the horizontal layers M2, M4 and M6, which give about 1,400 tracks
+The miss table, the C0 to C2 pipeline and the fill master sit around the tag and replay
+macros, with the lookup, AR and R pins below. The fill bus runs east and west from there
+along the strip. Each column's 128 ``tdata`` pins and its beat multiplexer sit directly
+below that column. The pin order is given in the interface document, and the pins
+alternate between M3 and M5. The top routes on M1 to M7 and can cross the columns only on
+M7. About 3,000 signal bits leave the strip toward the columns (the 256-bit fill bus to
+each of four columns and four 512-bit result buses). Only the fill bus and the control run
+along the strip, on the horizontal layers M2, M4 and M6, which give about 1,400 tracks
 across its height. Each column's result bits drop straight down through its beat
 multiplexer to the pins below it.
+
+Cell counts
+-----------
+
+The counts below are without taps and endcaps, before clock-tree and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Item
+     - Run
+     - Cells
+   * - One column, ``NORM_LANES = 8``, synthesized (5 macros included)
+     - column synthesis, run of 01:01
+     - 26,091
+   * - One column, ``NORM_LANES = 16``, synthesized
+     - column synthesis, run of 01:09
+     - 30,878
+   * - One column, ``NORM_LANES = 8``, placed
+     - column placement, run of 01:08
+     - 28,372
+   * - Top's own logic, synthesized (3,572 flops)
+     - top synthesis, run of 00:11
+     - 21,192
+   * - Top's own logic, placed
+     - top placement, run of 00:20
+     - 23,389
+   * - Four placed columns and the placed top
+     -
+     - 136,877
+
+The placed total is about 17% above the planned 117,000 cells, so ``NORM_LANES`` stays at
+8. Each level is within its limit, the columns at 28,372 of 52,000 and the top at 23,389
+of 26,000. With its 2,633 taps and endcaps the top holds 26,022 instances, so its limit
+holds only if taps and endcaps are not counted.
 
 Power
 =====
@@ -702,8 +865,9 @@ Budgets and limits
      - 52%, at most 25% of cells, under 10% of cell area
      - project scripts
 
-The cell limits stand at twice each level's estimate. ``NORM_LANES``, not the limit,
-brings the placed total nearest the planned 117,000 cells.
+The cell limits stand at twice each level's estimate. ``NORM_LANES`` is held at the smallest
+value that keeps the hit rate, because the placed total already lies above the planned
+117,000 cells (see Cell counts under Floorplan).
 
 The change order (10 ps hold uncertainty, 110 ps on data nets) is designed in now. Hold
 inside a column reads 4 to 6 ps worse in flat timing than in the column alone, and the
