@@ -16,7 +16,9 @@ proc read_constraints {mode} {
   }
 }
 
-# Tell whether a pin or port is driven only by tie cells
+# Tell whether a pin or port is driven by a tie cell
+# Port and repair buffers may stand between the tie cell and the endpoint, so the driver is
+# followed back through buffers and inverters.
 proc tied_endpoint {name} {
   set pins [get_pins -quiet $name]
   set ports [get_ports -quiet $name]
@@ -27,16 +29,22 @@ proc tied_endpoint {name} {
   } else {
     return 0
   }
-  set drivers [get_pins -quiet -of_objects $nets -filter "direction==output"]
-  if {[llength $drivers] == 0} {
-    return 0
-  }
-  foreach driver $drivers {
-    if {![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set drivers [get_pins -quiet -of_objects $nets -filter "direction==output"]
+    if {[llength $drivers] != 1} {
       return 0
     }
+    set cell [get_cells -of_objects $drivers]
+    set master [get_property $cell ref_name]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction==input"]]
   }
-  return 1
+  return 0
 }
 
 # Stop on an unconstrained endpoint or an unclocked register

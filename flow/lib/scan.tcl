@@ -70,7 +70,7 @@ proc order_scan_chains {count} {
 }
 
 # Stitch each chain from its scan input port to its scan output port
-# The RTL ties the scan outputs low, so the tie cell and the buffers that drove them are removed.
+# The RTL ties the scan outputs low, so the tie cell and the buffers that drove only them are removed.
 proc stitch_scan_chains {count first in_pattern out_pattern} {
   set block [ord::get_db_block]
   set chains [order_scan_chains $count]
@@ -86,11 +86,23 @@ proc stitch_scan_chains {count first in_pattern out_pattern} {
     set out_net [$out_port getNet]
 
     # Free the scan output from its tie
+    # Synthesis shares one tie net among all constant loads, so where the net holds other
+    # loads only the port leaves it, and the tie cell stays for them.
+    set other_loads [expr {[llength [$out_net getBTerms]] - 1}]
     foreach iterm [$out_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        $iterm disconnect
-        remove_dangling_driver $driver
+      if {[$iterm isInputSignal]} {
+        incr other_loads
+      }
+    }
+    if {$other_loads > 0} {
+      $out_port disconnect
+    } else {
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          $iterm disconnect
+          remove_dangling_driver $driver
+        }
       }
     }
 
