@@ -421,6 +421,22 @@ changing rows of such a table in memory. Until the walk ends, lookups can be ser
 rows fetched under the old base. A change of an ANCHOR needs no flush. A control reset
 alone starts a flush by itself when it ends.
 
+Replacement
+===========
+
+A miss takes, in its set, the lowest-numbered way that is invalid and not held by an
+outstanding fill or pending replay. If every way is valid or held, the way comes from three
+pseudo-LRU bits per set, which a core reset clears. Bit 0 names the pair of ways (0 and 1, or
+2 and 3) to replace from, bit 1 the way within ways 0 and 1, and bit 2 the way within ways 2
+and 3. A pair whose two ways are held is passed over for the other pair, and a held way for
+the other way of its pair. Every hit and every allocation then points the bits on its way's
+path away from that way: bit 0 to the other pair, and the pair's own bit to the other way of
+the pair. A flush leaves the bits as they are.
+
+As an example, after a core reset four cold keys of one set take ways 0, 1, 2 and 3 in turn
+and leave the bits at 0. A hit on way 1 then sets bit 0 to 1 and bit 1 to 0, so the next miss
+in that set replaces way 2.
+
 Requests that meet
 ==================
 
@@ -448,9 +464,9 @@ that it allows.
      - It misses, allocates a new entry and issues a new read. Only the new entry takes
        merges from then on.
    * - Lookups of different keys in one set
-     - Each miss takes a way that no outstanding fill or pending replay holds. Which way is
-       replaced is free, so with more than four keys in a set the split between hits and
-       misses is not predicted. Results do not depend on it.
+     - Each miss takes a way that no outstanding fill or pending replay holds, chosen by the
+       replacement rule below. Results do not depend on the choice, but the split between
+       hits and misses does.
    * - A lookup that matches no outstanding fill while all four ways of its set are held
      - It waits, and the lookups behind it wait too (``lkp_ready`` falls when the pipeline
        fills), until a replay releases a way. This holds also for a lookup that would hit a
