@@ -6,7 +6,12 @@ The plan was reviewed before any design work by working concrete cases through i
 hand. Nothing was simulated in either review. The first review found the faults 1 to 12,
 and the plan was fixed as shown. A second review of the changed plan found the cases R2-1
 to R2-5. The cases P-1 and P-2 are architecture changes that placement runs of the design
-forced later. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
+forced later.
+
+The architecture changes were then reviewed by a reviewer with no part in the design, who
+read only the requirements, the plan and the interface, worked cases by hand and ran
+nothing. That review found the cases R3-1 to R3-6. In each of them the RTL already behaved
+correctly, and only the plan or the interface was wrong, so only the documents changed. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
 it measures.
 
 .. list-table::
@@ -174,3 +179,60 @@ it measures.
        counts that latency.
      - column placement (worst slack -2.1 ps, first normalizer stage -0.6 ps, run of
        01:08)
+   * - R3-1
+     - The plan kept a bag's number, anchor and error flag in its bank's registers until its
+       drain started, while a new bag may take the bank once the previous one is complete.
+       With ``m_axis_tready`` low for a while, bags 3 and 4 take banks whose bags 1 and 2
+       are complete but undrained, and bags 1 and 2 then leave with the number, flag and
+       anchor of bags 3 and 4.
+     - serious
+     - No RTL change. Bag control already keeps four bag records in bag order, and a new
+       bag needs a free record as well as a complete previous bag. The drain reads the head
+       record, and a first row into a bank that has not finished draining is held at C4.
+       The plan was corrected.
+     - ``test=backpressure``, ``test=anchors``
+   * - R3-2
+     - The drain registers, loaded when a drain starts, supplied both ``drain_anchor`` and
+       ``tuser``. At full rate the next bag's drain starts while beats 1 to 3 of the bag
+       before it are still on the port, so those beats carried the next bag's number and
+       flag.
+     - serious
+     - No RTL change. The result stream already keeps ``tuser`` in a register of its own,
+       taken with the bag's group 0 request and loaded at the bag boundary before beat 0.
+       The plan was corrected.
+     - every run (the testbench checks ``tuser`` on every beat)
+   * - R3-3
+     - The plan said the same-set stall kept the tag compare out of the grant path. For a
+       bag of four cached rows of one set, either the grant uses the compare, and that path
+       had no budget, or it stalls on every same-set lookup, giving 4 rows in 7 cycles.
+     - minor
+     - No RTL change. The grant already waits only for the C2 allocate flag, one AND gate
+       after the tag compare, and that path is met at placement. Same-set hits do not
+       stall. The plan was corrected.
+     - ``test=workload``, top placement (final, worst slack +9.7 ps)
+   * - R3-4
+     - The victim was said to come from the pseudo-LRU bits read at C1. A hit at C2 and a
+       miss of the same set at C1 in the same cycle would then replace the way that the
+       hit had just protected, unlike the interface's replacement example.
+     - minor
+     - No RTL change. The update of a hit or allocation at C2 is already forwarded to the
+       lookup at C1. The one-cycle lag of a lock released by a last replay is real and is
+       now stated. The plan and the interface were corrected.
+     - ``test=misses`` (replacement case)
+   * - R3-5
+     - After a control reset with a miss outstanding, the interface gave three answers for
+       CTRL while the automatic flush was pending: 0 from the reset value, 0 from the
+       FLUSH field's rule, and 0x2 from the ``lkp_ready`` list.
+     - minor
+     - No RTL change. CTRL.FLUSH already reads 1 while any flush is pending or running,
+       the automatic one included. The register table and the reset text of the interface
+       were corrected.
+     - ``test=lite_reset``
+   * - R3-6
+     - The plan said a first row waits for its bank only while ``m_axis_tready`` is low.
+       With the stream always ready, bags of one still hold a first row for three cycles,
+       because each drain waits for the beats of the bag before it.
+     - minor
+     - No RTL change. The plan now says that short bags, with fewer lookups than
+       32 / ``NORM_LANES``, also hold the first row.
+     - none, a wording fix

@@ -368,7 +368,9 @@ ignored.
      - ``lite_clk``
      - bits 7:0 anchor exponent of table t
 
-The RW registers reset to 0. The counters and STATUS reset to 0 with the core reset only.
+The RW registers reset to 0 with the control reset, except that CTRL.FLUSH reads 1 while
+the flush that follows a control reset is pending or running (see Resets). The counters and
+STATUS reset to 0 with the core reset only.
 
 .. list-table:: Register fields
    :header-rows: 1
@@ -379,8 +381,10 @@ The RW registers reset to 0. The counters and STATUS reset to 0 with the core re
    * - CTRL.ENABLE
      - While 0, no lookup is accepted. Lookups already accepted finish.
    * - CTRL.FLUSH
-     - Writing 1 requests a flush (see Flush). Reads 1 from the write's B response until
-       the flush walk has ended. Writing 0 has no effect.
+     - Writing 1 requests a flush (see Flush), and writing 0 has no effect. Reads 1 while
+       any flush is pending or running, the one that follows a control reset included.
+       After a write it reads 1 from the write's B response until the flush walk has
+       ended.
    * - STATUS.BUSY
      - A lookup, miss, replay, read or bag is inside the block.
    * - STATUS.WALK
@@ -436,6 +440,13 @@ the pair. A flush leaves the bits as they are.
 As an example, after a core reset four cold keys of one set take ways 0, 1, 2 and 3 in turn
 and leave the bits at 0. A hit on way 1 then sets bit 0 to 1 and bit 1 to 0, so the next miss
 in that set replaces way 2.
+
+A miss reads the bits and the holds of its set at C1, one cycle before its C2 (see the
+design plan, Lookup pipeline). The update of a hit or allocation at C2 is forwarded to the
+lookup at C1 in the same cycle, so a hit followed at once by a miss in the same set is seen
+by the miss, and the example above holds for two lookups back to back. The holds are read
+from the live entries of the miss table. A way whose last replay passes C2 in the cycle of
+that read still counts as held for that miss, and it is free from the next cycle.
 
 Requests that meet
 ==================
@@ -539,14 +550,18 @@ in reset.
    * - After release
      - A walk invalidates the 128 sets (STATUS.WALK is 1). ``lkp_ready`` rises within 140
        ``clk`` cycles of ``rst_n`` rising, if ENABLE is 1 and no flush is pending.
-     - A flush starts by itself. The readies rise within 6 ``lite_clk`` cycles of
-       ``lite_rst_n`` rising. ``lkp_ready`` stays low until you set ENABLE and the flush
-       has ended.
+     - A flush starts by itself, and CTRL.FLUSH reads 1 until its walk has ended. The
+       readies rise within 6 ``lite_clk`` cycles of ``lite_rst_n`` rising. ``lkp_ready``
+       stays low until you set ENABLE and the flush has ended.
 
 A transfer offered in the first cycle after a reset ends is accepted at the first edge at
 which its ready is high. After a core reset the first lookup accepted starts a new bag and
-misses. After a control reset the first AXI4-Lite write is performed normally, and the
-registers hold 0 until you write them.
+misses. After a control reset the first AXI4-Lite write is performed normally. The RW
+registers hold 0 until you write them, except CTRL.FLUSH, which reads 1 until the
+automatic flush has ended. No flush follows if the core reset was also asserted while the
+control reset was, because the core's walk clears the tags, and CTRL then reads 0. While
+the control reset is asserted CTRL cannot be read, because the AXI4-Lite port accepts no
+transfer.
 
 South-edge pin order
 ====================

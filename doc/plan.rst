@@ -298,13 +298,24 @@ that a second lookup of the same key merges instead of allocating again, and the
 counts as locked. ``erc_lookup_control`` does this with a stall rather than a forward: a
 lookup at C1 is not granted the next C2 slot while the lookup at C2 allocates in its set,
 and it probes again in the next cycle, when the new entry and the new tag are in place.
-This keeps the tag compare out of the grant path, at the cost of one cycle for a lookup
-of the same set right after a miss. The C2 slot is granted one cycle ahead. A lookup that will not get it
-stays in C1, where it reads the tags and compares with the miss table again every cycle, so
-its decision is at most one cycle old when it enters C2.
+The stall keeps the miss table's match and lock logic out of the path behind the tag
+compare, but the grant itself depends on the allocate flag of the lookup at C2 (a miss
+that is no merge, in the same set). That flag comes from the tag compare through one AND
+gate. The path is part of the timed design and is met at placement (top placement, final),
+where the worst slack of the top is +9.7 ps and the C2 paths into the columns keep +34.7
+to +139.3 ps. Only a lookup of the same set right after a miss waits a cycle. Hits in one
+set do not stall, so bags of four cached rows of one set run at one row per cycle.
+
+The C2 slot is granted one cycle ahead. A lookup that will not get it stays in C1, where
+it reads the tags and compares with the miss table again every cycle, so its decision is
+at most one cycle old when it enters C2.
 
 A way is locked from its allocation until its last replay has read it. The victim choice
-(pseudo-LRU in flops) skips locked ways. Nothing that waits on a fill may stall C2, or the
+(pseudo-LRU in flops) skips locked ways. The pseudo-LRU bits and the locks are read at C1
+and used at C2. The update of a hit or allocation at C2 is forwarded to the lookup at C1
+in the same cycle, so a miss right after a hit in its set sees that hit. The locks come
+from the live entries of the miss table, so a way whose last replay passes C2 in the cycle
+of the C1 read still counts as locked for that lookup and is free from the next cycle. Nothing that waits on a fill may stall C2, or the
 fill that would release it could never commit. A lookup is therefore admitted to C1 only
 while the miss table and the replay queue have room for all lookups in flight, and a
 lookup that matches no uncommitted entry while all four ways of its set are locked waits in
@@ -327,16 +338,30 @@ accumulates while the previous one drains. The top counts, for each bank, the lo
 still wait for a replay. A bag is complete when its last lookup has passed C2 and that
 count is zero. Bags drain and leave in the order in which they arrived.
 
-A new bag may take a bank once the bag before it in that bank is complete, which for a bag
-of hits is four cycles before its last add. The drain asks for one group of
-``NORM_LANES`` lanes per cycle, starting in the cycle of the last add, and a group is
-asked for only when the result slots that it overwrites have been sent (a beat sent in the
-same cycle counts). The column registers each drain request at its boundary, as it does
-the access. A group requested in cycle D is read from the bank in D + 1 and its lanes are
-on ``result_data`` from D + 3. The read in D + 1 sees the sums before any add at the end
-of D + 1, so the first row of the next bag in that bank may load it in the cycle after the
-last request. That row is held at C4 only while the bank is still draining, which depends
-on ``m_axis_tready`` alone.
+Bag control keeps four bag records, each with the bag number, the anchor, the error flag
+and a completion flag. A record is indexed by a generation bit and the bank, so the records
+are used in bag order and alternate between the banks like the bags. A record is written
+when the bag's first lookup is accepted and is freed when the bag's drain starts. A new bag
+needs a free record and a bank whose previous bag is complete, which for a bag of hits is
+four cycles before its last add. The sums themselves stay in the bank until the drain has
+read them.
+
+The drain serves the head record, the oldest, once its bag is complete. It asks for one
+group of ``NORM_LANES`` lanes per cycle, starting in the cycle of the last add at the
+earliest, and a group is asked for only when the result slots that it overwrites
+have been sent (a beat sent in the same cycle counts). The column registers each drain
+request at its boundary, as it does the access. A group requested in cycle D is read from
+the bank in D + 1 and its lanes are on ``result_data`` from D + 3. The read in D + 1 sees
+the sums before any add at the end of D + 1, so the first row of the next bag in that bank
+may load it in the cycle after the last request.
+
+A first row that reaches a bank whose previous bag has not made its last drain request is
+held at C4 (the hold) until it may load. The sums of a completed bag are therefore never
+overwritten before its drain reads them. The drain of the previous bag can be late for two
+reasons. While ``m_axis_tready`` is low the beats of earlier bags are not sent, so their
+result slots stay busy. Short bags, with fewer lookups than 32 / ``NORM_LANES``, hold the
+first row even with the stream always ready, because their drain takes longer than their
+adds and each drain waits for the beats of the bag before it.
 
 You can follow bags of four hits in the table below, with ``NORM_LANES = 8`` and the
 stream always ready. Cycle 0 is the acceptance of the first lookup, and the entries are
@@ -397,10 +422,15 @@ cycle, which the specification allows for bags shorter than 32 / ``NORM_LANES``.
 
 Two bags of one bank can need their own anchors at once (the first rows of bag 2 are
 shifted while the last group of bag 0 is normalized). Each row therefore carries its bag's
-anchor from the access cycle through C4 (``row_anchor``). When a drain starts, the bag's
-number, anchor and error flag are copied into drain registers, which supply
-``drain_anchor`` and ``tuser`` for its four beats, so the bank's registers are free for the
-next bag.
+anchor, read from the bag record, from the access cycle through C4 (``row_anchor``). When a
+drain starts, the head record's bank, anchor, number and error flag are copied into drain
+registers, which supply ``drain_bank`` and ``drain_anchor`` for the bag's four requests.
+
+The requests of a bag start while beats of the bag before it are still on the port, so
+``m_axis_tuser`` has a register of its own. The bag's number and flag are taken with its
+group 0 request and loaded into ``m_axis_tuser`` at the bag boundary, when beat 3 of the
+previous bag is sent or the port is empty, before beat 0 is presented. All four beats of a
+bag therefore carry its own number and flag.
 
 Timing budgets
 ==============
@@ -1001,4 +1031,5 @@ The models leave out the following:
 * The model chooses the victim from the locks and pseudo-LRU bits at C2, and
   ``erc_lookup_control`` from those read at C1, preferring an invalid way. The locks cannot
   gain a way in between, because rule 2 keeps an allocation in the same set out of that
-  cycle, and a way released in between is only treated as locked for one more lookup.
+  cycle, and a way released in between is only treated as locked for one more lookup. The
+  bits read at C1 include the update of a hit at C2 in the same cycle.
