@@ -294,6 +294,21 @@ class FormatCases:
         keys = self.digit_rows(2, targets, [16, 8], self.anchor[2])
         self.bag(keys, 0x0042, "BF16 underflow at anchor 0, other lanes random")
 
+        # Put every lane on an exponent boundary: E = 0 and 1 at anchor 0, E = 254 and 255 at 255
+        sign = lambda: self.random.choice((-1, 1))
+        targets = [sign() * (0x4000 + 256 * self.random.randint(1, 63)) for _ in range(ELEMENTS)]
+        keys = self.digit_rows(2, targets, [16, 8], self.anchor[2])
+        self.bag(keys, 0x0043, "E = 0 in every lane, nonzero fraction")
+        targets = [sign() * (0x8000 + 256 * self.random.randint(0, 127)) for _ in range(ELEMENTS)]
+        keys = self.digit_rows(2, targets, [16, 8], self.anchor[2])
+        self.bag(keys, 0x0044, "E = 1 in every lane")
+        targets = [sign() * self.random.randint(0x4000, 0x7FFF) for _ in range(ELEMENTS)]
+        keys = self.digit_rows(1, targets, [8, 1, 0], self.anchor[1])
+        self.bag(keys, 0x0045, "E = 255 in every lane")
+        targets = [sign() * self.random.randint(0x2000, 0x3FDF) for _ in range(ELEMENTS)]
+        keys = self.digit_rows(1, targets, [8, 1, 0], self.anchor[1])
+        self.bag(keys, 0x0046, "E = 254 in every lane")
+
         # Take the anchor from the first lookup only
         other = self.add_row(3, Row(self.random_mantissas(), [140, 130, 120, 110]))
         first = self.add_row(15, Row(self.random_mantissas(), [90, 100, 110, 120]))

@@ -969,6 +969,153 @@ module erc_tb;
     check_counters(lookups, 0);
   endtask
 
+  // Replacement model
+  typedef struct {
+    key_t       keys [4];
+    bit         valid [4];
+    logic [2:0] bits;
+  } lru_set_t;
+
+  lru_set_t lru_sets [128];
+
+  function automatic void lru_clear();
+    for (int set = 0; set < 128; set++) begin
+      lru_sets[set].valid = '{4{1'b0}};
+      lru_sets[set].bits = 3'b000;
+    end
+  endfunction
+
+  // Point the bits away from a way just hit or allocated
+  function automatic void lru_touch(input int set, input int way);
+    lru_sets[set].bits[0] = way < 2;
+    if (way < 2)
+      lru_sets[set].bits[1] = way == 0;
+    else
+      lru_sets[set].bits[2] = way == 2;
+  endfunction
+
+  function automatic int lru_victim(input int set);
+    for (int way = 0; way < 4; way++)
+      if (!lru_sets[set].valid[way])
+        return way;
+    if (lru_sets[set].bits[0])
+      return 2 + int'(lru_sets[set].bits[2]);
+    return int'(lru_sets[set].bits[1]);
+  endfunction
+
+  function automatic int lru_way(input key_t key);
+    int set;
+    set = int'(set_index(key.table_index, key.row));
+    for (int way = 0; way < 4; way++)
+      if (lru_sets[set].valid[way] && lru_sets[set].keys[way] == key)
+        return way;
+    return -1;
+  endfunction
+
+  // Look a key up in the model and return 1 for a miss
+  function automatic bit lru_lookup(input key_t key);
+    int set;
+    int way;
+    set = int'(set_index(key.table_index, key.row));
+    way = lru_way(key);
+    if (way >= 0) begin
+      lru_touch(set, way);
+      return 0;
+    end
+
+    way = lru_victim(set);
+    lru_sets[set].keys[way] = key;
+    lru_sets[set].valid[way] = 1'b1;
+    lru_touch(set, way);
+    return 1;
+  endfunction
+
+  // Send one bag for each set and compare every key's reads with the model
+  task automatic replacement_step(input key_t keys [$], inout int hits);
+    int   reads_before [$];
+    bit   miss [$];
+    key_t members [$];
+    for (int i = 0; i < keys.size(); i++) begin
+      reads_before.push_back(reads_of(keys[i]));
+      miss.push_back(lru_lookup(keys[i]));
+      if (!miss[i])
+        hits++;
+    end
+
+    for (int i = 0; i < keys.size(); i++) begin
+      members.push_back(keys[i]);
+      if (i == keys.size() - 1 || set_index(keys[i + 1].table_index, keys[i + 1].row)
+                                  != set_index(keys[i].table_index, keys[i].row)) begin
+        bag(members);
+        members.delete();
+      end
+    end
+    wait_idle();
+
+    for (int i = 0; i < keys.size(); i++)
+      if (reads_of(keys[i]) - reads_before[i] != int'(miss[i]))
+        fail($sformatf("table %0d key of set %0d read %0d times, the replacement rule wants %0d",
+                       keys[i].table_index, set_index(keys[i].table_index, keys[i].row),
+                       reads_of(keys[i]) - reads_before[i], miss[i]));
+  endtask
+
+  // Victim choice after a core reset
+  // Every set differs in history from its neighbours at set ^ 1 and set ^ 16, so pseudo-LRU
+  // bits read or written at a neighbour's index replace another way. All 128 sets take part
+  // because a fault can sit in the bits of one set only.
+  task automatic check_replacement();
+    int   first_hit [4] = '{1, 2, 0, 3};
+    int   second_hit [4] = '{-1, 0, 2, -1};
+    key_t cold [128][4];
+    key_t keys [$];
+    int   history;
+    int   hits;
+    lru_clear();
+    clear_counters();
+    hits = 0;
+
+    note("replacement: four cold keys in each set");
+    for (int set = 0; set < 128; set++)
+      for (int k = 0; k < 4; k++) begin
+        cold[set][k] = fresh_key(k, set);
+        keys.push_back(cold[set][k]);
+      end
+    replacement_step(keys, hits);
+
+    note("replacement: one or two hits in each set");
+    keys.delete();
+    for (int set = 0; set < 128; set++) begin
+      history = 2 * ((set >> 4) % 2) + set % 2;
+      keys.push_back(cold[set][first_hit[history]]);
+      if (second_hit[history] >= 0)
+        keys.push_back(cold[set][second_hit[history]]);
+    end
+    replacement_step(keys, hits);
+
+    note("replacement: a fifth key in each set");
+    keys.delete();
+    for (int set = 0; set < 128; set++) begin
+      if (set < 32 && set % 16 < 2)
+        note($sformatf("set %0d: the rule replaces way %0d", set, lru_victim(set)));
+      keys.push_back(fresh_key(4, set));
+    end
+    replacement_step(keys, hits);
+
+    // Look up the kept keys before the replaced one, whose miss would move the victim
+    note("replacement: the first four keys again");
+    keys.delete();
+    for (int set = 0; set < 128; set++) begin
+      for (int k = 0; k < 4; k++)
+        if (lru_way(cold[set][k]) >= 0)
+          keys.push_back(cold[set][k]);
+      for (int k = 0; k < 4; k++)
+        if (lru_way(cold[set][k]) < 0)
+          keys.push_back(cold[set][k]);
+    end
+    replacement_step(keys, hits);
+    check_counters(hits, 0);
+  endtask
+
   // Misses, merges and replays
   task automatic test_misses();
     key_t pool [$];
@@ -980,6 +1127,8 @@ module erc_tb;
     key_t all [$];
     int   reads;
     start();
+    check_replacement();
+
     warm(pool, 32, 64);
     clear_counters();
 
@@ -1902,13 +2051,17 @@ module erc_tb;
     int   accepted;
     int   reads;
 
-    // Fill the whole replay queue with one fill's lookups, once for each miss entry
+    // Fill the whole replay queue with one fill's lookups, once for each miss entry. Four new
+    // keys of the same set follow, so a way freed before the last replay would be taken.
     for (int round = 0; round < 16; round++) begin
       key = fresh_key(round, 112 + round % 8);
       accepted = lookups_accepted;
       hold_fills();
       for (int i = 0; i < 140; i++)
         lookup(key, next_bag, i == 139);
+      next_bag++;
+      for (int i = 0; i < 4; i++)
+        lookup(fresh_key((round + 1 + i) % 16, 112 + round % 8), next_bag, i == 3);
       next_bag++;
       wait_cycles(200);
       if (lookups_accepted - accepted != 128)

@@ -11,6 +11,10 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9 V1 V2 V4 V5 V6 V7 V8} {
 
 # Write the picture
 set picture $::env(BUILD_DIR)/place.png
-save_image -width 2400 {*}$options $picture.tmp.png
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $picture.tmp.png
 file rename -force $picture.tmp.png $picture
 puts "picture: wrote $picture"
