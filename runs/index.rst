@@ -81,5 +81,6 @@ cause and fix behind each change.
      - top_placement.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
-``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants).
+``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
+``ci_checks.rst`` (each check of the flow seen to fail once).
 ``erc_top_placed.png`` is the final top placement (``make top-picture``).

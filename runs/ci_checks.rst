@@ -1,0 +1,37 @@
+Checks of the flow seen to fail
+===============================
+
+Each check that the project writes was run once on a bad input, to show that it stops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flow/lib/check_floorplan.tcl`` (``make column-check``)
+     - a scratch copy of the column's database with one mantissa macro turned to R0 and one
+       scan input cut
+     - ``FAIL 317 rows reach into macro halos``, ``FAIL u_macro0 placed R0: pins turn away
+       from the channel, address at the north``, ``FAIL chain 1 leaves scan_in[1] and does not
+       reach scan_out[1]``, ``FAIL 975 scan flops are on no chain``, exit 1
+   * - constraint that matches nothing (``read_constraints``)
+     - an SDC line naming ``access_sett[0]``
+     - ``FLW-0001 ... port 'access_sett[0]' not found``
+   * - unconstrained endpoint (``check_constraints``)
+     - the column's chains database with the input delay of ``fill_data[3]`` removed
+     - ``FLW-0002 check_setup is not clean`` on ``u_fill_staging.staged_mantissa[3]$_DFF_P_/D``
+   * - illegal macro
+     - a mantissa macro moved 7 nm off the row grid
+     - ``FLW-0020 1 illegal macro placements``
+   * - unconnected supply
+     - one tap's VDD disconnected
+     - ``FLW-0021 1 supply pins are not connected``
+   * - the bench's replacement case
+     - the bench's own model with the pseudo-LRU pair bit inverted
+     - ``misses`` fails with 161 errors, bench 14 of 15
+
+The unconstrained-endpoint check also caught a real fault of the scan stitching: at the top, the
+tie net that drives every constant (the fixed AXI4 fields, the AXI4-Lite responses and the
+column index straps) was removed together with the scan output's tie, which left 25 loads
+undriven. Stitching now takes only the port off a shared tie net.
