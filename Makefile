@@ -123,12 +123,11 @@ clean-column:
 	rm -rf $(COLUMN)
 
 # Function checks of both levels
-# The top's bench holds the four columns, so its mutants are drawn over every module.
 ci-function-top:
 	$(SIGNOFF) run signoff/erc_top.toml --only lock,design,bench,mutants --out build/ci/erc_top
 
 ci-function-column:
-	$(SIGNOFF) run signoff/erc_column.toml --only lock,design,bench --out build/ci/erc_column
+	$(SIGNOFF) run signoff/erc_column.toml --only lock,design,bench,mutants --out build/ci/erc_column
 
 # Every CI check, with a count of passes and failures
 CI_CHECKS := ci-function-top ci-function-column ci-column

@@ -40,5 +40,8 @@ lookups waiting on one particular entry; the BF16 underflow term at an exponent 
 which another term covers; the reset of a column read enable, whose effect ends long before
 the 128-cycle tag walk) and two in control (the normalizer's result valid stuck at 1, and the
 base register's write enable inverted, whose effect falls inside the window that the interface
-leaves free between the AW and W handshakes). Neither the column's own mutants nor coverage
-nor gate-level simulation has been run.
+leaves free between the AW and W handshakes). The column's own configuration draws
+its mutants from the column's modules and tests them where the column stands, in the top's
+bench. It passed at 29 of 30 over all modules and 20 of 20 in control (82 s); the survivor holds
+the exponent capture open on every fill beat, which the last beat of each fill overwrites
+before the commit. Coverage and gate-level simulation have not been run.

@@ -38,7 +38,7 @@ whose files produced it.
 | Routing layers | M6 column, M7 top | set in the flow; not routed yet | | |
 | Hold buffers | under 10% of cell area | not run: no clock tree yet | | |
 | Static IR drop | 0.5% column, 2.5% top | not run | | |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 over all modules, 18 of 20 in control | `signoff --only mutants` (runs/bench.rst) | see runs/bench.rst |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 27 of 30 over all modules, 18 of 20 in control; column: 29 of 30, 20 of 20 | `signoff --only mutants` at each level (runs/bench.rst) | 61c72cd |
 | Sign-off | SIGNOFF PASS at both levels | not run whole; early runs SIGNOFF PARTIAL at both levels | CI trial | 795a46f |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | not built | | |
 
@@ -51,7 +51,7 @@ Verilog, KLayout, and OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME` (
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks of both levels (lock, design, bench, and mutants at the top), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
+| `make ci` | The test command: function checks of both levels (lock, design, bench and mutants), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-place` | Synthesis, scan, floorplan, power grid, global placement, chains and placement of `erc_column` under `build/erc_column/` |
 | `make top-place` | The same for `erc_top` under `build/erc_top/`, on views of the placed column |
 | `make top-picture` | The layout picture of the placed top |
