@@ -82,5 +82,6 @@ cause and fix behind each change.
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
-``ci_checks.rst`` (each check of the flow seen to fail once).
+``ci_checks.rst`` (each check of the flow seen to fail once), ``column_clock_tree_trial.rst``
+(the first clock tree trials of the column).
 ``erc_top_placed.png`` is the final top placement (``make top-picture``).
