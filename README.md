@@ -13,8 +13,8 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 The design is **not signed off**. Both levels are synthesized at full size and placed on their
 own floorplans with timing repair at SS. The clock trees, routing, GDS, the hold and transition
-ECO and a whole `signoff` run are not done yet. Every open item is listed in `signoff/pending`
-and `tb/pending`.
+ECO and a whole `signoff` run are not done yet. Every open item is listed in `signoff/pending`,
+the project's one list of open items.
 
 ## Targets
 
@@ -33,13 +33,13 @@ whose files produced it.
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 51.6% at the floorplan (column 64.00 x 216.81 um) | column placement, final | bcb046e |
 | Channels between columns | at most 12 um | 10.304 um (die 299.872 x 239.49 um) | top placement, final | bcb046e |
-| Pins | south edge only | every column and top pin on the south edge (flow check) | column and top placement, final | bcb046e |
+| Pins | south edge only | every column and top pin on the south edge (the column's by the floorplan check, the top's as placed by its floorplan script) | column and top placement, final | bcb046e |
 | SLVT share | at most 25% of cells | column 9.6%, top 6.9% | placements, final | bcb046e |
 | Routing layers | M6 column, M7 top | set in the flow; not routed yet | | |
 | Hold buffers | under 10% of cell area | not run: no clock tree yet | | |
 | Static IR drop | 0.5% column, 2.5% top | not run | | |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 27 of 30 over all modules, 18 of 20 in control; column: 29 of 30, 20 of 20 | `signoff --only mutants` at each level (runs/bench.rst) | 61c72cd |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; early runs SIGNOFF PARTIAL at both levels | CI trial | 795a46f |
+| Sign-off | SIGNOFF PASS at both levels | not run whole; early runs SIGNOFF PARTIAL at both levels | `make ci` in a clean clone | 3c175bf |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | not built | | |
 
 ## Using the repository
