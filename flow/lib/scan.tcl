@@ -96,6 +96,13 @@ proc stitch_scan_chains {count first in_pattern out_pattern} {
     }
     if {$other_loads > 0} {
       $out_port disconnect
+
+      # Rename the tie net if it still carries the port's name
+      # The Verilog writer names a net after a port of the same name, which would join the
+      # chain's output to every constant load in the netlist.
+      if {[$out_net getName] eq [$out_port getName]} {
+        $out_net rename "scan_tie_low_$k"
+      }
     } else {
       foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
