@@ -124,10 +124,10 @@ clean-column:
 
 # Function checks of both levels
 ci-function-top:
-	$(SIGNOFF) run signoff/erc_top.toml --only lock,design,bench,mutants --out build/ci/erc_top
+	$(SIGNOFF) run signoff/erc_top.toml --only lock,design,bench,mutants,coverage --out build/ci/erc_top
 
 ci-function-column:
-	$(SIGNOFF) run signoff/erc_column.toml --only lock,design,bench,mutants --out build/ci/erc_column
+	$(SIGNOFF) run signoff/erc_column.toml --only lock,design,bench,mutants,coverage --out build/ci/erc_column
 
 # Every CI check, with a count of passes and failures
 CI_CHECKS := ci-function-top ci-function-column ci-column

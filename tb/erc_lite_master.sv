@@ -64,7 +64,8 @@ module erc_lite_master (
   end
 
   // Queue accesses; order 0 sends AW and W together, 1 sends AW first, 2 sends W first, and the
-  // second channel follows the first's handshake after delay lite_clk edges
+  // second channel follows the first's handshake after delay lite_clk edges. A read holds
+  // RREADY low for delay lite_clk edges of RVALID.
   always @(posedge clk)
     if (request_valid) begin
       request_t request;
@@ -162,9 +163,11 @@ module erc_lite_master (
   task automatic run_read(input request_t request, output logic [31:0] data, output logic [1:0] answer);
     bit ar_done;
     int edges;
+    int held_edges;
     s_axil_araddr = request.address;
     s_axil_arvalid = 1'b1;
-    s_axil_rready = 1'b1;
+    s_axil_rready = request.delay == 0;
+    held_edges = 0;
     ar_done = 0;
     edges = 0;
     data = 'x;
@@ -188,6 +191,10 @@ module erc_lite_master (
       @(negedge clk);
       if (ar_done)
         s_axil_arvalid = 1'b0;
+      if (s_axil_rvalid && !s_axil_rready) begin
+        held_edges++;
+        s_axil_rready = held_edges >= request.delay;
+      end
       scramble();
     end
     @(negedge clk);

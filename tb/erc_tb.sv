@@ -609,9 +609,9 @@ module erc_tb;
     lite_wait(lite_post(1, address, data, strobe, order));
   endtask
 
-  task automatic lite_read(input logic [11:0] address, output logic [31:0] data);
+  task automatic lite_read(input logic [11:0] address, output logic [31:0] data, input int ready_delay = 0);
     int ticket;
-    ticket = lite_post(0, address, 32'd0, 4'h0, 0);
+    ticket = lite_post(0, address, 32'd0, 4'h0, 0, ready_delay);
     lite_wait(ticket);
     data = lite_data[ticket];
   endtask
@@ -1562,6 +1562,18 @@ module erc_tb;
       lite_write(ANCHOR + 12'(4 * t), 32'hFFFF_FF00 | t, 4'hF, (t + 1) % 3);
       lite_expect(ANCHOR + 12'(4 * t), 32'(t), 32'hFF);
     end
+
+    note("read data held while RREADY is low");
+    for (int t = 0; t < 4; t++) begin
+      pattern = 32'hA5C3_0F00 ^ (32'h0101_0101 * t);
+      lite_read(BASE + 12'(4 * t), value, 1 + 3 * t);
+      if (value !== pattern)
+        fail($sformatf("BASE[%0d] read with RREADY held low gives %h, want %h", t, value, pattern));
+    end
+    void'(lite_post(0, BASE + 12'h4, 32'd0, 4'h0, 0, 6));
+    lite_read(BASE + 12'h8, value);
+    if (value !== (32'hA5C3_0F00 ^ 32'h0202_0202))
+      fail($sformatf("a read behind one held by RREADY gives %h", value));
 
     note("byte strobes");
     lite_write(BASE + 12'h0C, 32'h1122_3344);
