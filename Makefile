@@ -39,7 +39,7 @@ define openroad_stage
 endef
 
 .PHONY: FORCE ci ci-function-top ci-function-column column-synth column-floorplan column-power column-global column-chains column-place \
-	column-cts column-check ci-column clean-column
+	column-cts column-route column-final column-gds column-picture column-check ci-column clean-column
 
 # Column stages
 column-synth: $(COLUMN)/synth.v
@@ -49,6 +49,10 @@ column-global: $(COLUMN)/global.odb
 column-chains: $(COLUMN)/chains.odb
 column-place: $(COLUMN)/place.odb
 column-cts: $(COLUMN)/cts.odb
+column-route: $(COLUMN)/route.odb
+column-final: $(COLUMN)/final.odb $(COLUMN)/final.gds
+column-gds: $(COLUMN)/final.gds
+column-picture: $(COLUMN)/final.png
 
 $(COLUMN)/synth.stamp: $(COLUMN_RTL) designs/erc_column.json flow/lib/synth.tcl flow/lib/kit.tcl \
 		flow/erc_column/setup.tcl FORCE
@@ -103,6 +107,50 @@ $(COLUMN)/cts.stamp: $(COLUMN)/place.odb $(LIB_COMMON) flow/lib/layout.tcl flow/
 
 $(COLUMN)/cts.odb: $(COLUMN)/cts.stamp
 	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/cts.tcl)
+
+$(COLUMN)/route.stamp: $(COLUMN)/cts.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/route.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(COLUMN)/route.odb: $(COLUMN)/route.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/route.tcl)
+
+# The final stage repairs the routed column on its extracted wires when it misses; FINAL_REPAIR=0
+# writes the views from the routed column as it is.
+FINAL_REPAIR ?= 1
+export FINAL_REPAIR
+
+$(COLUMN)/final.stamp: $(COLUMN)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/final.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp,FINAL_REPAIR=$(FINAL_REPAIR))
+
+$(COLUMN)/final.odb $(COLUMN)/final.def $(COLUMN)/final.v $(COLUMN)/final.sdc $(COLUMN)/final.spef &: \
+		$(COLUMN)/final.stamp
+	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/final.tcl)
+
+# GDS from the final DEF, with the kit's cell layouts
+# The kit ships no layout for fakeram_256x128 or fakeregfile_128x64 (LEF and Liberty only), so
+# both stay empty cells in the GDS.
+KIT := $(FLOW_HOME)/platforms/asap7
+PYTHON := $(or $(PYTHON_EXE),python3)
+
+$(COLUMN)/final.gds: $(COLUMN)/final.def flow/lib/gds.py
+	@echo "stage: gds of erc_column"
+	$(PYTHON) flow/lib/gds.py --design erc_column --def $(COLUMN)/final.def \
+		--tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef \
+		$(KIT)/lef/fakeregfile_128x64.lef \
+		--gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+		--allow-empty 'fakeram_256x128|fakeregfile_128x64' --out $@.tmp 2>&1 | tee $(COLUMN)/logs/gds.log
+	@mv $@.tmp $@
+
+# Layout picture of the final column
+$(COLUMN)/final.png: $(COLUMN)/final.odb flow/erc_column/picture.tcl
+	@echo "stage: picture of erc_column"
+	DESIGN=erc_column BUILD_DIR=$(COLUMN) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/erc_column/picture.tcl 2>&1 \
+		| tee $(COLUMN)/logs/picture.log | grep -E '^picture:|ERROR'
+	@test -f $@
 
 # Floorplan and scan targets of a placed column
 column-check: $(COLUMN)/floorplan.odb $(COLUMN)/chains.odb

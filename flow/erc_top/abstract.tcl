@@ -13,6 +13,10 @@ read_kit $place_flavors $corner $macro_masters
 read_db $::env(COLUMN_DB)
 puts "abstract: $::env(COLUMN_DB) at the $corner corner"
 
+# Propagate the clock once the column has its tree
+# Port budgets then count from the tree's mean arrival, and every arc carries the insertion delay.
+set clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+
 # Read the column's constraints without its drivers
 # write_timing_model counts a driving cell on the clock port into every arc (about 25 ps), so
 # the view is written from a copy of the SDC that leaves set_driving_cell out.
@@ -35,19 +39,29 @@ if {$dropped == 0} {
 }
 read_sdc $view_sdc
 
-# Estimate wires from placement
+# Read the extracted wires of a routed column, else estimate them from placement
 set_kit_parasitics
+set spef [file rootname $::env(COLUMN_DB)].spef
 set placed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     incr placed
   }
 }
-if {$placed > 0} {
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "abstract: wires read from $spef"
+} elseif {$placed > 0} {
   estimate_parasitics -placement
   puts "abstract: wires estimated from $placed placed cells"
 } else {
   puts "abstract: no cell is placed, so the view has no wire delay"
+}
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  puts "abstract: clock propagated through the tree"
+} else {
+  puts "abstract: clock ideal"
 }
 
 # Write the timing view

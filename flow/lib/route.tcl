@@ -1,0 +1,68 @@
+# Routing stage
+
+source flow/lib/common.tcl
+source flow/lib/layout.tcl
+source flow/lib/report.tcl
+
+# Read the clock tree stage with its port budgets
+set clock_tree_built 1
+load_stage cts $place_flavors {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $place_dont_use
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+file mkdir $build/reports
+
+# Buffer the scan enable
+# The functional constraints hold it at 0, so no earlier repair has seen its load, which is
+# every scan flop. It is freed for one repair and held again. No fanout limit is set here: with
+# one, repair_design strings the enable into a chain of some 2,000 buffers.
+set scan_enable [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
+set scan_loads [llength [$scan_enable getITerms]]
+if {$scan_loads > $max_fanout} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_[lindex $place_flavors 0] \
+    -buffer_name scan_enable_buffer -net_name scan_enable_net
+  repair_design
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  puts "route: scan enable buffered, $scan_loads loads"
+}
+
+# Route globally
+# A quarter of each layer's tracks is held back by default, as the kit's own flow does, so that
+# the detailed router finds room for pin access beside the M1 and M2 rails. A block's setup may
+# set route_adjustment instead.
+if {![info exists route_adjustment]} {
+  set route_adjustment 0.25
+}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing "global route"
+report_worst_slack -min
+
+# Route in detail
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/antenna.rpt
+
+# Save before extraction
+# Extraction drops the router's patches from the database, so the routed state is written first.
+save_stage route
+
+# Time the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
+report_stage_timing "detailed route"
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build/reports/route_setup.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $build/reports/route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_electrical.txt
+puts "route: [file size $build/reports/route_electrical.txt] bytes of slew, capacitance and fanout violations"
