@@ -34,7 +34,7 @@ endef
 define openroad_stage
 	@echo "stage: $(notdir $(basename $@)) of $(1)"
 	@mkdir -p $(2)/logs
-	DESIGN=$(1) BUILD_DIR=$(2) $(OPENROAD) $(3) 2>&1 | tee $(2)/logs/$(notdir $(basename $@)).log | { grep -E '^(floorplan|scan|macro|pins|supply|check_setup|global placement|placement|detailed|repair|chains|clock)[ :]|ERROR' || true; }
+	DESIGN=$(1) BUILD_DIR=$(2) $(OPENROAD) $(3) 2>&1 | tee $(2)/logs/$(notdir $(basename $@)).log | { grep -E '^(floorplan|scan|macro|pins|supply|check_setup|global placement|global route|placement|detailed|repair|chains|clock|setup|hold|route|final)[ :]|ERROR' || true; }
 	@test -f $@
 endef
 

@@ -137,6 +137,11 @@ Not met or not checked
 
 - Worst hold after the last legalization is +7.7 ps against the 10 ps margin (13.7 ps with
   the 6 ps uncertainty instead of 16 ps).
-- Clock-pin slew at the typical corner and the 80 ps clock-net transition were not measured
-  here. They are measured on the routed column.
+- The M5 wire estimate of the tree is optimistic. On the extracted routed column the registers
+  arrive between 343.5 and 433.9 ps at SS (mean 381.3 ps), the normalizer's gate alone spans
+  91 ps, and the registers on port paths lie -37.8 to +9.1 ps from the mean: the gated trees
+  slowed by about 30 ps and the ungated one did not. The next tree should be estimated with
+  wires closer to the routed ones and checked on global-route parasitics before repair.
+- The tree builder moves each clock gate to the middle of its registers, so the enables reach
+  up to 267 ps of slew on the routed column.
 - Shift-mode hold was timed once, on the second run's database (worst +11.8 ps at FF).

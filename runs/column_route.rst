@@ -47,10 +47,65 @@ from the logic that drives its enable.
 
 The repair round at the start of the final stage runs only when the routed column misses. It
 repairs slew, setup and hold on the extracted wires, legalizes, takes up the wires of new and
-moved cells and routes them again incrementally, so the full detailed route is not repeated.
+moved cells and routes them again incrementally. On this column the round fixed 1,953 setup and
+153 hold endpoints (190 cells resized, 21 cloned, 156 hold buffers, 797 cells new or moved), but
+the detailed route after it is a full pass of 13 iterations (9,051 markers to none, about 25
+minutes). The first final run with the round then stopped at the fillers ("No fillers found for
+SLVTN": every flavor in use needs its own), before it had saved anything, so the stage now saves
+``repaired.odb`` right after the round.
 
-Not checked here
-----------------
+The views for the top were needed before a second run could end, so the final column of this
+pass was built with the round turned off (``make column-final FINAL_REPAIR=0``). Its figures,
+from ``flow/lib/final.tcl`` on ``final.spef``, and from the early sign-off run of the same
+database (``signoff run ... --only placement,macros,grid,routing,antenna,corners,parasitics,
+slack,clocks,electrical``), agree to the tenth of a picosecond:
 
-Sign-off's own extraction and timing of both modes, clock-pin slew at the typical corner and
-the port-register spread are read from the early sign-off run of the final column.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree stage (estimate)
+     - Routed, extracted
+     - Sign-off
+   * - setup WNS at SS
+     - +1.5 ps
+     - -69.0 ps (1,950 endpoints)
+     - -69.0 ps, 1,950 of 10,178 endpoints
+   * - hold at FF
+     - +7.7 ps
+     - -23.7 ps
+     - -23.7 ps, 18 endpoints
+   * - hold at SS
+     - not reported
+     - -6.7 ps
+     - -6.7 ps, 6 endpoints
+   * - setup WNS at FF
+     - not reported
+     - +81.6 ps
+     - passed
+   * - data slew over 150 ps
+     - none
+     - 38 pins at SS, 4 at FF
+     - 38 at SS, 7 at TT, 4 at FF
+   * - clock arrival at SS
+     - 326.7 to 377.7 ps
+     - 343.5 to 433.9 ps
+     - see the clocks check
+
+The database has 31,460 cells without taps and fillers (4,550.5 um2), 9.6% of them SLVT, and
+2,603 hold buffers of 265.7 um2, 5.8% of the cell area. Routing, antenna, placement, grid,
+macros, parasitics and corners passed in the early sign-off run.
+
+Not met or not checked
+----------------------
+
+- Setup at SS (-69.0 ps), hold at SS and FF and 38 slew misses stand in this final column. The
+  repair round is the fix and is the default of ``make column-final``, but its extracted result
+  is not known. Both runs of it ended the round with setup at 0.0 ps and hold at +10.0 ps on
+  the wires it estimated, and a clean detailed route (9,051 markers to none in 13
+  iterations), and both then stopped before writing anything: first at the fillers, then,
+  in a scratch folder, because the stage wrote its DRC report before creating the reports
+  folder. Both faults are fixed in ``final.tcl`` and neither fix has been run since.
+- DRC and LVS of the GDS, power, IR drop and the functional checks were not run here.
+- The route log of the run that made ``route.odb`` was overwritten by a stopped rerun. The
+  figures above were taken from it while it ran.

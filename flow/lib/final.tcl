@@ -77,6 +77,7 @@ load_stage route $place_flavors {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $place_dont_use
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+file mkdir $build/reports
 read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
 set setup_slack [worst_slack_at slow max]
@@ -84,9 +85,10 @@ set hold_slack [worst_slack_at fast min]
 puts [format "final: routed setup WNS %.1f ps at SS, hold worst %.1f ps at FF" $setup_slack $hold_slack]
 
 # Repair on extracted wires
-# This round runs only when the routed block misses, and reroutes only what it changed, so the
-# full detailed route is not repeated. New and moved cells lose their wires before the
-# incremental global route. A block's setup or FINAL_REPAIR=0 in the environment turns it off.
+# This round runs only when the routed block misses. New and moved cells lose their wires
+# before the incremental global route, and the detailed router then makes a full pass over the
+# block (25 minutes on the column). A block's setup or FINAL_REPAIR=0 in the environment turns
+# the round off.
 if {![info exists final_repair]} {
   set final_repair [expr {[info exists ::env(FINAL_REPAIR)] ? $::env(FINAL_REPAIR) : 1}]
 }
@@ -143,7 +145,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # Report both corners
-file mkdir $build/reports
 report_corner slow SS
 report_corner fast FF
 report_floorplan
