@@ -755,7 +755,7 @@ Top
 The four columns are placed side by side, west to east, over a strip along the south edge.
 The top's floorplan script derives each figure from the column's outline.
 
-.. list-table:: Top floorplan, run of 00:12
+.. list-table:: Top floorplan, run of 06:42
    :header-rows: 1
    :widths: 30 25 45
 
@@ -771,21 +771,24 @@ The top's floorplan script derives each figure from the column's outline.
      - 6.48 um
      - 15 steps of 0.432 um, which bring the width to about 300 um
    * - Strip height
-     - 22.14 um
-     - 80 rows of 0.27 um and the 0.54 um core margin
+     - 32.94 um
+     - 120 rows of 0.27 um and the 0.54 um core margin. The strip carries every east-west
+       wire of the top, because the columns leave only M7, which runs north to south. With
+       80 rows, global routing overflowed over the register-file macros in the middle of
+       the strip, where the fill bus and the columns' results cross.
    * - Die
-     - 299.872 um by 239.49 um
+     - 299.872 um by 250.29 um
      - width 2 x 6.48 + 4 x 64 + 3 x 10.304 um, height strip, column (216.81 um) and
        core margin
    * - Column origins (x)
      - 6.480, 80.784, 155.088, 229.392 um
-     - at y = 22.14 um, unrotated
+     - at y = 32.94 um, unrotated
    * - Tag and replay-queue macros
-     - ``R90``, 33.6 um by 8.36 um, at y = 10.80 um
+     - ``R90``, 33.6 um by 8.36 um, at y = 21.60 um
      - Upright they are 33.6 um tall and do not fit in the strip. Turned, their pin edge
        faces south toward the lookup logic and the pins.
    * - Macro x
-     - replay queue 79.704 um, tags 115.560 and 150.984 um
+     - replay queue 79.488 um, tags 115.236 and 150.984 um
      - The tags meet under the middle of the channel between columns 1 and 2, and the
        replay queue stands west of them, nearer the lookup pins. Each is stepped east by
        up to six sites so that its pins sit on M5 tracks.
@@ -905,6 +908,14 @@ change adds 4 ps, so the column's flow repairs hold to 16 ps and the top's to 12
 the HB delay cells allowed. The columns keep placement room for buffers, and each closure
 run counts the data nets above 110 ps, so that the ECO stays under 3% of each level's
 instances without moving the clock tree, macros, pins or outlines.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``f072810``, whose RTL files and design descriptions (``rtl/``,
+``design.json`` and ``designs/erc_column.json``) built the first routed databases of both
+levels. After the freeze, an RTL change needs a reason from a report, a review or a failing
+test, and it is entered in the design review table with the run that covers it.
 
 Model checking of the miss and replay protocol
 ==============================================
