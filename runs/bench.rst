@@ -44,4 +44,37 @@ leaves free between the AW and W handshakes). The column's own configuration dra
 its mutants from the column's modules and tests them where the column stands, in the top's
 bench. It passed at 29 of 30 over all modules and 20 of 20 in control (82 s); the survivor holds
 the exponent capture open on every fill beat, which the last beat of each fill overwrites
-before the commit. Coverage and gate-level simulation have not been run.
+before the commit.
+
+Coverage
+--------
+
+Coverage counts the lines and branches that the twelve runs reach in the RTL. The first
+run, ``signoff run signoff/erc_top.toml --only coverage`` on the RTL of commit 0eee4e8 with
+the bench as it stood, gave::
+
+   PASS  lines     100 % (at least 90), 798 of 798 covered
+   PASS  branches  99.443 % (at least 90), 357 of 359 covered; not rtl/erc_control_regs.sv:234
+                   (else), rtl/erc_reset_sync.sv:28 (cond_then)
+
+The column's own configuration, which counts the column's modules where the column stands in
+the top's bench, reached 100 % of its 142 lines and of its 51 branches. No test was needed to
+reach the bar at either level.
+
+The first branch missed at the top is the AXI4-Lite read channel held by a master that keeps
+RREADY low. The bench's master never did that, so the ``registers`` run now reads four BASE
+registers with RREADY held low for 1, 4, 7 and 10 ``lite_clk`` edges of RVALID, and then
+reads another register behind a held read. The master's checker fails a run in which RVALID
+falls or RDATA changes before RREADY. In a scratch copy of the RTL in which RVALID falls
+without RREADY, the ``registers`` run fails with 15 errors, the first being ``rvalid fell or
+rdata changed before rready``. With that case the top reached 358 of 359 branches in the CI
+command with coverage (lines 100 %, branches 99.72 %), and the mutants stayed at 27 of 30 over
+all modules and 18 of 20 in control.
+
+The branch still missed is the scan-mode bypass of the reset synchronizer. The bench holds
+``scan_mode`` at 0, as functional operation requires. The scan shift simulation of the
+netlists (see the record of the gate-level simulations) runs with ``scan_mode`` at 1, but it
+measures no RTL coverage and does not check the bypass itself.
+
+The CI targets ``make ci-function-top`` and ``make ci-function-column`` now run coverage as
+well. Signoff runs it beside the bench and the mutants, so it adds load more than time.
