@@ -153,3 +153,59 @@ Timing at the boundary
    * - ``rst_n``, ``lite_rst_n``
      - none
      - asynchronous, no relation to ``clk`` needed
+
+Hand-off views
+==============
+
+``make handoff`` builds both levels, with the views of the column taken from the routed
+column, and copies the files below into ``build/handoff``. It writes ``MANIFEST.sha256``
+beside them and fails if any file is missing or empty. Use the files of one hand-off
+together, because the top was placed and timed against exactly these column views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - View
+     - File
+     - Produced by
+   * - Column layout
+     - ``erc_column.gds``
+     - ``make column-final``, streamed out with KLayout from the final DEF
+   * - Column netlist
+     - ``erc_column.v``
+     - ``make column-final``, OpenROAD ``write_verilog`` without supply pins
+   * - Column parasitics
+     - ``erc_column.spef``
+     - ``make column-final``, OpenRCX with the PDK's extraction rules
+   * - Column constraints
+     - ``erc_column.sdc``
+     - ``make column-final``, OpenROAD ``write_sdc`` of the functional mode
+   * - Column abstract
+     - ``erc_column.lef``
+     - ``make top-abstract``, from the routed column
+   * - Column timing
+     - ``erc_column_slow.lib``, ``erc_column_typical.lib``, ``erc_column_fast.lib``
+     - ``make top-abstract``, from the routed column and its parasitics, one corner per
+       OpenROAD session
+   * - Block layout
+     - ``erc_top.gds``
+     - ``make top-final``, streamed out with KLayout from the final DEF, with the column's
+       layout merged into ``erc_column``
+   * - Block netlist
+     - ``erc_top.v``
+     - ``make top-final``, OpenROAD ``write_verilog`` without supply pins, with the four
+       columns as instances of ``erc_column``
+   * - Block parasitics
+     - ``erc_top.spef``
+     - ``make top-final``, OpenRCX, the top's own nets only
+   * - Block constraints
+     - ``erc_top.sdc``
+     - ``make top-final``, OpenROAD ``write_sdc`` of the functional mode
+
+The PDK has no layout for its SRAM macros, so ``fakeram_256x128`` and
+``fakeregfile_128x64`` are empty cells in the GDS, and their LEF is the only physical view.
+The timing views of the column contain paths through its SRAMs, whose models are
+typical-only, so the slow and fast figures of those paths are estimates. For timing across
+both levels you link ``erc_top.v`` with ``erc_column.v`` and read ``erc_column.spef`` once
+for each column instance (``u_column0`` to ``u_column3``).
