@@ -9,13 +9,19 @@ set column_height [expr {[$column_master getHeight] / double($unit)}]
 # Size the die from the columns
 # A column's x is a multiple of 0.432 um, the least common multiple of the site (0.054) and the M3
 # (0.036) and M5 (0.048) pitches, so that its pins land on the top's tracks. A 10 um channel
-# therefore becomes 10.304 um. The strip under the columns is 80 rows (21.6 um).
+# therefore becomes 10.304 um.
 set column_grid 0.432
 set column_pitch [expr {ceil(($column_width + 10.0) / $column_grid - 1e-6) * $column_grid}]
 set channel [expr {$column_pitch - $column_width}]
 set side_margin [expr {15 * $column_grid}]
 set core_margin 0.54
-set strip_rows 80
+
+# Size the strip under the columns
+# The strip carries every east-west wire of the top, since the columns leave only M7, which
+# runs north to south. At 80 rows (21.6 um) global routing overflowed by 57,073 over the regfile
+# macros in the middle of the strip, where the fill bus and the columns' results cross, so the
+# strip has 120 rows (32.4 um).
+set strip_rows 120
 set column_y [expr {$core_margin + $strip_rows * $row_height}]
 set die_width [expr {2 * $side_margin + 4 * $column_width + 3 * $channel}]
 set die_height [expr {$column_y + $column_height + $core_margin}]

@@ -61,3 +61,21 @@ set place_density 0.55
 set max_fanout 24
 set setup_margin 0
 set threads 4
+if {[info exists ::env(TOP_THREADS)]} {
+  set threads $::env(TOP_THREADS)
+}
+
+# Clock tree
+# Hold is repaired to 12 ps in all, the SDC's 6 ps of uncertainty and this margin, which
+# covers the change order's 10 ps and part of what flat timing loses at the column pins.
+set hold_margin 6
+
+# Routing
+# Global routing holds back 10% of each layer's tracks, not the kit's 25%, because the strip's
+# east-west buses need the room. On the top with its tree, 50 congestion rounds still left an
+# overflow at 15%, and the router asked for 9%.
+set route_adjustment 0.10
+
+# Final stage
+# The routed top goes to its views as it is, without the final stage's repair round.
+set final_repair 0

@@ -1,16 +1,18 @@
 # Top level stages
 
-COLUMN_DB ?= $(COLUMN)/place.odb
+COLUMN_DB ?= $(if $(wildcard $(COLUMN)/final.odb),$(COLUMN)/final.odb,$(COLUMN)/place.odb)
 TOP_CPUS ?= 0-3
+TOP_THREADS ?= 4
+export TOP_THREADS
 TOP_VIEWS := $(TOP)/erc_column.lef $(TOP)/erc_column_slow.lib $(TOP)/erc_column_typical.lib \
 	$(TOP)/erc_column_fast.lib
 
-# Pin the top's tools to four cores
-$(TOP)/%: private OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 4
+# Pin the top's tools to their cores
+$(TOP)/%: private OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 $(TOP)/%: private YOSYS := taskset -c $(TOP_CPUS) yosys -q
 
 .PHONY: top-abstract top-synth top-floorplan top-power top-global top-chains top-place top-picture \
-	clean-top
+	top-cts top-route top-final top-gds top-final-picture clean-top
 
 top-abstract: $(TOP_VIEWS)
 top-synth: $(TOP)/synth.v
@@ -20,6 +22,11 @@ top-global: $(TOP)/global.odb
 top-chains: $(TOP)/chains.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb $(TOP)/final.gds
+top-gds: $(TOP)/final.gds
+top-final-picture: $(TOP)/final.png
 
 # Column views, one session a corner
 $(TOP)/abstract.stamp: $(COLUMN_DB) flow/erc_top/abstract.tcl flow/lib/kit.tcl flow/erc_column/setup.tcl \
@@ -91,6 +98,52 @@ $(TOP)/place.stamp: $(TOP)/chains.odb $(LIB_COMMON) flow/lib/place.tcl \
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/place.tcl)
+
+# Clock tree, setup and hold repair
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/cts.tcl \
+		flow/erc_top/setup.tcl flow/erc_top/clock.tcl constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/lib/cts.tcl)
+
+# Routing
+$(TOP)/route.stamp: $(TOP)/cts.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/route.tcl \
+		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/lib/route.tcl)
+
+# Fill, netlist, DEF, constraints and parasitics
+$(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/final.tcl \
+		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef &: $(TOP)/final.stamp
+	$(call openroad_stage,erc_top,$(TOP),flow/lib/final.tcl)
+
+# GDS with the kit's cells and the routed column's own GDS
+# The column's GDS is read last, so that it fills the column's cell, which the DEF brings in
+# as an abstract. The regfile macros have no layout in the kit and stay empty cells.
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/erc_column.lef $(COLUMN)/final.gds flow/lib/gds.py
+	@echo "stage: gds of erc_top"
+	$(PYTHON) flow/lib/gds.py --design erc_top --def $(TOP)/final.def \
+		--tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef \
+		$(TOP)/erc_column.lef \
+		--gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+		$(COLUMN)/final.gds \
+		--allow-empty 'fakeram_256x128|fakeregfile_128x64' --out $@.tmp 2>&1 | tee $(TOP)/logs/gds.log
+	@mv $@.tmp $@
+
+# Layout picture of the final top
+$(TOP)/final.png: $(TOP)/final.odb flow/erc_top/picture.tcl
+	@echo "stage: picture of the final erc_top"
+	DESIGN=erc_top BUILD_DIR=$(TOP) STAGE=final PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/erc_top/picture.tcl 2>&1 | tee $(TOP)/logs/final_picture.log | grep -E '^picture:|ERROR'
+	@test -f $@
 
 # Layout picture of the placed top
 $(TOP)/place.png: $(TOP)/place.odb flow/erc_top/picture.tcl

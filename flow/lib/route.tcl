@@ -38,7 +38,13 @@ if {![info exists route_adjustment]} {
   set route_adjustment 0.25
 }
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Leave a few overflowed edges to the detailed router
+# The top's strip kept 36 overflowed edges after 50 rounds at a 10% adjustment, and each round
+# took about 25 s. Ten rounds are kept, and the detailed router clears the edges that remain or
+# leaves markers, which the routing check counts.
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose -allow_congestion \
+  -congestion_iterations 10
 estimate_parasitics -global_routing
 report_stage_timing "global route"
 report_worst_slack -min

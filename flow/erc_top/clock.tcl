@@ -1,0 +1,525 @@
+# Top clock tree
+
+set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [$block findNet clk]
+
+# Buffer the scan enable
+# The functional constraints hold scan_en at 0, and repair_design leaves a constant net alone,
+# so every scan flop would stay on the port, far over the shift mode's slew and fanout limits.
+# The case analysis is lifted for this one repair.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Give every constant load a tie cell nearby
+# Synthesis leaves one tie cell for each value, and its net reaches ports, the columns'
+# constant pins and the reset synchronizers across the strip.
+foreach {tie_cell tie_pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout -separation 2 $tie_library/$tie_cell/$tie_pin
+}
+detailed_placement
+puts "clock: scan_en drives [[$block findNet scan_en] getITermCount] pins after repair"
+
+# Take the macros and columns off the clock
+# The tree builder would give them a macro tree of their own, clocked well apart from the
+# registers, so their clock pins are held off now and hung on the register tree below.
+set held {}
+foreach inst [find_instances {fakeregfile_128x64 erc_column}] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend held $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock: [llength $held] macro and column clock pins held off the tree"
+
+# Build the tree on M5
+# u_lite_gate is a sink of this tree and roots the lite_clk branch below it.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -apply_ndr none
+
+# Move the roots beside the clock pin
+# The tree builder puts the register tree's root at the middle of the strip, 80 um from the
+# pin, and the port's driver then breaks the clock slew limit on that wire.
+set clock_port [lindex [$clock_net getBTerms] 0]
+set port_x [[$clock_port getBBox] xCenter]
+foreach iterm [$clock_net getITerms] {
+  set root [$iterm getInst]
+  $root setLocation [expr {$port_x - [[$root getMaster] getWidth] / 2}] [expr {round(1.0 * $unit)}]
+  $root setPlacementStatus PLACED
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set touched {}
+
+# Move a pin to a net, and note both nets for the next timing update
+proc connect_pin {iterm net} {
+  global touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend touched [$old getName]
+  }
+  $iterm connect $net
+  lappend touched [$net getName]
+}
+
+# Estimate the wires of the nets changed since the last update, and time the design again
+# Only those nets are estimated, which takes milliseconds where the whole design takes seconds.
+# Every arrival is dropped first, because an incremental update keeps lite_clk's old source
+# latency after its gate has moved.
+proc refresh_timing {} {
+  global touched block
+  foreach name [lsort -unique $touched] {
+    if {[$block findNet $name] ne "NULL"} {
+      est::estimate_parasitic_net [sta::find_net $name]
+    }
+  }
+  set touched {}
+  sta::arrivals_invalid
+  sta::worst_slack_cmd max
+}
+
+# Late clock arrival at an instance pin or a port, at the slow corner, in ps
+# The caller brings the timing up to date first.
+proc clock_arrival {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 50 "no timing pin $name"
+  }
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    utl::error FLW 51 "no clock reaches $name"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Walk a clock tree through its buffers
+# Returns the tree's nets and the registers and clock gates that it reaches. The walk stops at
+# a clock gate, whose branch is timed apart.
+proc walk_tree {root} {
+  set nets {}
+  set registers {}
+  set gates {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[is_register $inst]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return [list $nets $registers $gates]
+}
+
+# Registers that launch into an instance's inputs or capture from its outputs
+proc neighbour_registers {target} {
+  set found [dict create]
+  set seen [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set queue {}
+    foreach iterm [$target getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq $direction && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend queue $net
+      }
+    }
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      if {[dict exists $seen $direction,[$net getName]]} {
+        continue
+      }
+      dict set seen $direction,[$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $target || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set facing [expr {$direction eq "INPUT" ? "OUTPUT" : "INPUT"}]
+        if {[$iterm getIoType] ne $facing} {
+          continue
+        }
+        if {[is_register $inst]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach next [$inst getITerms] {
+          set next_net [$next getNet]
+          if {[$next getIoType] eq $direction && $next_net ne "NULL" && [$next_net getSigType] eq "SIGNAL"} {
+            lappend queue $next_net
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc mean_arrival {registers} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach inst $registers {
+    lappend times [clock_arrival [iterm_name [clock_pin $inst]]]
+  }
+  return [mean $times]
+}
+
+# The load of a tree net nearest a point: its distance and place in um and its late arrival
+# in ps. A new pin on the net branches off there and arrives about as late.
+proc nearest_load {net x y} {
+  global unit
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok load_x load_y
+    set load_x [expr {$load_x / double($unit)}]
+    set load_y [expr {$load_y / double($unit)}]
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $iterm $load_x $load_y]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best distance iterm load_x load_y
+  return [list $distance [clock_arrival [iterm_name $iterm]] $load_x $load_y]
+}
+
+# Hang clock pins on the tree net that brings the clock closest to a target arrival
+# The nets with a load near the pins are tried, those nearest the target first, and the pins
+# stay on the best. With a buffer, the pins get a net of their own, driven by a buffer that
+# sits where it branches off the tree, so that the tree's own loads see no long wire. Where
+# every net near the pins is early, buffers are added in front until they reach the target.
+proc hang_clock_pin {iterms target tree_nets buffer_master} {
+  global block unit touched
+  set iterm [lindex $iterms 0]
+  set name [iterm_name $iterm]
+  set tag [string map {. _ / _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set pin_x [expr {$pin_x / double($unit)}]
+  set pin_y [expr {$pin_y / double($unit)}]
+  set load $iterm
+  set buffer ""
+  set allowance 0.0
+  if {$buffer_master ne ""} {
+    set load [add_clock_buffer $iterm $buffer_master $pin_x [expr {$pin_y - 2.0}] clkbuf_$tag clk_$tag]
+    set buffer [$load getInst]
+    foreach other [lrange $iterms 1 end] {
+      connect_pin $other [[$buffer findITerm Y] getNet]
+    }
+    set allowance 25.0
+  }
+
+  # Estimate the arrival that each net near the pins would give
+  sta::worst_slack_cmd max
+  set estimates {}
+  foreach reach {30 1000} {
+    foreach net $tree_nets {
+      set load_point [nearest_load $net $pin_x $pin_y]
+      if {$load_point eq ""} {
+        continue
+      }
+      lassign $load_point distance arrival x y
+      if {$distance <= $reach} {
+        lappend estimates [list $net [expr {$arrival + $allowance + 0.2 * $distance}] $x $y]
+      }
+    }
+    if {[llength $estimates] >= 4} {
+      break
+    }
+  }
+
+  # Try the best few, correcting the estimates by the error of the last try
+  # A net that is early counts as better than one equally late, because buffers can delay the
+  # pins but nothing can advance them. A pin moves from net to net without being left open,
+  # because OpenSTA crashes on a generated clock whose source pin is timed while it hangs on
+  # no net.
+  set best ""
+  set bias 0.0
+  for {set try 0} {$try < 3 && [llength $estimates] > 0} {incr try} {
+    set ranked {}
+    foreach entry $estimates {
+      lassign $entry net estimate x y
+      set early [expr {$target - $estimate - $bias}]
+      lappend ranked [list [expr {$early >= 0 ? $early : -3.0 * $early}] $net $estimate $x $y]
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] score net estimate x y
+    set estimates [lsearch -all -inline -not -index 0 $estimates $net]
+    if {$buffer ne ""} {
+      move_clock_buffer $buffer $x $y
+    }
+    connect_pin $load $net
+    refresh_timing
+    set arrival [clock_arrival $name]
+    set bias [expr {$arrival - $estimate}]
+    set early [expr {$target - $arrival}]
+    set score [expr {$early >= 0 ? $early : -3.0 * $early}]
+    if {$best eq "" || $score < [lindex $best 2]} {
+      set best [list $net $arrival $score $x $y]
+    }
+  }
+  lassign $best net arrival score x y
+  if {$buffer ne ""} {
+    move_clock_buffer $buffer $x $y
+  } else {
+    set x $pin_x
+    set y $pin_y
+  }
+  connect_pin $load $net
+  refresh_timing
+
+  lassign [delay_clock_pin $load $name $x $y $tag $target $arrival] arrival load
+  puts [format "clock: %s at %.1f ps, target %.1f ps" $name $arrival $target]
+  return [list $arrival $load]
+}
+
+proc move_clock_buffer {buffer x y} {
+  global unit touched
+  $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+
+# Delay an early clock pin with buffers in front of the load that hangs on the tree
+# A buffer that takes the pin further from the target than it was is taken out again.
+# Returns the pin's arrival and the new front load.
+proc delay_clock_pin {load name x y tag target arrival} {
+  global added_buffers
+  set step [llength [lsearch -all -glob $added_buffers clkdly_${tag}_*]]
+  set first $step
+  while {$target - $arrival > 10.0 && $step < $first + 8} {
+    set input [add_clock_buffer $load BUFx2_ASAP7_75t_L $x $y clkdly_${tag}_$step clk_dly_${tag}_$step]
+    refresh_timing
+    set delayed [clock_arrival $name]
+    if {abs($target - $delayed) >= abs($target - $arrival)} {
+      remove_clock_buffer $input $load
+      break
+    }
+    set load $input
+    set arrival $delayed
+    incr step
+  }
+  if {$step > $first} {
+    puts [format "clock: %d delay buffers in front of %s" [expr {$step - $first}] $name]
+  }
+  return [list $arrival $load]
+}
+
+# Take out a buffer put in front of a load
+proc remove_clock_buffer {input load} {
+  global added_buffers
+  set buffer [$input getInst]
+  set output [[$buffer findITerm Y] getNet]
+  connect_pin $load [$input getNet]
+  set added_buffers [lsearch -all -inline -not -exact $added_buffers [$buffer getName]]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  refresh_timing
+}
+
+# Put a buffer in front of a pin and return the buffer's input
+proc add_clock_buffer {iterm master x y inst_name net_name} {
+  global block unit added_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
+  lappend added_buffers $inst_name
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  $buffer setPlacementStatus PLACED
+  set input [$buffer findITerm A]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    connect_pin $input $old
+  }
+  connect_pin [$buffer findITerm Y] $net
+  connect_pin $iterm $net
+  return $input
+}
+
+# Column latency from its slow view
+# The view's min_clock_tree_path is the column's macros, which the column clocks early on
+# purpose, so its max_clock_tree_path stands for the registers. A view written from a column
+# without a tree has no minimum latency, and its arcs count from an ideal clock, so its
+# latency is taken as zero.
+proc column_latency {} {
+  global block_lib
+  set file [open $block_lib(erc_column,slow)]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("clk"\).*?min_clock_tree_path;.*?values\("([-0-9.e]+)"\).*?max_clock_tree_path;.*?values\("([-0-9.e]+)"\)} \
+      $text -> least most]} {
+    utl::error FLW 52 "$block_lib(erc_column,slow) gives no clock tree latency on clk"
+  }
+  if {$least <= 0.0} {
+    puts "clock: the column view has no tree inside, so its latency counts as 0 ps"
+    return 0.0
+  }
+  puts [format "clock: column latency %.1f ps (macros from %.1f ps in its view)" $most $least]
+  return $most
+}
+
+set added_buffers {}
+lassign [walk_tree $clock_net] tree_nets registers gates
+set core_mean [mean_arrival $registers]
+puts [format "clock: %d registers on clk, mean arrival %.1f ps" [llength $registers] $core_mean]
+
+# Hang the columns
+# A column's pin is clocked ahead of the top registers that talk to it by the column's own
+# latency, so that its registers line up with theirs. A column with a tree inside needs its
+# clock earlier than any net of the register tree gives it, so the columns then get a trunk
+# of their own from the clock pin, with a trunk buffer and a pin buffer beside each column's
+# pin, and the register tree is delayed below the clock pin by as much as the latest column
+# misses its target.
+set latency [column_latency]
+set columns {}
+set lateness 0.0
+set trunk_net $clock_net
+foreach iterm $held {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "erc_column"} {
+    continue
+  }
+  set target [expr {[mean_arrival [neighbour_registers $inst]] - $latency}]
+  if {$latency > 0.0} {
+    lassign [$iterm getAvgXY] ok x y
+    set x [expr {$x / double($unit)}]
+    set y [expr {$y / double($unit)}]
+    set load [add_clock_buffer $iterm BUFx12_ASAP7_75t_L $x [expr {$y - 2.0}] clkbuf_[$inst getName] clk_[$inst getName]]
+    set trunk [add_clock_buffer $load BUFx12_ASAP7_75t_L $x [expr {$y - 4.0}] \
+      clkbuf_trunk_[$inst getName] clk_trunk_[$inst getName]]
+    connect_pin $trunk $trunk_net
+    set trunk_net [[[$trunk getInst] findITerm Y] getNet]
+    refresh_timing
+    set arrival [clock_arrival [iterm_name $iterm]]
+    puts [format "clock: %s at %.1f ps on the column trunk, target %.1f ps" [iterm_name $iterm] $arrival $target]
+  } else {
+    lassign [hang_clock_pin $iterm $target $tree_nets BUFx12_ASAP7_75t_L] arrival load
+  }
+  lappend columns [list $iterm $load]
+  set lateness [expr {max($lateness, $arrival - $target)}]
+}
+
+# Delay the register tree below the clock pin
+if {$latency > 0.0 && $lateness > 10.0} {
+  set entries {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [$inst getName] ni $added_buffers} {
+      lappend entries $iterm
+    }
+  }
+  # Add one buffer, then as many as that one's delay says are missing, until the mean is met
+  set start_mean $core_mean
+  set step 0
+  set count 1
+  while {$count > 0 && $step < 30} {
+    for {set i 0} {$i < $count} {incr i} {
+      foreach iterm $entries {
+        set inst [$iterm getInst]
+        lassign [$iterm getAvgXY] ok x y
+        add_clock_buffer $iterm BUFx4_ASAP7_75t_L [expr {$x / double($unit)}] [expr {$y / double($unit)}] \
+          clkdly_tree_${step}_[$inst getName] clk_dly_tree_${step}_[$inst getName]
+      }
+      incr step
+    }
+    refresh_timing
+    set core_mean [mean_arrival $registers]
+    set each [expr {max(($core_mean - $start_mean) / $step, 5.0)}]
+    set count [expr {int(floor(($lateness - ($core_mean - $start_mean)) / $each))}]
+  }
+  puts [format "clock: register tree delayed by %.1f ps with %d buffers, mean arrival %.1f ps" \
+    [expr {$core_mean - $start_mean}] $step $core_mean]
+
+  # Bring each column back to its target
+  foreach column $columns {
+    lassign $column iterm load
+    set inst [$iterm getInst]
+    set target [expr {[mean_arrival [neighbour_registers $inst]] - $latency}]
+    lassign [$iterm getAvgXY] ok x y
+    delay_clock_pin $load [iterm_name $iterm] [expr {$x / double($unit)}] [expr {$y / double($unit) - 2.0}] \
+      [$inst getName] $target [clock_arrival [iterm_name $iterm]]
+  }
+}
+
+# Balance the lite_clk branch into the core tree
+foreach gate $gates {
+  set gate_pin [clock_pin $gate]
+  lassign [walk_tree [[$gate findITerm GCLK] getNet]] lite_nets lite_registers
+  set branch [expr {[mean_arrival $lite_registers] - [clock_arrival [iterm_name $gate_pin]]}]
+  set old_net [$gate_pin getNet]
+  hang_clock_pin $gate_pin [expr {$core_mean - $branch}] $tree_nets ""
+
+  # Remove the gate's old buffer if nothing else hangs on it
+  if {[$old_net getITermCount] == 1} {
+    set old_buffer [[$old_net getFirstOutput] getInst]
+    set tree_nets [lsearch -all -inline -not -exact $tree_nets $old_net]
+    foreach iterm [$old_buffer getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $old_buffer
+    odb::dbNet_destroy $old_net
+  }
+  puts [format "clock: %d registers behind %s, mean arrival %.1f ps" [llength $lite_registers] \
+    [$gate getName] [mean_arrival $lite_registers]]
+}
+
+# Hang the regfile macros on the register tree
+# Both clock pins of a macro share a buffer, fed from the net that clocks them with the
+# registers that they talk to.
+foreach inst [find_instances fakeregfile_128x64] {
+  set pins {}
+  foreach iterm $held {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+    }
+  }
+  hang_clock_pin $pins [mean_arrival [neighbour_registers $inst]] $tree_nets BUFx12_ASAP7_75t_L
+}
+global_connect
