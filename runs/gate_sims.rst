@@ -110,7 +110,21 @@ used ``GATE_BUILD`` and the netlist variables to keep their results apart.
      - ``make four-state``
      - pass: 605 cycles, 7 reads, 4 results
      - about 1 min with compilation
-   * - TOP_FINAL_ROWS
+   * - top, after the clock tree on the final column views (``cts.odb`` of 07:11, 2,311 hold
+       buffers), with the column's ``final.v``
+     - ``make scan-shift-top``
+     - pass: all 20 chains as above, 22,528 scan flops all on chains
+     - 9 min 28 s
+   * - the same
+     - ``make four-state``
+     - pass: 605 cycles, 7 reads, 4 results
+     - about 1 min with compilation
+
+The top's own ``final.v`` did not exist when these runs were made, because the top was still
+being routed. Neither simulation has been run on it, and ``make gate-sims`` has not been run
+as a whole on the two final netlists. The closest runs are those on the top's clock-tree
+netlist above. Routing and the final stage are expected to add no more than buffers to the
+chains, which the trace follows, but that has not been checked.
 
 The netlists written on the way there gave the following.
 
@@ -137,8 +151,9 @@ The netlists written on the way there gave the following.
      - 8 min 0 s
    * - the same
      - four-state
-     - pass: 605 cycles, 7 reads, 4 results
-     - about 30 s
+     - pass in the first version (599 cycles, every ready high), and again with the readies
+       held low (605 cycles, 7 reads, 4 results)
+     - 32 s for the first version
    * - top, placed (``place.odb`` of 03:56) with the column, placed
      - chain trace
      - pass: all 20 chains, as above

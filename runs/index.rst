@@ -120,9 +120,43 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - drc PASS
      - 4,550.5
      - signoff.rst
+   * - top clock tree on the routed column's views (4f5ad86)
+     - erc_top
+     - clock tree
+     - -101.4
+     - -2,929
+     - -128.9
+     - not run
+     - not run
+     - not kept
+     - top_clock_tree.rst
+   * - top route, 50 rounds at 10% (4f5ad86)
+     - erc_top
+     - global route, stopped
+     - not timed
+     - not timed
+     - not run
+     - 36
+     - not run
+     - not kept
+     - top_route.rst
+   * - top route, ten rounds, congestion allowed (4f5ad86)
+     - erc_top
+     - detailed route, stopped in pin access
+     - -140.0 (global route)
+     - -12,440
+     - not run
+     - 50
+     - not run
+     - not kept
+     - top_route.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
 ``ci_checks.rst`` (each check of the flow seen to fail once), ``column_clock_tree_trial.rst``
 (the first clock tree trials of the column).
-``erc_top_placed.png`` is the final top placement (``make top-picture``).
+``signoff.rst`` (the whole sign-off runs), ``column_clock_tree.rst``, ``column_route.rst``,
+``top_clock_tree.rst`` and ``top_route.rst`` (the clock trees and routing of both levels),
+``gate_sims.rst``, ``flat_timing.rst`` and ``targets.rst`` (the project's own checks).
+``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``), and
+``erc_column_final.png`` the routed column (``make column-picture``).

@@ -108,13 +108,34 @@ No ``route.odb``, ``final.*`` or ``final.gds`` of the top exists from this pass.
      - 36
      - global route (stopped)
 
+Last attempt on the routed column's views
+-----------------------------------------
+
+The route stage was then run again on the same clock tree database with ``-allow_congestion``
+and ten congestion rounds (``make top-final FINAL_REPAIR=0 TOP_CPUS=0-11 TOP_THREADS=12``,
+commit ``4f5ad86``), so that the detailed router would take the remaining edges. Global routing
+ended with 50 overflowed edges, 36 of them on M5, and timing on its parasitics read::
+
+   global route: WNS -140.0 ps, TNS -12439.6 ps at SS; 30073 cells (SL 8.2%, L 91.8%)
+
+The detailed router then stopped in pin access::
+
+   [ERROR DRT-0073] No access point for u_lookup_control.u_replay_queue.u_queue.u_macro/rdata_out[0] (fakeregfile_128x64).
+
+The pin is a 24 nm square of M4 at the east corner of the turned macro's pin edge, at x 113.232
+um and y 21.600 um, 48 nm from the macro's east side and on the row boundary under it. No
+supply wire lies within 0.6 um of it in the clock tree database, so the regfile straps, which
+the earlier fix moved 1 um into the macro, are not the cause this time. The cause was not found
+before the end of this pass. Moving the macro by a track or turning it the other way (``R270``)
+so that this pin does not sit at the corner next to the tag macro are the first things to try.
+
 Not checked
 -----------
 
 No detailed route of the top has finished, so the fix for the regfile pin access, wire length,
 DRC, antennas, extracted timing and IR drop are all open. A scratch global route of the same
-clock tree database at an adjustment of 0.05 was started and had not ended when this record was
-written. The residual overflow sits in the strip around the regfile macros, where the wider
+clock tree database at an adjustment of 0.05 was stopped at its 39th round to free the cores
+for the last attempt above, so its result is not known. The residual overflow sits in the strip around the regfile macros, where the wider
 strip and the lower adjustment have only narrowed it; the next steps are to move the lookup,
 AR and R pins so that each column's ``tdata`` pins span the whole column, and to time the
 ``lite_clk`` to ``clk`` hold misses (see the clock tree record) with one corner loaded, since

@@ -13,8 +13,12 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 The design is **not signed off**. The column has been routed to GDS and run whole through
 `signoff`, which gives SIGNOFF OPEN: 25 checks pass, and setup, hold, slew and IR drop are open.
-The top has been rebuilt on the routed column's views through its clock tree (setup WNS -101.4 ps and hold -128.9 ps at that stage, estimated) and is being routed; it has no GDS or whole sign-off run yet. Every open item is listed in `signoff/pending`, the project's one list of open
-items. The hold and transition ECO of the change order has not been built.
+The top has been rebuilt on the routed column's views through its clock tree (setup WNS -101.4
+ps and hold -128.9 ps at that stage, estimated), but it has no routed database yet: global
+routing left 36 overflowed edges in the strip under the columns, and the detailed router stopped
+on a register-file pin that it could not reach (`runs/top_route.rst`). So the top has no GDS and
+no whole sign-off run. Every open item is listed in `signoff/pending`, the project's one list of
+open items. The hold and transition ECO of the change order has not been built.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -29,7 +33,7 @@ record under `runs/` and the commit whose files produced it.
 |---|---|---|---|---|
 | Core clock at SS, column | 943 ps, WNS at or above 0 | -69.0 ps, 1,950 of 10,178 endpoints (extracted, no repair after routing) | column sign-off, whole run (`runs/signoff.rst`) | 995101a |
 | Hold at FF, column | at or above 0 with 6 ps uncertainty | -23.7 ps, 18 scan-input endpoints | column sign-off, whole run | 995101a |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -101.4 ps after the clock tree and its repair (estimate); not routed yet | top clock tree (`runs/top_clock_tree.rst`) | 4f5ad86 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -101.4 ps after the clock tree and its repair (estimate); not routed | top clock tree (`runs/top_clock_tree.rst`) | 4f5ad86 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload` (`runs/signoff.rst`) | 995101a |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles after acceptance by design; no run measures it | | |
 | Placed cells | about 117,000 | 133,638 cells at placement, 145,423 with taps and endcaps (4 x 27,542 + 23,470); the routed column has 33,748 with its tree and hold buffers | placements (`runs/index.rst`), column route | bcb046e, 995101a |
@@ -46,6 +50,8 @@ record under `runs/` and the commit whose files produced it.
 | DRC and LVS | clean | column: drc and lvs pass (SRAMs as LEF pins; the kit has no LVS deck) | column sign-off | 995101a |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 358 of 359 branches | sign-off coverage, in CI | e766c6c |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 27 of 30 and 18 of 20; column: 29 of 30 and 20 of 20 | `signoff --only mutants` at each level (`runs/bench.rst`) | 61c72cd |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on the column's final netlist (4 chains) and on the top's clock-tree netlist (20 chains, four-state); not run on a routed top | `runs/gate_sims.rst` | 44b0cbe |
+| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -139.8 ps, FF hold -27.1 ps (routed columns with the top's clock-tree database) | `runs/flat_timing.rst` | db132af, 4f5ad86 |
 | Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN (ir, slack, electrical), top not run whole | `runs/signoff.rst` | 995101a |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | not built | | |
 
