@@ -746,8 +746,9 @@ and so on, so the four lanes that feed one output of the top's beat multiplexer 
 neighbours.
 
 After placement (column placement, run of 01:08) the column holds 28,372 cells and 2,288
-taps and endcaps, 4,229 um2 of cell area and 55.1% of the free core. Clock-tree and hold
-buffers still have to fit in the same area.
+taps and endcaps, 4,229 um2 of cell area and 55.1% of the free core. The routed column of
+commit ``995101a`` holds 33,748 cells with its clock tree, 2,603 hold buffers and the scan
+enable's buffers, at 60.2% of the free core.
 
 Top
 ---
@@ -801,8 +802,7 @@ because of the first top placement (top placement, run of 23:18). With rows up t
 of the die, global placement spread the top's cells about 217 um up the channels and the
 side margins. Nets between channels then crossed the columns, and their repair buffers
 landed over the columns, more than the 27 um that detailed placement may move a cell from
-any row, so legalization failed. The remaining rows give about 6,874 um2 outside the macros and halos, so the top
-places at a density of 0.55.
+any row, so legalization failed. The top places at a density of 0.55 in the remaining rows.
 
 The miss table, the C0 to C2 pipeline and the fill master sit around the tag and replay
 macros, with the lookup, AR and R pins below. The fill bus runs east and west from there
