@@ -35,3 +35,12 @@ The unconstrained-endpoint check also caught a real fault of the scan stitching:
 tie net that drives every constant (the fixed AXI4 fields, the AXI4-Lite responses and the
 column index straps) was removed together with the scan output's tie, which left 25 loads
 undriven. Stitching now takes only the port off a shared tie net.
+
+CI run of this pass
+-------------------
+
+``make ci`` ran in a clean clone of commit ``2851ba5`` with an empty home folder, through
+``.ci/run``, pinned to four cores that other runs shared: 3 passed, 0 failed, in 23 minutes
+46 seconds. Coverage now runs in both function targets. The same run on three cores, on commit
+``ced5822``, took 29 minutes 49 seconds, so on the whole machine it stays near the 12 minutes
+of the previous pass plus the coverage checks.
