@@ -42,5 +42,4 @@ CI run of this pass
 ``make ci`` ran in a clean clone of commit ``2851ba5`` with an empty home folder, through
 ``.ci/run``, pinned to four cores that other runs shared: 3 passed, 0 failed, in 23 minutes
 46 seconds. Coverage now runs in both function targets. The same run on three cores, on commit
-``ced5822``, took 29 minutes 49 seconds, so on the whole machine it stays near the 12 minutes
-of the previous pass plus the coverage checks.
+``ced5822``, took 29 minutes 49 seconds. The time on the whole machine was not measured in this pass.
