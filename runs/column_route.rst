@@ -96,16 +96,50 @@ The database has 31,460 cells without taps and fillers (4,550.5 um2), 9.6% of th
 2,603 hold buffers of 265.7 um2, 5.8% of the cell area. Routing, antenna, placement, grid,
 macros, parasitics and corners passed in the early sign-off run.
 
+Repair round, measured in a scratch folder
+------------------------------------------
+
+With both faults fixed, ``flow/lib/final.tcl`` ran whole with the round on, in a scratch folder
+on a copy of this ``route.odb`` and ``route.spef`` (eight threads, 44 minutes). Its database
+is not the column of this pass, whose views the top used. The round resized 190 cells,
+cloned 21 and added 156 hold buffers (797 cells new or moved), and the detailed route after it
+went from 9,051 markers to none. Extracted again, the column gives::
+
+   final: SS setup WNS -44.5 ps, hold worst 11.6 ps
+   final: FF setup WNS 94.9 ps, hold worst 10.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed, no repair
+     - After the repair round
+   * - Setup WNS at SS
+     - -69.0 ps
+     - -44.5 ps
+   * - Hold worst at SS and FF
+     - -6.7 ps, -23.7 ps
+     - +11.6 ps, +10.1 ps
+   * - Pins over 150 ps at SS
+     - 38, worst 266.7 ps
+     - 11, worst 180.0 ps
+   * - Cells without taps and fill
+     - 33,748
+     - 33,938
+
+The round was timed on estimated wires and ended at 0.0 ps, so the last 44.5 ps are lost
+between that estimate and the extraction. The worst path is the accumulation loop again, from
+``u_align.aligned_keep[1]`` into ``half_sums[0]`` of bank 1, whose keep bit reaches 1,024 gates
+through a buffer tree. The remaining slew misses are the enables of three clock gates and the
+two wire buffers beside them.
+
 Not met or not checked
 ----------------------
 
-- Setup at SS (-69.0 ps), hold at SS and FF and 38 slew misses stand in this final column. The
-  repair round is the fix and is the default of ``make column-final``, but its extracted result
-  is not known. Both runs of it ended the round with setup at 0.0 ps and hold at +10.0 ps on
-  the wires it estimated, and a clean detailed route (9,051 markers to none in 13
-  iterations), and both then stopped before writing anything: first at the fillers, then,
-  in a scratch folder, because the stage wrote its DRC report before creating the reports
-  folder. Both faults are fixed in ``final.tcl`` and neither fix has been run since.
+- Setup at SS (-69.0 ps), hold at SS and FF and 38 slew misses stand in this final column.
+  The repair round is the fix and is the default of ``make column-final``. Two earlier runs of
+  it stopped before writing anything, first at the fillers and then because the stage wrote its
+  DRC report before creating the reports folder.
 - DRC and LVS of the GDS, power, IR drop and the functional checks were not run here.
 - The route log of the run that made ``route.odb`` was overwritten by a stopped rerun. The
   figures above were taken from it while it ran.

@@ -57,9 +57,9 @@ without ``--record`` (20 minutes)::
 The setup misses run from the normalizer into the result register and through the
 accumulation loop. The slew misses sit on the enables of the clock gates, which the tree
 builder moved to the middle of their registers. Both are what the final stage's repair round
-addresses. In two scratch runs that round reached 0.0 ps of setup and +10 ps of hold, timed
-on estimated wires before its reroute was extracted. Neither run reached the end of the stage,
-so no extracted figure exists for it yet.
+addresses. Run whole in a scratch folder on the same route database, the round gave -44.5 ps
+of setup at SS and +10.1 ps of hold at FF after extraction, with 11 pins over the slew limit
+(``column_route.rst``). Sign-off has not been run on that database.
 
 The drc check ran the kit's deck on 36 of the die's 154 windows. The SRAM macros have no
 layout in the kit, so drc and lvs took them as their LEF pins, and the kit has no LVS deck:
