@@ -31,8 +31,8 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | -69.0 ps, 1,950 of 10,178 endpoints (extracted, no repair after routing) | column sign-off, whole run (`runs/signoff.rst`) | 995101a |
-| Hold at FF, column | at or above 0 with 6 ps uncertainty | -23.7 ps, 18 scan-input endpoints | column sign-off, whole run | 995101a |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | -69.0 ps, 1,950 of 10,178 endpoints (extracted, no repair after routing); the repair round, run in a scratch folder, gives -44.5 ps | column sign-off, whole run (`runs/signoff.rst`); repair round (`runs/column_route.rst`) | 995101a, 8a42dac |
+| Hold at FF, column | at or above 0 with 6 ps uncertainty | -23.7 ps, 18 scan-input endpoints; +10.1 ps after the repair round (scratch) | column sign-off, whole run; repair round | 995101a, 8a42dac |
 | Core clock at SS, top | 943 ps, WNS at or above 0 | -101.4 ps after the clock tree and its repair (estimate); not routed | top clock tree (`runs/top_clock_tree.rst`) | 4f5ad86 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload` (`runs/signoff.rst`) | 995101a |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles after acceptance by design; no run measures it | | |
