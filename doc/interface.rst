@@ -122,7 +122,7 @@ and the router must return them in order with their beats not interleaved.
    * - ``s_axil_awaddr``
      - in
      - 12
-     - byte address, bits 1:0 ignored
+     - byte address of a word, bits 1:0 zero
    * - ``s_axil_wvalid``, ``s_axil_wready``
      - in, out
      - 1
@@ -146,7 +146,7 @@ and the router must return them in order with their beats not interleaved.
    * - ``s_axil_araddr``
      - in
      - 12
-     - byte address, bits 1:0 ignored
+     - byte address of a word, bits 1:0 zero
    * - ``s_axil_rvalid``, ``s_axil_rready``
      - out, in
      - 1
@@ -310,8 +310,9 @@ Registers
 =========
 
 The registers are 32 bits wide at 12-bit byte addresses. Addresses that are not listed
-read 0 and ignore writes. A read or write takes one word, and bits 1:0 of the address are
-ignored.
+read 0 and ignore writes. A read or write takes one word. The whole byte address is
+decoded, so an address with bits 1:0 set matches no register: it reads 0, and a write to it
+is ignored with an OKAY response.
 
 .. list-table::
    :header-rows: 1

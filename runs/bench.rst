@@ -78,3 +78,122 @@ measures no RTL coverage and does not check the bypass itself.
 
 The CI targets ``make ci-function-top`` and ``make ci-function-column`` now run coverage as
 well. Signoff runs it beside the bench and the mutants, so it adds load more than time.
+
+Survivors of the full mutant draw
+---------------------------------
+
+The mutant checks of both configurations were run again on the RTL and bench as they stood,
+with ``signoff run signoff/erc_top.toml --only lock,design,bench,mutants`` and the same for
+``signoff/erc_column.toml``, on two cores. They drew the mutants of the record above and
+left these survivors::
+
+   erc_top     survivor 2 (all): rtl/erc_miss_table.sv:101: u_lookup_control.u_miss_table.waiting_q[95]
+               stuck at 0 in 'waiting_q[count_entry]'
+   erc_top     survivor 9 (all): rtl/erc_bf16_lane.sv:50: 'exponent_next == 10'd0' stuck at 0, in the
+               logic of u_column2.u_normalizer.gen_lane[1].u_lane.underflow_next
+   erc_top     survivor 16 (all): rtl/erc_access_register.sv:19: ... rst_n stuck at 1 in 'if (!rst_n)
+               begin', in the logic of u_column3.u_access_register.macro_read
+   erc_top     survivor 91 (control): rtl/erc_normalizer.sv:61: u_column1.u_normalizer.result_valid
+               stuck at 1
+   erc_top     survivor 110 (control): rtl/erc_control_regs.sv:150: u_control_regs.write_fire inverted
+               as the condition of 'end else if (write_fire) begin', in the logic of
+               u_control_regs.table_base
+   erc_column  survivor 13 (all): rtl/erc_fill_staging.sv:21: 'fill_beat == 3'd4' stuck at 1, in the
+               logic of u_fill_staging.exponent_capture
+
+Only the BASE write enable changes what you can see at the ports. The record above put its
+effect in a window that the interface leaves free, but the interface requires the old value
+for a lookup accepted before both the AW and the W handshakes are complete (Requests that
+meet). With the enable inverted, ``BASE[15]`` is written in every ``lite_clk`` cycle in which
+no write is performed while the held write address is its own, so between the AW and W
+handshakes it takes the data and strobes of the previous write. A miss of table 15 accepted
+in that window then reads its row from a wrong address. The bench tried that window only on
+``BASE[5]``, and each table has its own enable.
+
+The ``registers`` run now writes every ``BASE`` register in turn with AW taken 40 ``lite_clk``
+edges before W, and offers two misses and one known key of that table in between, followed
+by one flush. The scoreboard compares each read address with the base that the bench recorded
+at acceptance. To see the case fail, the bench was built in a scratch folder against the
+mutated netlist of the sign-off run (``mutated.v``) and run with ``+signoff_mutant=110``. The
+``registers`` run then failed with three errors, all in the new case::
+
+   ERROR scoreboard cycle 5783: read of 02f6ee9700, which no accepted lookup asked for
+   ERROR scoreboard cycle 5784: read of 059f785600, which no accepted lookup asked for
+   ERROR scoreboard cycle 5819: bag 136 (00188): result differs: element 1 want 0000 got ae80; ...
+   BENCH FAIL: 3 errors
+
+The same build without a mutant passes. The case adds about 1,600 cycles to the ``registers``
+run, which still takes less than 0.1 s.
+
+The other five survivors change nothing that a port shows, so no test was added for them.
+
+* Waiting count (top 2). The mutant reads bit 7 of miss entry 11's count as 0. The count
+  never exceeds 128, because admission keeps all waiting lookups within the 128 words of the
+  replay queue, and bit 7 is set only at exactly 128. Read as 0, that count is still not 1,
+  and its decrement stores 255, which then reads as 127, so the 128th replay still frees the
+  entry. A scratch case that keeps entries 0 to 10 busy, puts 128 lookups on entry 11 (the
+  count read 128 on the RTL) and then releases the fill passed with and without the mutant.
+* BF16 underflow (top 9). The term only matters when the rounding carries or the magnitude is
+  a power of two, and in both cases the fraction is zero, so the result is the signed zero
+  with or without it. The term for the unrounded exponent is checked by the ``format`` run
+  (E = 0 in every lane, nonzero fraction). A scratch bench drove the leading-one finder and two
+  copies of ``erc_bf16_lane``, with and without the term, through every anchor and every sum
+  from -2^16 to 2^16. That is 33,554,688 cases, 32,768 of them with the term true, which
+  holds every case where it can be true (anchor plus leading-one position equal to 13). No
+  output differed. The same bench with the unrounded term removed instead found 64,996
+  differences.
+* Column read enable reset (top 16). The columns and the lookup control take the same
+  synchronized core reset, which lasts at least two ``clk`` cycles. ``access_read`` comes from
+  slot registers that the first reset cycle clears, so ``macro_read`` can only be high in the
+  second, while ``read_pending``, the skid and C3 are still held empty. The stray read changes
+  only the macros' read data, which nothing takes until the next read.
+* Normalizer valid (top 91). The stage registers load only with a drain request, and their
+  lanes are written to the result register in the next cycle in any case. Stuck at 1, the
+  valid writes the same lanes to the same group again in every later cycle. Only before the
+  first drain after power-up can the result register change, and ``m_axis_tvalid`` is then
+  low, where the interface does not define ``tdata``.
+* Exponent capture (column 13). The staging register takes the exponent byte of every fill
+  beat, but beat 4 is the last one before the commit. ``m_axi_rready`` stays low from beat 4
+  until the commit slot, so a beat of the next fill reaches the staging registers one cycle
+  after the macros were written.
+
+.. list-table:: Mutant checks before and after the new case
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Configuration
+     - Draw
+     - Before
+     - After
+   * - ``erc_top``
+     - all
+     - 27 of 30
+     - 27 of 30
+   * - ``erc_top``
+     - control
+     - 18 of 20
+     - 19 of 20
+   * - ``erc_column``
+     - all
+     - 29 of 30
+     - 29 of 30
+   * - ``erc_column``
+     - control
+     - 20 of 20
+     - 20 of 20
+
+The figures after the change come from the CI command with coverage,
+``signoff run signoff/erc_top.toml --only lock,design,bench,mutants,coverage`` and the same
+for ``signoff/erc_column.toml``, each on two cores. In the top's run the ``registers`` run
+caught mutant 110, and the other four survivors stayed. All twelve runs passed at both levels.
+The top kept 100 % of its 798 lines and 358 of its 359 branches (99.721 %, the scan-mode
+bypass of the reset synchronizer still missed), and the column 100 % of its 142 lines and 51
+branches. The top's run took 1,003 s (bench 288 s, coverage 291 s and mutants 1,001 s, in
+parallel), and the column's 300 s (bench 177 s, coverage 177 s, mutants 298 s). Before the
+change the top's mutants took 968 s and the column's 309 s.
+
+The equivalence of the five remaining survivors rests on the reasoning above and on the
+scratch runs named there, which are not part of the bench. The mutant draw of another
+``--seed`` was not run. The bench tries the window between the AW and W handshakes of an
+``ANCHOR`` write on ``ANCHOR[12]`` only, so an inverted write enable of another table's
+``ANCHOR``, which this draw did not contain, would probably go unnoticed.

@@ -1681,6 +1681,20 @@ module erc_tb;
       wait_flush_done();
     end
 
+    // Take every table in turn, because each BASE register has its own write enable. Only a
+    // miss shows the sampled base, in its read address.
+    note("every BASE register written with AW long before W, misses of its table in between");
+    for (int t = 0; t < 16; t++) begin
+      cold.delete();
+      cold.push_back(fresh_key(t, 16 + 4 * t));
+      cold.push_back(pool[t]);
+      cold.push_back(fresh_key(t, 18 + 4 * t));
+      write_around_lookups(BASE + 12'(4 * t), shadow_base[t] + 32'h0000_2000, cold, 1);
+    end
+    wait_idle();
+    lite_write(CTRL, 32'h3);
+    wait_flush_done();
+
     note("FILL_ERROR and ERROR_COUNT");
     cold.delete();
     cold.push_back(fresh_key(13, 90));
