@@ -756,7 +756,7 @@ Top
 The four columns are placed side by side, west to east, over a strip along the south edge.
 The top's floorplan script derives each figure from the column's outline.
 
-.. list-table:: Top floorplan, run of 06:42
+.. list-table:: Top floorplan
    :header-rows: 1
    :widths: 30 25 45
 
@@ -772,27 +772,32 @@ The top's floorplan script derives each figure from the column's outline.
      - 6.48 um
      - 15 steps of 0.432 um, which bring the width to about 300 um
    * - Strip height
-     - 32.94 um
-     - 120 rows of 0.27 um and the 0.54 um core margin. The strip carries every east-west
+     - 54.54 um
+     - 200 rows of 0.27 um and the 0.54 um core margin. The strip carries every east-west
        wire of the top, because the columns leave only M7, which runs north to south. With
-       80 rows, global routing overflowed over the register-file macros in the middle of
-       the strip, where the fill bus and the columns' results cross.
+       80 rows, global routing overflowed where the fill bus and the columns' results
+       cross, and with 120 rows and the register files on their sides it still left 36
+       overflowed edges. The upright register files need 33.6 um of the strip's height.
    * - Die
-     - 299.872 um by 250.29 um
+     - 299.872 um by 271.89 um
      - width 2 x 6.48 + 4 x 64 + 3 x 10.304 um, height strip, column (216.81 um) and
        core margin
    * - Column origins (x)
      - 6.480, 80.784, 155.088, 229.392 um
-     - at y = 32.94 um, unrotated
+     - at y = 54.54 um, unrotated
    * - Tag and replay-queue macros
-     - ``R90``, 33.6 um by 8.36 um, at y = 21.60 um
-     - Upright they are 33.6 um tall and do not fit in the strip. Turned, their pin edge
-       faces south toward the lookup logic and the pins.
+     - ``R0``, 8.36 um by 33.6 um, at y = 19.44 um, pins facing west
+     - The pins are 24 nm squares on M4 along the macro's long edge. On its side (``R90``)
+       that edge runs across M4's direction, and the corner pin ``rdata_out[0]`` lies
+       24 nm from the end of a 96 nm supply stripe, so no via can land on it within the
+       wide-metal spacing and the detailed router stops (DRT-0073). Upright, every pin is
+       reached along M4. Each macro is lowered by whole rows until its pins sit on M4
+       tracks.
    * - Macro x
-     - replay queue 79.488 um, tags 115.236 and 150.984 um
-     - The tags meet under the middle of the channel between columns 1 and 2, and the
-       replay queue stands west of them, nearer the lookup pins. Each is stepped east by
-       up to six sites so that its pins sit on M5 tracks.
+     - replay queue 90.774 um, tags 108.756 and 126.738 um
+     - Under column 1, 18 um apart, so that the lookup logic west of each macro takes its
+       pins. The strip under them keeps about 18 um of M2 to M4 for east-west wires, and M5
+       to M7 pass over them.
    * - Rows
      - up to 54.0 um above the strip (200 rows), 603 rows removed
      - keeps the top's cells in the strip and the feet of the channels
@@ -805,15 +810,15 @@ landed over the columns, more than the 27 um that detailed placement may move a 
 any row, so legalization failed. The top places at a density of 0.55 in the remaining rows.
 
 The miss table, the C0 to C2 pipeline and the fill master sit around the tag and replay
-macros, with the lookup, AR and R pins below. The fill bus runs east and west from there
+macros, with the lookup, AR and R pins below them. The fill bus runs east and west from there
 along the strip. Each column's 128 ``tdata`` pins and its beat multiplexer sit directly
 below that column. The pin order is given in the interface document, and the pins
 alternate between M3 and M5. The top routes on M1 to M7 and can cross the columns only on
 M7. About 3,000 signal bits leave the strip toward the columns (the 256-bit fill bus to
 each of four columns and four 512-bit result buses). Only the fill bus and the control run
-along the strip, on the horizontal layers M2, M4 and M6, which give about 1,400 tracks
-across its height. Each column's result bits drop straight down through its beat
-multiplexer to the pins below it.
+along the strip, on the horizontal layers M2, M4 and M6, which give about 3,400 tracks
+across its height and about 1,700 where they pass the register files. Each column's result
+bits drop straight down through its beat multiplexer to the pins below it.
 
 Cell counts
 -----------

@@ -18,10 +18,11 @@ set core_margin 0.54
 
 # Size the strip under the columns
 # The strip carries every east-west wire of the top, since the columns leave only M7, which
-# runs north to south. At 80 rows (21.6 um) global routing overflowed by 57,073 over the regfile
-# macros in the middle of the strip, where the fill bus and the columns' results cross, so the
-# strip has 120 rows (32.4 um).
-set strip_rows 120
+# runs north to south. At 80 rows (21.6 um) global routing overflowed by 57,073 where the fill
+# bus and the columns' results cross, and at 120 rows still by 36 edges. The regfile macros
+# now stand upright in the strip, 33.6 um tall, so the strip has 200 rows (54 um), which leaves
+# about 18 um of M2 to M4 under them.
+set strip_rows 200
 set column_y [expr {$core_margin + $strip_rows * $row_height}]
 set die_width [expr {2 * $side_margin + 4 * $column_width + 3 * $channel}]
 set die_height [expr {$column_y + $column_height + $core_margin}]
@@ -67,11 +68,13 @@ foreach inst $columns {
   puts [format "macro: %s (erc_column) at %.3f %.3f R0" [$inst getName] $x $column_y]
 }
 
-# Tag and replay-queue macros at the middle of the strip
-# A macro stands 33.6 um, taller than the strip, so each lies on its side. R90 turns the pin
-# edge to the south, toward the lookup logic and the lookup and AXI4 pins. The two tag macros
-# meet at the center of the channel between columns 1 and 2, and the replay queue is west of
-# them, nearer the lookup pins.
+# Tag and replay-queue macros at the top of the strip, under column 1
+# A macro's pins are 24 nm squares on M4 along one long edge. Turned on its side, that edge
+# runs east to west, across M4's direction, and the corner pin rdata_out[0] lies 24 nm from the
+# end of a 96 nm supply stripe: no via can land on it within the wide-metal spacing, and the
+# detailed router stopped on it (DRT-0073). Upright (R0), the pins face west and are reached
+# along M4. The macros stand one halo below the columns, 18 um apart, so that the cells west
+# of each one take its pins, and the strip under them stays open to east-west wires.
 set regfiles [dict create]
 foreach inst [find_instances fakeregfile_128x64] {
   set name [$inst getName]
@@ -84,39 +87,16 @@ foreach inst [find_instances fakeregfile_128x64] {
   }
 }
 set regfile_master [[dict get $regfiles tag0] getMaster]
-set regfile_length [expr {[$regfile_master getHeight] / double($unit)}]
-set regfile_depth [expr {[$regfile_master getWidth] / double($unit)}]
-set channel_center [expr {[dict get $column_x 1] + $column_width + $channel / 2}]
-set regfile_gap [expr {2 * $halo}]
-set regfile_y [expr {$column_y - 2 * $halo - $regfile_depth}]
+set regfile_height [expr {[$regfile_master getHeight] / double($unit)}]
+set regfile_y [expr {$column_y - $halo - $regfile_height}]
+set regfile_pitch 18.0
+set c1 [dict get $column_x 1]
 set regfile_x [dict create \
-  replay [expr {$channel_center - 2 * $regfile_length - 1.5 * $regfile_gap}] \
-  tag0 [expr {$channel_center - $regfile_length - $regfile_gap / 2}] \
-  tag1 [expr {$channel_center + $regfile_gap / 2}]]
-set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_origin [lindex [$m5_grid getGridX] 0]
-set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_origin}]
+  replay [expr {$c1 + 10.0}] \
+  tag0 [expr {$c1 + 10.0 + $regfile_pitch}] \
+  tag1 [expr {$c1 + 10.0 + 2 * $regfile_pitch}]]
 foreach role {replay tag0 tag1} {
-  set inst [dict get $regfiles $role]
-  place_macro_at $inst [dict get $regfile_x $role] $regfile_y R90
-
-  # Step east a site at a time until the pins sit on M5 tracks, from which the router drops onto them
-  set pin [[$inst findITerm rclk] getBBox]
-  set site_dbu [expr {round($site_width * $unit)}]
-  lassign [$inst getLocation] x y
-  for {set step 0} {$step < 8} {incr step} {
-    set center [expr {([$pin xMin] + [$pin xMax]) / 2 + $step * $site_dbu}]
-    if {($center - $m5_origin) % $m5_pitch == 0} {
-      break
-    }
-  }
-  if {$step == 8} {
-    utl::error FLW 33 "no site puts the pins of [$inst getName] on M5 tracks"
-  }
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $step * $site_dbu}] $y
-  $inst setPlacementStatus FIRM
-  puts [format "macro: %s moved %d sites east onto M5 tracks" [$inst getName] $step]
+  place_macro_at [dict get $regfiles $role] [dict get $regfile_x $role] $regfile_y R0
 }
 
 # Pin order along the south edge, west to east

@@ -43,16 +43,12 @@ define_pdn_grid -name columns -voltage_domains CORE -macro -cells erc_column
 add_pdn_connect -grid columns -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Macro grid over the tag and replay macros
-# Turned R90, a macro's M4 supply pins run north to south, parallel to M5, so M6 straps
-# cross them and join them through stacked vias. The straps stand 3.072 um apart, since
-# east-west wires over the macros have only M6 (the macros block M1 to M4). The first strap
-# starts 1 um into the macro: nearer its pin edge, the stacked via on the corner supply pin
-# left rdata_out[0] with no access point (DRT-0073).
+# Upright, a macro's supply pins run east to west on M4, so M5 straps cross them, as in a column.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo [list $halo $halo $halo $halo]
-add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 3.072 -offset 1.0
-add_pdn_connect -grid regfiles -layers {M4 M6}
-add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 pdngen
 
 # Check the grid

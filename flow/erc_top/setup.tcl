@@ -56,8 +56,12 @@ set max_routing_layer M7
 # Placement
 set place_flavors {L SL}
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFL* SDFL*}
-# Rows stop above the strip, which leaves about 6,900 um2 of rows for 3,200 um2 of cells
+# Rows stop above the strip, which leaves about 16,600 um2 of rows for 3,200 um2 of cells
 set place_density 0.55
+# With the routability mode, global placement on the upright register files kept a weighted
+# congestion of 1.16 through 44 rounds of inflation and then diverged (GPL-0305), so the top
+# places for timing and density only, and global routing judges its congestion.
+set place_routability 0
 set max_fanout 24
 set setup_margin 0
 set threads 4

@@ -17,7 +17,12 @@ set_max_fanout $max_fanout [current_design]
 remove_buffers
 
 # Place timing and routing driven
-global_placement -timing_driven -routability_driven -density $place_density
+# A block's setup can turn the routability mode off with place_routability 0.
+if {![info exists place_routability]} {
+  set place_routability 1
+}
+set routability [expr {$place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density
 estimate_parasitics -placement
 report_stage_timing "global placement"
 save_stage global
