@@ -28,12 +28,20 @@ proc physical_only_masters {} {
 }
 
 # Worst slack of one corner, in ps
+# Each path group returns its own worst path, so the least of them is taken.
 proc worst_slack_at {corner side} {
   set paths [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1]
   if {[llength $paths] == 0} {
     utl::error FLW 50 "no $side path at the $corner corner"
   }
-  return [get_property [lindex $paths 0] slack]
+  set worst {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Write one corner's reports
