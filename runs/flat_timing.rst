@@ -303,12 +303,35 @@ Launch and capture inside a column share the whole clock path from the top's clo
 clock reconvergence pessimism removal takes out. The flat losses are on the paths that cross
 the column boundary.
 
+Routed top, on sign-off's netlists and parasitics
+-------------------------------------------------
+
+``make flat-timing CHECK_CPUS=8-10`` ran on sign-off's layout netlists and parasitics of both
+levels (``build/signoff/NAME/layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef``), the
+column of this pass with its repair round and the routed top of ``4540f46``, four columns
+annotated by instance path::
+
+   mode   corner  setup WNS    setup TNS  hold WNS   hold TNS   hold@10 holds<0@10  data>150  data>110  clock>80    untimed  base
+   func   SS         -173.4     -79686.7     -39.4    -5195.5     -43.4        284       232      1127        23          0  FAIL
+   func   FF           81.8          0.0     -25.0    -2950.7     -29.0        307        40       171         5          0  FAIL
+   shift  SS         2104.2          0.0     -39.0     -384.4     -43.0         31       232      1127        23          0  FAIL
+   shift  FF         2469.6          0.0     -19.4     -313.0     -23.4         91        40       171         5          0  FAIL
+
+   func FF hold endpoints below 0 with 10 ps: erc_top 307 u_column0 0 u_column1 0 u_column2 0 u_column3 0
+
+The worst setup path is the top's own (``hold_valid_q`` into ``c2_lru_q[1]``, the same as in
+the top's sign-off run), and the scan-input miss of the first pass into column 3 is gone. With
+10 ps of hold uncertainty, as the change order asks, 284 endpoints at SS and 307 at FF miss in
+functional mode, all of them in the top and none inside a column, so the change order's hold
+work lies at the top. The data nets above 110 ps (1,127 at SS, counted by driver over both
+levels) are the change order's transition work.
+
 Not run
 -------
 
-No run read sign-off's own netlists and parasitics, which the target takes by default, because
-no whole sign-off run had written them. No run had the routed top: every figure on the top's
-side rests on placement parasitics, and every figure rests on the typical-only macro views.
+Before the routed top, no run read sign-off's own netlists and parasitics, which the target
+takes by default, and every figure on the top's side rested on placement parasitics. Every
+figure rests on the typical-only macro views.
 The next revision (``CHECK_REVISION=next``) was run only as a summary of the same sessions.
 
 Seen to fail on a bad input

@@ -208,3 +208,36 @@ Neither simulation has delays, so neither says anything about timing, and the sh
 routed netlists at 100 MHz rests on the shift mode's own timing sign-off. The capture cycle
 of a scan test (``scan_en`` at 0 with ``scan_mode`` at 1) is not simulated. The four-state run
 is short and covers one table, seven reads and no failed fill.
+
+Routed top and column, second pass
+----------------------------------
+
+``make gate-sims`` ran whole on the final netlists of this pass, the column's ``final.v`` with
+the repair round and the routed top's ``final.v`` of commit ``4540f46``, on one core::
+
+   gate: scan shift of erc_column passed
+   scan: 22528 scan flops, 22528 on the chains
+   gate: scan shift of erc_top passed
+   four-state: cycle 585: bag after the control reset done, 7 reads in all
+   FOUR-STATE PASS
+   gate: 3 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Wall time
+   * - scan shift, column
+     - 4 chains of 1183 and 1184 flops, 256 bits through each, chains 0 and 2 inverted
+     - about 2.5 min with compilation
+   * - scan shift, top
+     - 20 chains (0 to 15 through the columns, 16 to 19 of 898 flops), 22,528 scan flops all
+       on chains
+     - about 9.5 min with compilation
+   * - four-state, top
+     - no control output unknown after either reset, 7 reads and the bags after both resets
+     - about 1 min with compilation
+
+So both simulations have now run on the routed top's own netlist, which the earlier runs above
+could not.

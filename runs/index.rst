@@ -150,6 +150,66 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - not run
      - not kept
      - top_route.rst
+   * - column final with the repair round (second pass)
+     - erc_column
+     - final, repair round
+     - -44.5
+     - not kept
+     - +10.1
+     - 0
+     - 0 markers
+     - 4,572.3 (sign-off, no taps or fill)
+     - column_route.rst
+   * - column sign-off, whole run with ``--record`` (4540f46)
+     - erc_column
+     - sign-off
+     - -44.5
+     - -14,650
+     - +5.4
+     - 0
+     - drc PASS
+     - 4,572.3
+     - signoff.rst
+   * - top global placement, upright regfiles, routability mode (scratch)
+     - erc_top
+     - global placement, diverged
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not kept
+     - top_route.rst
+   * - top, upright regfiles, placed column's views (scratch)
+     - erc_top
+     - detailed route, stopped
+     - not representative
+     - not representative
+     - not run
+     - 13
+     - not run
+     - not kept
+     - top_route.rst
+   * - top route on the column's final views (4540f46)
+     - erc_top
+     - final and GDS
+     - -173.4
+     - -22,745
+     - -121.6
+     - 0
+     - 0 markers
+     - 3,610.9 (no taps or fill)
+     - top_route.rst
+   * - top sign-off, whole runs, the first with ``--record`` (4540f46)
+     - erc_top
+     - sign-off
+     - -173.4
+     - -19,010
+     - -7.2 (func), -31.2 (shift)
+     - 0
+     - drc PASS
+     - 3,610.9
+     - signoff.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -158,5 +218,6 @@ Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``signoff.rst`` (the whole sign-off runs), ``column_clock_tree.rst``, ``column_route.rst``,
 ``top_clock_tree.rst`` and ``top_route.rst`` (the clock trees and routing of both levels),
 ``gate_sims.rst``, ``flat_timing.rst`` and ``targets.rst`` (the project's own checks).
-``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``), and
-``erc_column_final.png`` the routed column (``make column-picture``).
+``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
+``erc_column_final.png`` the routed column of the first pass (``make column-picture``), and
+``erc_top_final.png`` the routed top of ``4540f46`` (``make top-final-picture``).

@@ -3,15 +3,31 @@ erc_column,bench_cycles,2160
 erc_column,bench_hit_rows_per_cycle,1
 erc_column,bench_hit_window_end_ns,2932.7
 erc_column,bench_hit_window_start_ns,894
-erc_column,cell_area_um2,4550.48
+erc_column,cell_area_um2,4572.33
 erc_column,core_area_um2,13571.6
 erc_column,die_area_um2,13875.8
 erc_column,excepted_endpoints,0
 erc_column,exceptions,2
-erc_column,hold_slack_ns,-0.023693
+erc_column,hold_slack_ns,0.005409
 erc_column,period_ns,0.943
-erc_column,power_mw,53.7125
-erc_column,setup_slack_ns,-0.069006
+erc_column,power_mw,53.7617
+erc_column,setup_slack_ns,-0.044505
 erc_column,synth_cells,26105
 erc_column,timed_endpoints,21388
-erc_column,wire_length_um,221950
+erc_column,wire_length_um,223309
+erc_top,bench_cycles,2160
+erc_top,bench_hit_rows_per_cycle,1
+erc_top,bench_hit_window_end_ns,2932.7
+erc_top,bench_hit_window_start_ns,894
+erc_top,cell_area_um2,3610.93
+erc_top,core_area_um2,80913.2
+erc_top,die_area_um2,81532.2
+erc_top,excepted_endpoints,3390
+erc_top,exceptions,8
+erc_top,hold_slack_ns,-0.031206
+erc_top,max_delays_ns,3.943
+erc_top,period_ns,0.943
+erc_top,setup_slack_ns,-0.173361
+erc_top,synth_cells,21219
+erc_top,timed_endpoints,18895
+erc_top,wire_length_um,300522

@@ -2,7 +2,7 @@ Sign-off runs
 =============
 
 These are whole runs of the ``signoff`` command, each on the databases that the committed
-flow built. ``runs/signoff.csv`` holds the figures of the column's first whole run, written with
+flow built. ``runs/signoff.csv`` holds the figures of the latest runs written with
 ``--record``, against which the ``record`` check compares later runs.
 
 Column, first pass
@@ -65,3 +65,149 @@ The drc check ran the kit's deck on 36 of the die's 154 windows. The SRAM macros
 layout in the kit, so drc and lvs took them as their LEF pins, and the kit has no LVS deck:
 lvs traced the GDS's metal and vias to the cells' pins. Power and IR drop use the macros'
 stated figures, so both are estimates.
+
+Column, second pass
+-------------------
+
+The column of this pass was built from a clean build folder with the repair round on
+(``make column-final``, see ``column_route.rst``). The first whole run on it
+(``signoff run signoff/erc_column.toml -j 4``, 30 minutes) ended ``SIGNOFF FAIL`` on the
+``record`` check alone, because the repair round had moved the slack figures beyond the
+record's tolerance::
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail hold_slack_ns: 0.005409, recorded as -0.023693 (within 0.0189)
+           fail setup_slack_ns: -0.044505, recorded as -0.069006 (within 0.0189)
+
+The open items were brought to the new figures and the run was repeated whole with
+``--record`` (30 minutes), which wrote the new figures to ``runs/signoff.csv``::
+
+   OPEN  electrical   11 of 13 items passed, 515 s
+   OPEN  slack        35 of 36 items passed, 517 s
+   OPEN  ir           0 of 2 items passed, 1182 s
+   PASS  drc          3 of 3 items passed, 1759 s
+   PASS  mutants      2 of 2 items passed, 1779 s
+   SIGNOFF OPEN erc_column (not signed off): 24 passed; open: ir, slack, electrical; not
+   applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass
+     - Second pass
+     - Limit
+   * - Setup at SS (func)
+     - -69.0 ps, 1,950 of 10,178 endpoints
+     - -44.5 ps, 1,019 of 10,178 endpoints
+     - 0
+   * - Hold (worst over modes and corners)
+     - -23.7 ps at FF, 18 scan inputs
+     - +5.4 ps
+     - 0
+   * - Slew at SS
+     - 38 pins over, worst 266.7 ps
+     - 12 pins over, worst 180.0 ps at the enable of ``u_align.u_skid_gate``
+     - 150 ps
+   * - Static IR drop
+     - 0.739% VDD, 0.848% VSS
+     - 0.751% VDD, 0.846% VSS, at ``clkbuf_macro_1`` beside the exponent register file
+     - 0.5%
+   * - Power on the workload at TT
+     - 53.7 mW
+     - 53.8 mW
+     -
+   * - Cell area
+     - 4,550.5 um2
+     - 4,572.3 um2
+     -
+
+The worst setup path is the accumulation loop, from ``u_align.aligned_keep[1]`` into the half
+sums of bank 1. The drc check again ran the deck on 36 of the die's 154 windows.
+
+Top, first pass
+---------------
+
+The routed top of commit ``4540f46`` (``runs/top_route.rst``) was run whole with
+``signoff run signoff/erc_top.toml -j 8 --record`` (43 minutes), which wrote the top's figures
+to ``runs/signoff.csv``. It ended ``SIGNOFF FAIL`` on power and ir, which stopped before
+measuring anything::
+
+   ERROR power        0 of 1 items passed, 622 s
+           error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+   ERROR ir           0 of 1 items passed, 622 s
+   OPEN  electrical   7 of 13 items passed, 215 s
+   OPEN  slack        36 of 42 items passed, 219 s
+   PASS  lvs          7 of 7 items passed, 803 s
+   PASS  mutants      2 of 2 items passed, 1294 s
+   PASS  drc          3 of 3 items passed, 2188 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL erc_top (not signed off): 24 passed; failed: power, ir; open: slack, electrical, levels
+
+The locked limits of the top give ``macro_mw.fakeram_256x128 = 5.0`` as well as the regfile's
+2.0 mW. The top's layout holds no ``fakeram_256x128``: all 16 lie inside the four ``erc_column``
+blocks, which the power check counts with the 53.76 mW of the column's own run. The limit
+therefore names a macro that this level does not have, and the check stops on it. It stays
+open in ``signoff/pending`` under ``erc_top:power`` and ``erc_top:ir``. With those rows, a run of
+``--only power,ir`` reads both checks as open. In their place, the same command was run with a
+scratch copy of the configuration whose limits leave out only that key
+(``--only power,ir --out build/signoff/top_power_scratch``)::
+
+   PASS  power        3 of 3 items passed, 233 s
+           note: each erc_column counts with the 53.76 mW of its own run
+   FAIL  ir           0 of 2 items passed, 530 s
+           fail drop/VDD: 2.5876 % (at most 2.5), 18.1 mV at place6740 (121.932, 52.65)
+           fail drop/VSS: 3.0941 % (at most 2.5), 21.7 mV at place6690 (107.352, 52.92)
+   figures: power_mw=253.51
+
+So the top misses its IR limit as well. Every cell above 2.5% lies in the slots between the
+three upright regfile macros under column 1 (x 100 to 130 um), most of them at the top of the
+slots (y 50 to 53 um), and the cells above 1.7% fill those slots down to y = 20 um. The core
+grid's M5 straps stop at each macro's halo and its macro grid reaches only the macro's own
+pins, so the rails of a slot 7.5 um wide are fed from at most one strap of each net. M5 straps
+inside those slots are the next change to the top's grid.
+
+The top was then run whole again with those rows, without ``--record``
+(``signoff run signoff/erc_top.toml -j 10``, 34 minutes)::
+
+   OPEN  power        0 of 1 items passed, 574 s
+   OPEN  ir           0 of 1 items passed, 574 s
+   PASS  drc          3 of 3 items passed, 1759 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN erc_top (not signed off): 25 passed; open: power, ir, slack, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` is open because the column's own verdict is OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - Setup at SS (func)
+     - -173.4 ps, 367 of 8,822 endpoints, worst ``hold_valid_q`` into ``c2_lru_q[1]``
+     - 0
+   * - Output budgets at SS
+     - -17.3 ps, 8 of 623 endpoints (``m_axis_tdata``)
+     - 0
+   * - Hold
+     - -7.2 ps at FF in func (23 endpoints), -31.2 ps at SS in shift (18 endpoints)
+     - 0
+   * - Slew
+     - 710 pins over at SS, 166 at TT, 79 at FF, worst ``u_column2/scan_in[3]`` at 410.4 ps
+     - 150 ps
+   * - Static IR drop (scratch configuration)
+     - 2.588% VDD, 3.094% VSS, in the slots between the regfile macros
+     - 2.5%
+   * - Power on the workload at TT (scratch configuration)
+     - 253.5 mW (each column at the 53.76 mW of its own run)
+     -
+   * - Cell area, die area
+     - 3,610.9 um2 of the top's own cells, 81,532 um2
+     -
+
+The drc check ran the deck on 168 of the die's 840 windows, with the column's GDS merged in
+and the regfile macros as their LEF pins. Every other check passed, among them lvs, equiv,
+routing, clocks, crossings, the bench and gate-level simulation, coverage and mutants.

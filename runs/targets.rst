@@ -130,6 +130,53 @@ on its clock-tree database. No run read sign-off's own parasitics, which the tar
 default. ``CHECK_REVISION=next`` was run once, on the column's clock-tree database at FF, where
 it failed on 5 data nets above 110 ps.
 
+Routed top and column, second pass
+----------------------------------
+
+``make targets CHECK_CPUS=11-14`` ran on the final databases of this pass with sign-off's
+parasitics (column with its repair round, top of ``4540f46``)::
+
+   pass start utilization: 51.6% (limit 52% within 1 point)
+   pass SLVT share: 9.9% (3124 of 31650 cells) (limit 25%)
+   pass hold-buffer area: 6.2% (2764 buffers, 281.9 of 4572.3 um2) (limit under 10%)
+   FAIL clock nets above 80 ps at SS: 5 (limit 0)
+   FAIL data nets above 150 ps at SS: 5 (limit 0)
+   pass channel u_column0 to u_column1: 10.304 um (limit 12 um)
+   pass SLVT share: 6.6% (1724 of 25988 cells) (limit 25%)
+   pass hold-buffer area: 6.8% (2403 buffers, 244.6 of 3610.9 um2) (limit under 10%)
+   FAIL clock nets above 80 ps at SS: 3 (limit 0)
+   FAIL data nets above 150 ps at SS: 212 (limit 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Column
+     - Top
+   * - Utilization, start and final
+     - 51.6%, 60.5%
+     - 12.7%, 15.2% (the whole strip and channel feet, no limit)
+   * - SLVT share
+     - 9.9%
+     - 6.6%
+   * - Hold-buffer area
+     - 6.2% (2,764 buffers)
+     - 6.8% (2,403 buffers)
+   * - Insertion delay at SS, mean, and skew between registers
+     - 381.2 ps, 91.3 ps
+     - 589.1 ps, 41.4 ps
+   * - Clock nets above 80 ps, SS and FF
+     - 5, 1
+     - 3, 1
+   * - Data nets above 150 ps, SS and FF
+     - 5, 0
+     - 212, 39
+   * - Data nets above 110 ps at SS (next revision)
+     - 103
+     - 697
+
+Both levels miss only on transition, which the change order's ECO addresses.
+
 Seen to fail on a bad input
 ---------------------------
 

@@ -129,14 +129,111 @@ the earlier fix moved 1 um into the macro, are not the cause this time. The caus
 before the end of this pass. Moving the macro by a track or turning it the other way (``R270``)
 so that this pin does not sit at the corner next to the tag macro are the first things to try.
 
-Not checked
------------
+Cause of the missing access point
+---------------------------------
 
-No detailed route of the top has finished, so the fix for the regfile pin access, wire length,
-DRC, antennas, extracted timing and IR drop are all open. A scratch global route of the same
-clock tree database at an adjustment of 0.05 was stopped at its 39th round to free the cores
-for the last attempt above, so its result is not known. The residual overflow sits in the strip around the regfile macros, where the wider
-strip and the lower adjustment have only narrowed it; the next steps are to move the lookup,
-AR and R pins so that each column's ``tdata`` pins span the whole column, and to time the
-``lite_clk`` to ``clk`` hold misses (see the clock tree record) with one corner loaded, since
-the hold buffers of the counting run tripled and they all sit in the strip.
+The regfile's pins are 24 nm squares of M4 at a pitch of 144 nm along one long edge of the
+macro, and its M4 supply stripes are 96 nm wide and end 24 nm inside that edge. Turned
+``R90``, the pin edge runs east to west, across M4's direction, so a pin can only be reached
+by a via from M5, whose M4 landing (46 by 24 nm) must keep the wide-metal spacing of 72 nm from
+the stripes. Only ``rdata_out[0]`` lies beside the end of a stripe (the ``VSS`` stripe at the
+macro's corner, 24 nm away), which is why it alone had no access point, at any position of the
+macro. Upright (``R0``) the pin edge runs north to south and every pin is reached along M4,
+as in the column, where the exponent regfile stands upright and routed clean.
+
+Upright register files in a 200-row strip
+-----------------------------------------
+
+Upright, the macros are 33.6 um tall, so the strip grew from 120 to 200 rows (54 um; die
+299.872 by 271.89 um). The three macros stand one halo below column 1, 18 um apart, pins to
+the west, which leaves about 18 um of M2 to M4 under them for east-west wires. Their macro
+grid now joins their M4 supply pins with M5 straps, as in the column. The runs below used
+scratch folders and views of the column from its power-grid or placed database, so their
+timing is not representative (those views have no clock tree, and with them the top's clock
+stage left column 3's clock pin at 1,422 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - pin access only, on the power-grid database
+     - upright macros
+     - ``pin_access`` reported 1,870 pins complete without DRT-0073, then ran on in the
+       standard cells' patterns and was stopped by its 20-minute time-out
+   * - global placement
+     - upright macros, 18 um apart
+     - the routability mode kept a weighted congestion of 1.16 through 44 rounds, then
+       ``[ERROR GPL-0305] RePlAce diverged during gradient descent calculation``
+   * - global placement
+     - macros 28 um apart
+     - still 1.18 after 33 rounds, stopped
+   * - global placement to detailed route
+     - routability mode off (``place_routability 0`` in the top's setup)
+     - converged in 412 iterations; global routing left 13 overflowed edges at the west
+       edge of the second tag macro; the detailed router passed pin access and was stopped
+       in its first iteration when the real run overtook it
+
+The congestion that the placer's routability mode measured did not fall with inflation, so
+the top now places for timing and density only and global routing judges the congestion.
+
+Routed top
+----------
+
+The top was then built on the column's final views (``make top-final top-final-picture
+TOP_CPUS=0-7 TOP_THREADS=8``, commit ``4540f46``). The clock stage read a column latency of
+386.7 ps from the slow view, delayed the register tree by 328.3 ps and balanced the columns,
+the lite gate and the three regfile macros to it. Global routing passed without overflow in
+its first pass::
+
+   M2              848095        136306           16.07%             0 /  0 /  0
+   M4              761376         80760           10.61%             0 /  0 /  0
+   M6              559387         74534           13.32%             0 /  0 /  0
+   Total          4484729        516341           11.51%             0 /  0 /  0
+
+The detailed router ended with no violation after 25 minutes on eight threads, and
+``check_antennas`` found none. Timing on OpenRCX extraction at the final stage::
+
+   final: SS setup WNS -173.4 ps, hold worst -116.4 ps
+   final: FF setup WNS 923.9 ps, hold worst -121.6 ps
+
+(The stage printed +907.7 ps for SS setup at first: it took the first path group's worst path,
+which was the reset group. ``final.tcl`` now takes the least over the groups.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS at SS (ps)
+     - TNS (ps)
+     - Cells
+   * - global placement
+     - -154.1
+     - -8,817
+     - 25,435
+   * - placement, repaired
+     - +10.1
+     - 0
+     - 26,471
+   * - clock tree, repaired
+     - -115.9
+     - -4,114
+     - 30,164 (2,403 hold buffers, 6.6% of cell area)
+   * - global route
+     - -149.8
+     - -22,898
+     - 30,164
+   * - detailed route (extracted)
+     - -173.4
+     - -22,745
+     - 30,164
+
+The worst setup path runs from ``scan_in[16]`` into ``u_control_regs.s_axil_rdata[30]``, a
+shift path that the flow times because its SDC leaves ``scan_en`` free, followed by transfers
+from ``clk`` registers (event counters, the miss and hit events) into the ``lite_clk``
+registers of the control block at about -60 ps. The worst hold misses at FF are the same
+kinds: ``scan_in[16]`` at -121.6 ps, ``slot_busy[0]`` into ``s_axil_rdata[0]`` at -81.9 ps, and a few
+scan-input paths within 8 ps. The top's final stage has no repair round, so these and the slew
+misses (worst ``u_column2/scan_in[3]`` at 410 ps, then fill-bus buffers near 280 ps) go to
+sign-off as they are. The layout picture is ``erc_top_final.png``.

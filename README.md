@@ -9,16 +9,18 @@ Misses are fetched over a 256-bit AXI4 read port, results leave on a 512-bit AXI
 and an AXI4-Lite port holds the control registers. The top level `erc_top` holds four copies of
 the hardened partition `erc_column` and 23 SRAM macros in all.
 
-![erc_column after routing](runs/erc_column_final.png)
+![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. The column has been routed to GDS and run whole through
-`signoff`, which gives SIGNOFF OPEN: 25 checks pass, and setup, hold, slew and IR drop are open.
-The top has been rebuilt on the routed column's views through its clock tree (setup WNS -101.4
-ps and hold -128.9 ps at that stage, estimated), but it has no routed database yet: global
-routing left 36 overflowed edges in the strip under the columns, and the detailed router stopped
-on a register-file pin that it could not reach (`runs/top_route.rst`). So the top has no GDS and
-no whole sign-off run. Every open item is listed in `signoff/pending`, the project's one list of
-open items. The hold and transition ECO of the change order has not been built.
+The design is **not signed off**. Both levels are routed to GDS and have been run whole through
+`signoff`. The column (with its repair round on extracted wires) gives SIGNOFF OPEN with 24
+checks passing and setup, slew and IR drop open. The top, routed on the column's final views,
+gives SIGNOFF OPEN with 25 checks passing, among them drc and lvs, and setup, hold, slew,
+power, IR drop and the column's verdict open. Its power and IR checks stop on a locked limit
+that names a macro the top does not hold, and a scratch configuration measures the top's IR
+drop at 3.1% against 2.5% (`runs/signoff.rst`). Flat timing, the scan shift and four-state simulations of the routed
+netlists and the project's own target checks have run on this pass (`runs/`). Every open item
+is listed in `signoff/pending`, the project's one list of open items. The hold and transition
+ECO of the change order has not been built.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -31,28 +33,29 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | -69.0 ps, 1,950 of 10,178 endpoints (extracted, no repair after routing); the repair round, run in a scratch folder, gives -44.5 ps | column sign-off, whole run (`runs/signoff.rst`); repair round (`runs/column_route.rst`) | 995101a, 8a42dac |
-| Hold at FF, column | at or above 0 with 6 ps uncertainty | -23.7 ps, 18 scan-input endpoints; +10.1 ps after the repair round (scratch) | column sign-off, whole run; repair round | 995101a, 8a42dac |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -101.4 ps after the clock tree and its repair (estimate); not routed | top clock tree (`runs/top_clock_tree.rst`) | 4f5ad86 |
-| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload` (`runs/signoff.rst`) | 995101a |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | -44.5 ps, 1,019 of 10,178 endpoints (the accumulation loop) | column sign-off, second pass (`runs/signoff.rst`) | 4540f46 |
+| Hold, column | at or above 0 with 6 ps uncertainty | +5.4 ps (worst over modes and corners) | column sign-off, second pass | 4540f46 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -173.4 ps, 367 of 8,822 endpoints; outputs -17.3 ps (8 `tdata` bits) | top sign-off, whole run (`runs/signoff.rst`) | 4540f46 |
+| Hold, top | at or above 0 with 6 ps uncertainty | -7.2 ps at FF in func (23 endpoints), -31.2 ps at SS in shift | top sign-off, whole run | 4540f46 |
+| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload` (`runs/signoff.rst`) | 4540f46 |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles after acceptance by design; no run measures it | | |
-| Placed cells | about 117,000 | 133,638 cells at placement, 145,423 with taps and endcaps (4 x 27,542 + 23,470); the routed column has 33,748 with its tree and hold buffers | placements (`runs/index.rst`), column route | bcb046e, 995101a |
+| Placed cells | about 117,000 | 133,638 cells at placement, 145,423 with taps and endcaps (4 x 27,542 + 23,470); routed 4 x 33,938 + 30,164 = 165,916 with trees, hold and repair buffers | placements (`runs/index.rst`), routes (`runs/column_route.rst`, `runs/top_route.rst`) | bcb046e, 4540f46 |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
-| Column start utilization | 52% | 51.6% at the floorplan, 60.2% routed (column 64.00 x 216.81 um) | own target check (`runs/targets.rst`) | 995101a |
-| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 250.29 um) | top floorplan | 4f5ad86 |
-| Pins | south edge only | every column and top pin on the south edge | column and top floorplans | bcb046e |
-| SLVT share | at most 25% of cells | column 9.6% routed | own target check | 995101a |
-| Hold buffers | under 10% of cell area | column 5.8% (2,603 buffers, 265.7 um2) | own target check | 995101a |
-| Routing layers | M6 column, M7 top | column routed on M2 to M6, no wire above M6, no router marker, no open or short | column sign-off (routing) | 995101a |
-| Clock skew at port registers | within 5% of the period of the mean | column: sign-off clocks check passes (32.9 ps of 47.15 ps at SS) | column sign-off | 995101a |
-| Static IR drop | 0.5% column, 2.5% top | column 0.739% VDD, 0.848% VSS (missed) | column sign-off | 995101a |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: 38 pins over 150 ps at SS, 5 clock nets over 80 ps | column sign-off, own target check | 995101a |
-| DRC and LVS | clean | column: drc and lvs pass (SRAMs as LEF pins; the kit has no LVS deck) | column sign-off | 995101a |
-| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 358 of 359 branches | sign-off coverage, in CI | e766c6c |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 27 of 30 and 18 of 20; column: 29 of 30 and 20 of 20 | `signoff --only mutants` at each level (`runs/bench.rst`) | 61c72cd |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on the column's final netlist (4 chains) and on the top's clock-tree netlist (20 chains, four-state); not run on a routed top | `runs/gate_sims.rst` | 44b0cbe |
-| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -139.8 ps, FF hold -27.1 ps (routed columns with the top's clock-tree database) | `runs/flat_timing.rst` | db132af, 4f5ad86 |
-| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN (ir, slack, electrical), top not run whole | `runs/signoff.rst` | 995101a |
+| Column start utilization | 52% | 51.6% at the floorplan, 60.5% routed (column 64.00 x 216.81 um) | own target check (`runs/targets.rst`) | 4540f46 |
+| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um) | own target check | 4540f46 |
+| Pins | south edge only | every column and top pin on the south edge | column and top floorplans | 4540f46 |
+| SLVT share | at most 25% of cells | column 9.9%, top 6.6% | own target check | 4540f46 |
+| Hold buffers | under 10% of cell area | column 6.2% (2,764 buffers), top 6.8% (2,403) | own target check | 4540f46 |
+| Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check at both levels | 4540f46 |
+| Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels | sign-off | 4540f46 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.751% VDD, 0.846% VSS (missed); top 2.588% VDD, 3.094% VSS (missed, measured in a scratch configuration, because a locked limit stops the check itself) | sign-off | 4540f46 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column 12 pins over 150 ps at SS (worst 180.0 ps); top 710 pins over at SS (worst 410.4 ps); clock nets over 80 ps: column 5, top 3 | sign-off electrical, own target check | 4540f46 |
+| DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off | 4540f46 |
+| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 358 of 359 branches | sign-off coverage, in CI | 4540f46 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 27 of 30 and 19 of 20; column: 29 of 30 and 20 of 20 | `signoff --only mutants` at each level (`runs/bench.rst`) | ccc2f8c |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` (`runs/gate_sims.rst`) | 4540f46 |
+| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -173.4 ps, hold -39.4 ps at SS and -25.0 ps at FF; with 10 ps of hold uncertainty 307 endpoints miss at FF, all in the top | `make flat-timing` (`runs/flat_timing.rst`) | 4540f46 |
+| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN (ir, slack, electrical); top SIGNOFF OPEN (power, ir, slack, electrical, levels) | `runs/signoff.rst` | 4540f46 |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | not built | | |
 
 ## Using the repository
@@ -66,7 +69,7 @@ provides.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
-| `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`; `FINAL_REPAIR=0` skips the repair round on extracted wires, as in this pass |
+| `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires (`FINAL_REPAIR=0` skips it) |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session) |
 | `make signoff` | Both levels from a clean checkout to GDS, then `signoff run` on both configurations, the gate-level simulations, flat timing and the own target checks. It takes hours |
 | `make handoff` | Collects the GDS, the column's LEF and Liberty, the netlists, SPEF and SDC of each level under `build/handoff/` |
