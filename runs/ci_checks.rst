@@ -43,3 +43,11 @@ CI run of this pass
 ``.ci/run``, pinned to four cores that other runs shared: 3 passed, 0 failed, in 23 minutes
 46 seconds. Coverage now runs in both function targets. The same run on three cores, on commit
 ``ced5822``, took 29 minutes 49 seconds. The time on the whole machine was not measured in this pass.
+
+Second pass
+-----------
+
+``make ci`` through ``.ci/run`` in clean clones with an empty ``HOME`` gave 3 passed and 0
+failed on ``4540f46`` (pinned to three cores that other runs shared, about 27 minutes) and on
+``d990f87`` (not pinned, 807 s, while a scratch top rebuild used ten cores). The commits after
+``d990f87`` change only run records, the README and the text of open items.

@@ -210,6 +210,16 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - drc PASS
      - 3,610.9
      - signoff.rst
+   * - top with strip straps at 2.7 um (scratch)
+     - erc_top
+     - final, power and ir only
+     - -225.1
+     - -79,134
+     - -68.7
+     - 0
+     - 0 markers
+     - not kept
+     - top_route.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),

@@ -237,3 +237,47 @@ kinds: ``scan_in[16]`` at -121.6 ps, ``slot_busy[0]`` into ``s_axil_rdata[0]`` a
 scan-input paths within 8 ps. The top's final stage has no repair round, so these and the slew
 misses (worst ``u_column2/scan_in[3]`` at 410 ps, then fill-bus buffers near 280 ps) go to
 sign-off as they are. The layout picture is ``erc_top_final.png``.
+
+Denser strip straps, scratch run
+--------------------------------
+
+The top's IR drop misses in the slots between the regfile macros (``signoff.rst``). In a
+scratch copy of the flow, the core grid's M5 and M6 straps in the strip were set to a pitch of
+2.7 um in place of 5.4 um, and the top was rebuilt from its power stage on the same column
+(``make top-final``, ten threads, 50 minutes). Placement and the clock tree came out as before,
+global routing passed without overflow (12.3% usage) and the detailed router ended with no
+violation, but timing lost ground, because the straps take tracks from the strip's east-west
+wires::
+
+   global route: WNS -184.2 ps, TNS -53232.7 ps at SS
+   final: SS setup WNS -225.1 ps, hold worst -170.3 ps
+   final: FF setup WNS 105.4 ps, hold worst -68.7 ps
+
+The same scratch configuration of ``signoff --only power,ir`` as for the committed top then
+measured the drop within the top's limit, with the worst points over the columns rather than in
+the slots::
+
+   Percentage drop  : 2.38 %     (VDD, at u_column3, 261.4 um, 161.3 um)
+   Percentage drop  : 2.07 %     (VSS, at u_column0, 38.5 um, 160.9 um)
+   figures: power_mw=253.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Straps at 5.4 um (``4540f46``)
+     - Straps at 2.7 um (scratch)
+   * - IR drop, VDD and VSS
+     - 2.588%, 3.094%
+     - 2.38%, 2.07%
+   * - Setup WNS at SS (flow extraction)
+     - -173.4 ps
+     - -225.1 ps
+   * - Hold worst at SS and FF (flow extraction)
+     - -116.4 ps, -121.6 ps
+     - -170.3 ps, -68.7 ps
+
+The committed flow keeps the 5.4 um pitch, because the trade was not worth 52 ps of setup. The
+next change is narrower: straps only where the drop is, in the slots between the regfile
+macros and along the top rows of the strip under column 1. No whole sign-off run was made on
+the scratch top.

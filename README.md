@@ -48,7 +48,7 @@ record under `runs/` and the commit whose files produced it.
 | Hold buffers | under 10% of cell area | column 6.2% (2,764 buffers), top 6.8% (2,403) | own target check | 4540f46 |
 | Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check at both levels | 4540f46 |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels | sign-off | 4540f46 |
-| Static IR drop | 0.5% column, 2.5% top | column 0.751% VDD, 0.846% VSS (missed); top 2.588% VDD, 3.094% VSS (missed, measured in a scratch configuration, because a locked limit stops the check itself) | sign-off | 4540f46 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.751% VDD, 0.846% VSS (missed); top 2.588% VDD, 3.094% VSS (missed, measured in a scratch configuration, because a locked limit stops the check itself); a scratch rebuild with straps at half the pitch measured 2.38% and 2.07% but lost 52 ps of setup | sign-off; scratch rebuild (`runs/top_route.rst`) | 4540f46 |
 | Slew | 150 ps on data nets, 80 ps on clock nets | column 12 pins over 150 ps at SS (worst 180.0 ps); top 710 pins over at SS (worst 410.4 ps); clock nets over 80 ps: column 5, top 3 | sign-off electrical, own target check | 4540f46 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off | 4540f46 |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 358 of 359 branches | sign-off coverage, in CI | 4540f46 |
