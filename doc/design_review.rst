@@ -11,7 +11,10 @@ forced later.
 The architecture changes were then reviewed by a reviewer with no part in the design, who
 read only the requirements, the plan and the interface, worked cases by hand and ran
 nothing. That review found the cases R3-1 to R3-6. In each of them the RTL already behaved
-correctly, and only the plan or the interface was wrong, so only the documents changed. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
+correctly, and only the plan or the interface was wrong, so only the documents changed.
+
+The case S-1 is an RTL change after the freeze that a sign-off run forced. It changes no
+port and no cycle of the pipeline, so it had no review of its own. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
 it measures.
 
 .. list-table::
@@ -236,3 +239,14 @@ it measures.
      - No RTL change. The plan now says that short bags, with fewer lookups than
        32 / ``NORM_LANES``, also hold the first row.
      - none, a wording fix
+   * - S-1
+     - The column's whole sign-off run of the first full pass missed setup by 44.5 ps at SS
+       on 1,019 endpoints, all in the one-cycle accumulation loop at C5. One register,
+       ``aligned_keep[1]``, chose the kept bank sum for all 32 lanes, so it drove 1,024
+       gates through a tree of buffers inside the loop.
+     - serious
+     - The two keep bits are registered once for each lane (64 flops in place of 2), and a
+       keep attribute stops synthesis from merging the equal copies, so each copy drives
+       the 32 bits of its own lane. Ports and cycles are unchanged.
+     - every run of the column's bench (sign-off bench check on the changed RTL, all runs
+       passed), column sign-off of the closure pass

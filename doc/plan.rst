@@ -709,24 +709,26 @@ M6, with their supply pins on M6 straps.
 Utilization is standard-cell area, taps included, over the core area that macros do not
 cover, measured after scan insertion at the floorplan. The width of a column is fixed at
 64 um by the die and its channels, so the height follows from the cell area at the start
-utilization of 52%.
+utilization of 52%, up to the height of the outline at the RTL freeze (216.81 um). The top
+was planned on that outline, so later cells raise the utilization instead of the height. The
+per-lane keep registers of design review case S-1 took the floorplan from 51.6% to 52.0%.
 
-.. list-table:: Column floorplan, run of 01:01 (``NORM_LANES = 8``)
+.. list-table:: Column floorplan, closure run of 14:38 (``NORM_LANES = 8``)
    :header-rows: 1
    :widths: 70 30
 
    * - Item
      - Value
    * - Cells after scan insertion, taps included
-     - 28,374 cells, 3,962 um2
+     - 28,504 cells, 3,988 um2
    * - Four mantissa macros and one exponent macro (LEF outlines)
      - 5,899 um2
    * - Core, inside a 0.54 um margin
      - 62.92 um by 215.73 um (13,572 um2)
    * - Utilization of the core outside the macros
-     - 51.6%
+     - 52.0%
    * - Outline
-     - 64.00 um by 216.81 um
+     - 64.00 um by 216.81 um (13,876 um2, at most 13,900 um2 by the locked goal)
    * - Lane channel between the macros
      - 29.5 um
    * - South band below the lower macro row

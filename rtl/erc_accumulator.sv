@@ -8,7 +8,7 @@ module erc_accumulator #(
   input  logic                        hold,
   input  logic                        aligned_valid,
   input  logic                        aligned_bank,
-  input  logic [1:0]                  aligned_keep,
+  input  logic [31:0][1:0]            aligned_keep,
   input  logic [31:0][31:0]           aligned,
   input  logic                        drain_bank,
   input  logic [1:0]                  drain_group,
@@ -33,7 +33,7 @@ module erc_accumulator #(
     logic        overflow;
 
     assign negative = aligned[l][31];
-    assign base = ({32{aligned_keep[0]}} & sums[0][l]) | ({32{aligned_keep[1]}} & sums[1][l]);
+    assign base = ({32{aligned_keep[l][0]}} & sums[0][l]) | ({32{aligned_keep[l][1]}} & sums[1][l]);
     assign total = base + aligned[l];
     assign overflow = (base[31] == negative) && (total[31] != negative);
     assign next_sums[l] = overflow ? {negative, {31{!negative}}} : total;

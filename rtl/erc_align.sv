@@ -13,7 +13,7 @@ module erc_align (
   input  logic [7:0]        read_exponent,
   output logic              aligned_valid,
   output logic              aligned_bank,
-  output logic [1:0]        aligned_keep,
+  output logic [31:0][1:0]  aligned_keep,
   output logic [31:0][31:0] aligned
 );
 
@@ -151,12 +151,20 @@ module erc_align (
     .gated_clk   (aligned_clk)
   );
 
-  // Decode which bank sum the add keeps, ahead of the one-cycle C5 loop
   always_ff @(posedge aligned_clk) begin
     aligned <= shifted;
     aligned_bank <= row_bank;
-    aligned_keep[0] <= !row_first && !row_bank;
-    aligned_keep[1] <= !row_first && row_bank;
+  end
+
+  // Decode which bank sum the add keeps, ahead of the one-cycle C5 loop
+  // Each lane gets its own copy of the two keep bits, which would otherwise drive all 1,024
+  // bits of the loop. The keep attribute stops synthesis from merging the equal copies.
+  for (genvar l = 0; l < 32; l++) begin : gen_keep
+    (* keep *)
+    always_ff @(posedge aligned_clk) begin
+      aligned_keep[l][0] <= !row_first && !row_bank;
+      aligned_keep[l][1] <= !row_first && row_bank;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -37,7 +37,7 @@ module erc_column #(
   logic [7:0]                  read_exponent;
   logic                        aligned_valid;
   logic                        aligned_bank;
-  logic [1:0]                  aligned_keep;
+  logic [31:0][1:0]            aligned_keep;
   logic [31:0][31:0]           aligned;
   logic                        request_valid;
   logic                        request_bank;
