@@ -59,6 +59,7 @@ signoff:
 	$(call signoff_step,gate-sims,$(FINAL_MAKE) $(KEEP_PRODUCTS) gate-sims)
 	$(call signoff_step,flat-timing,$(FINAL_MAKE) $(KEEP_PRODUCTS) flat-timing)
 	$(call signoff_step,targets,$(FINAL_MAKE) $(KEEP_PRODUCTS) targets)
+	$(call signoff_step,latency,$(MAKE) --no-print-directory latency)
 	@echo "signoff: summary"
 	@column -t -s $$'\t' $(SIGNOFF_LOGS)/results.tsv | tee $(SIGNOFF_LOGS)/summary.txt
 	@passed=$$(grep -c -P '^\S+\tpass\t' $(SIGNOFF_LOGS)/results.tsv || true); \

@@ -18,6 +18,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set core_height [expr {($free_area + [macro_area]) / $core_width}]
 }
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# Stay inside the outline that the top was planned on
+# A few cells more then raise the utilization a little, not the height.
+set rows_allowed [expr {floor(($die_height_limit - 2 * $core_margin) / $row_height + 1e-6)}]
+set core_height [expr {min($core_height, $rows_allowed * $row_height)}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 after scan, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $core_width $core_height $die_width $die_height]

@@ -32,6 +32,7 @@ set scan_exclude {}
 set die_width 64.0
 set core_margin 0.54
 set target_utilization 0.52
+set die_height_limit 216.81
 set halo 1.08
 set pin_layers {M3 M5}
 set min_routing_layer M2
@@ -42,6 +43,9 @@ set power_pin_layer M6
 set strap_pitch(M5) 5.4
 set strap_pitch(M6) 5.4
 set macro_strap_pitch 2.16
+# The drop peaked at 0.85% beside the exponent macro and the macro clock buffers, 16 to 40 um
+# from the core's west edge, where the straps are doubled.
+set dense_strap_band {13.0 40.0}
 
 # Placement
 set place_flavors {L SL}
@@ -49,6 +53,9 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFL* SDFL*}
 set place_density 0.62
 set max_fanout 24
 set setup_margin 0
+# Slew is repaired to 120 ps, a fifth inside the 150 ps limit, because the extracted wires of
+# the final layout come out slower than the estimates that each repair works from.
+set slew_margin 20
 
 # Clock tree
 set hold_margin 10

@@ -64,6 +64,9 @@ set place_density 0.55
 set place_routability 0
 set max_fanout 24
 set setup_margin 0
+# Slew is repaired to 120 ps, a fifth inside the 150 ps limit, because the extracted wires of
+# the final layout come out slower than the estimates that each repair works from.
+set slew_margin 20
 set threads 4
 if {[info exists ::env(TOP_THREADS)]} {
   set threads $::env(TOP_THREADS)

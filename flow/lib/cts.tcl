@@ -14,32 +14,6 @@ proc pin_arrival {name} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-# Split pins into groups that lie within a given height of each other
-proc group_pins_by_height {iterms tolerance} {
-  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-  set rows {}
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    lappend rows [list [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}] $iterm]
-  }
-  set groups {}
-  set group {}
-  set last ""
-  foreach row [lsort -real -index 0 $rows] {
-    lassign $row y iterm
-    if {$last ne "" && $y - $last > $tolerance} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $iterm
-    set last $y
-  }
-  if {[llength $group] > 0} {
-    lappend groups $group
-  }
-  return $groups
-}
-
 # Nets of the tree above the clock gates, with the arrival at each net's driver
 proc ungated_tree_nets {net} {
   sta::worst_slack_cmd max
@@ -158,7 +132,7 @@ proc advance_ungated_registers {} {
 # Drive a group of clock pins from a new buffer beside them, fed from the ungated net whose
 # arrival brings the pins nearest the target
 # The buffer's own delay and wire are measured on a first connection and then allowed for.
-proc hang_on_tree {iterms root target master_name} {
+proc hang_on_tree {iterms root target master_name {reach 30.0}} {
   set block [ord::get_db_block]
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
@@ -185,8 +159,27 @@ proc hang_on_tree {iterms root target master_name} {
     $iterm connect $net
   }
 
+  # Keep to tree nets whose driver lies within reach of the buffer
+  # A far driver leaves a long wire on the chosen net, and one such net broke the 80 ps clock
+  # slew limit at 110 ps.
+  set buffer_x [expr {$x / $count}]
+  set buffer_y [expr {$y / $count}]
+  set candidates {}
+  foreach candidate [ungated_tree_nets $root] {
+    set driver [[lindex $candidate 0] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) <= $reach * $unit} {
+      lappend candidates $candidate
+    }
+  }
+  if {[llength $candidates] == 0} {
+    set candidates [ungated_tree_nets $root]
+  }
+
   # Try the net 40 ps ahead of the target, then correct by the measured offset
-  set candidates [ungated_tree_nets $root]
   set offset 40.0
   set chosen ""
   for {set round 0} {$round < 3} {incr round} {
@@ -337,6 +330,14 @@ read_constraints func
 estimate_parasitics -placement
 report_clock_skew
 report_stage_timing "clock tree"
+
+# Repair slew after the tree
+# The tree builder moves each clock gate to the middle of its registers, often far from the
+# logic that drives its enable, and leaves that net unbuffered.
+repair_design -slew_margin $slew_margin
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing "slew repaired"
 
 # Repair setup at SS
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -90,29 +90,42 @@ read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
 set setup_slack [worst_slack_at slow max]
 set hold_slack [worst_slack_at fast min]
-puts [format "final: routed setup WNS %.1f ps at SS, hold worst %.1f ps at FF" $setup_slack $hold_slack]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "final: routed setup WNS %.1f ps at SS, hold worst %.1f ps at FF, %d slew misses" \
+  $setup_slack $hold_slack $slew_misses]
 
 # Repair on extracted wires
-# This round runs only when the routed block misses. New and moved cells lose their wires
-# before the incremental global route, and the detailed router then makes a full pass over the
-# block (25 minutes on the column). A block's setup or FINAL_REPAIR=0 in the environment turns
-# the round off.
+# This round runs only when the routed block misses timing or slew. New and moved cells lose
+# their wires before the incremental global route, and the detailed router then makes a full
+# pass over the block (25 minutes on the column). A block's setup or FINAL_REPAIR=0 in the
+# environment turns the round off.
 if {![info exists final_repair]} {
   set final_repair [expr {[info exists ::env(FINAL_REPAIR)] ? $::env(FINAL_REPAIR) : 1}]
 }
-if {$final_repair && ($setup_slack < 0 || $hold_slack < 0)} {
+if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} {
   set snapshot [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set snapshot [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
   puts "final: [unroute_moved $snapshot] instances new or moved"
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/congestion_final.rpt
+
+  # Take up the wires of every other signal net too
+  # With only the touched nets unrouted, the detailed router stopped on the column with
+  # DRT-1231 at the scan enable pin of an unchanged flop. From the global routes alone it
+  # routes the whole block in about the time of its full pass.
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $build/reports/final_drc.rpt -verbose 1
   check_antennas -report_file $build/reports/antenna_final.rpt
   report_stage_timing "repair round"

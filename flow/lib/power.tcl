@@ -18,6 +18,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch(M5) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch(M6) -offset 0.513
+
+# Add M5 straps halfway between the others over a band of the core
+# A block's setup may name such a band, in um from the core's west edge, where its drop map
+# shows the cells farthest from a strap.
+if {[info exists dense_strap_band]} {
+  lassign $dense_strap_band band_start band_end
+  set first [expr {int(ceil(($band_start - 0.3 - $strap_pitch(M5) / 2) / $strap_pitch(M5)))}]
+  set last [expr {int(floor(($band_end - 0.3 - $strap_pitch(M5) / 2) / $strap_pitch(M5)))}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch(M5) \
+    -offset [expr {0.3 + $strap_pitch(M5) / 2 + $first * $strap_pitch(M5)}] \
+    -number_of_straps [expr {$last - $first + 1}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

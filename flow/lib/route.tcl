@@ -49,6 +49,21 @@ estimate_parasitics -global_routing
 report_stage_timing "global route"
 report_worst_slack -min
 
+# Repair on the global routes
+# Wires across the macros and the strip come out longer than placement estimated, so slew is
+# repaired with a margin here, while moved cells still cost only an incremental global route.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage_timing "global route repaired"
+report_worst_slack -min
+
 # Route in detail
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/antenna.rpt
