@@ -200,7 +200,8 @@ ci:
 # Top stages
 -include flow/erc_top/top.mk
 
-# Gate-level simulations, own target checks and sign-off runs
+# Gate-level simulations, lookup latency, own target checks and sign-off runs
 -include tb/gate.mk
+-include tb/latency.mk
 -include flow/check/check.mk
 -include flow/signoff.mk

@@ -12,6 +12,79 @@ that is 2160 lookups accepted in 2160 cycles while lookups were offered, for bag
 more hits with the stream ready. Bags of one, two and three hits ran at 0.270, 0.523 and
 0.764 rows a cycle, above the drain limit that the specification allows for short bags.
 
+Lookup latency
+--------------
+
+The specification limits the lookup latency to seven cycles from the port to the accumulator
+without contention, and the top's locked limits carry that as the goal
+``bench_lookup_latency_cycles``. The figure is the largest number of ``clk`` cycles, over the
+hits of the workload run that meet no contention, from the edge at which ``lkp_ready`` takes
+the lookup to the edge at which its row is added into an accumulator bank of the column.
+
+The sign-off bench cannot print it. The add is seen only inside the columns, and the design
+check of ``signoff`` refuses a bench that reaches inside ``dut``. The goal therefore stays open
+in the sign-off run, and ``make latency`` stands in for it. The target builds the bench of
+``design.json`` with Verilator (``--binary --timing``), the macro and clock gate models of
+``tb/models`` and ``tb/erc_latency_monitor.sv``, which a ``bind`` statement attaches to
+``erc_tb``. The monitor is not in the bench list of ``design.json``, so sign-off never reads
+it. You run it with::
+
+   make latency
+
+It runs ``+test=workload`` at the clock period of ``design.json``, writes
+``build/latency/workload.log`` and fails when the run does not end with ``BENCH PASS``, prints
+no ``FIGURE lookup_latency_cycles`` line, or prints one above 7. The monitor measures as
+follows:
+
+* Lookups are timed while the bench's ``measuring`` flag is set, which in the workload run
+  covers the 2,160 hits offered at one a cycle, and are followed until the last one is added.
+* Each row read at C2 (``access_read`` of ``u_column0``) is paired in order with the oldest
+  timed lookup still waiting, whose set it must carry. Each add (a nonzero ``bank_enable`` in
+  ``u_accumulator``) is paired in order with the oldest row read, and all four columns must add
+  at the same edges.
+* A lookup meets contention when a column's ``hold`` or ``access_write`` is high at any ``clk``
+  edge after its acceptance, up to and including its add.
+* An AXI4 read in the timed phase fails the run, because a fill would then take C2 slots
+  between the timed rows. So does another count of timed lookups than the bench's own, or a
+  phase in which every lookup met contention.
+
+A fault found by the monitor is counted in the bench's errors, so the run then ends with
+``BENCH FAIL``. On the RTL and bench as they stood when the target was added, the run gave::
+
+   latency: 2160 lookups timed, 2160 added, 2160 without contention, 6 to 6 clk cycles
+   FIGURE lookup_latency_cycles 6
+   BENCH PASS
+   latency: pass, 6 cycles at most 7
+
+.. list-table:: Lookup latency of the workload run
+   :header-rows: 1
+
+   * - Lookups timed
+     - Added
+     - Without contention
+     - Latency (cycles)
+     - Limit (cycles)
+   * - 2,160
+     - 2,160
+     - 2,160
+     - 6
+     - 7
+
+Every timed lookup took six cycles, as the design plan gives under Lookup pipeline. From an empty
+``build/latency`` the target took 2 min 42 s on one core, nearly all of it the Verilator
+build, and the run itself 0.06 s.
+
+The check was seen to fail twice. With the bound lowered on the command line
+(``make latency LATENCY_LIMIT=5``) it stopped with ``latency: FAIL 6 cycles, above 5``. In a
+scratch copy whose ``bind`` statement inverted bit 0 of the set read at C2, every pairing failed
+and the run ended with ``BENCH FAIL: 2160 errors``, the first line being::
+
+   ERROR bench cycle 952: latency: row read at C2 in set 4, the lookup accepted at clk edge 951 is in set 5
+
+Note that the workload run has no contention, so the monitor's contention rule decided
+nothing in it. The latency of misses, merges and replays is not measured, nor that of the
+netlists, and the target is not part of CI.
+
 Mutants
 -------
 

@@ -76,6 +76,7 @@ provides.
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
 | `make targets` | The targets that `signoff` does not measure, on each level's final database |
+| `make latency` | The workload run of the bench with a monitor bound into it, which measures the lookup latency from the port to the accumulator |
 | `make model` | The Murphi models of the miss and replay protocol (outside CI) |
 
 `build/` holds every generated file and is never committed. Each stage saves a database and
