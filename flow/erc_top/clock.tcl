@@ -489,25 +489,74 @@ if {$latency > 0.0 && $lateness > 10.0} {
 }
 
 # Balance the lite_clk branch into the core tree
+# The gate takes its clock from a buffer on the clock pin's own net, and the branch is delayed
+# behind the gate's output. With both corners loaded, OpenSTA takes a generated clock's early
+# source latency from the fast corner, so delay ahead of the gate counted about half at hold:
+# the old chain of 15 buffers there gave lite_clk registers 240 ps of false hold skew, and their
+# repair cost 1,400 hold buffers and some 65 ps of setup.
 foreach gate $gates {
   set gate_pin [clock_pin $gate]
-  lassign [walk_tree [[$gate findITerm GCLK] getNet]] lite_nets lite_registers
-  set branch [expr {[mean_arrival $lite_registers] - [clock_arrival [iterm_name $gate_pin]]}]
+  set gate_output [$gate findITerm GCLK]
+  set branch_net [$gate_output getNet]
+  lassign [walk_tree $branch_net] lite_nets lite_registers
   set old_net [$gate_pin getNet]
-  hang_clock_pin $gate_pin [expr {$core_mean - $branch}] $tree_nets ""
+  set tag [string map {. _} [$gate getName]]
+  lassign [$gate_pin getAvgXY] ok x y
+  set gate_x [expr {$x / double($unit)}]
+  set gate_y [expr {$y / double($unit)}]
+  set feed [add_clock_buffer $gate_pin BUFx4_ASAP7_75t_L $gate_x [expr {$gate_y - 2.0}] clkbuf_$tag clk_$tag]
+  connect_pin $feed $clock_net
 
-  # Remove the gate's old buffer if nothing else hangs on it
-  if {[$old_net getITermCount] == 1} {
+  # Remove the buffers that fed only the gate, up to the clock pin
+  while {[$old_net getITermCount] == 1 && [$old_net getBTermCount] == 0} {
     set old_buffer [[$old_net getFirstOutput] getInst]
+    set input_net [[$old_buffer findITerm A] getNet]
     set tree_nets [lsearch -all -inline -not -exact $tree_nets $old_net]
+    set added_buffers [lsearch -all -inline -not -exact $added_buffers [$old_buffer getName]]
     foreach iterm [$old_buffer getITerms] {
       $iterm disconnect
     }
     odb::dbInst_destroy $old_buffer
     odb::dbNet_destroy $old_net
+    set old_net $input_net
+    lappend touched [$old_net getName]
   }
-  puts [format "clock: %d registers behind %s, mean arrival %.1f ps" [llength $lite_registers] \
-    [$gate getName] [mean_arrival $lite_registers]]
+  refresh_timing
+
+  # Delay the branch behind the gate until its registers meet the core mean
+  # Each buffer goes between the gate and the one before it, and one that takes the mean
+  # further from the target than it was is taken out again.
+  set arrival [mean_arrival $lite_registers]
+  set step 0
+  while {$core_mean - $arrival > 10.0 && $step < 40} {
+    set net [odb::dbNet_create $block clk_dly_${tag}_$step]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkdly_${tag}_$step]
+    lappend added_buffers [$buffer getName]
+    $buffer setLocation [expr {round($gate_x * $unit)}] [expr {round(($gate_y + 2.0) * $unit)}]
+    $buffer setPlacementStatus PLACED
+    set first [$gate_output getNet]
+    connect_pin $gate_output $net
+    connect_pin [$buffer findITerm A] $net
+    connect_pin [$buffer findITerm Y] $first
+    refresh_timing
+    set delayed [mean_arrival $lite_registers]
+    if {abs($core_mean - $delayed) >= abs($core_mean - $arrival)} {
+      connect_pin $gate_output $first
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set added_buffers [lrange $added_buffers 0 end-1]
+      refresh_timing
+      break
+    }
+    set arrival $delayed
+    incr step
+  }
+  puts [format "clock: %d registers behind %s with %d delay buffers, mean arrival %.1f ps, gate at %.1f ps" \
+    [llength $lite_registers] [$gate getName] $step [mean_arrival $lite_registers] \
+    [clock_arrival [iterm_name $gate_pin]]]
 }
 
 # Hang the regfile macros on the register tree

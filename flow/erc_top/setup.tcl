@@ -84,5 +84,5 @@ set hold_margin 6
 set route_adjustment 0.10
 
 # Final stage
-# The routed top goes to its views as it is, without the final stage's repair round.
-set final_repair 0
+# The routed top gets the repair round on its extracted wires, like the column.
+set final_repair 1

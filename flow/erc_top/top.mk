@@ -100,12 +100,16 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/place.tcl)
 
 # Clock tree, setup and hold repair
-$(TOP)/cts.stamp: $(TOP)/place.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/cts.tcl \
-		flow/erc_top/setup.tcl flow/erc_top/clock.tcl constraints/erc_top/func.sdc FORCE
+$(TOP)/cts.stamp: $(TOP)/place.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/cts.tcl flow/lib/hold_mode.tcl \
+		flow/erc_top/setup.tcl flow/erc_top/clock.tcl constraints/erc_top/func.sdc constraints/erc_top/shift.sdc FORCE
 	$(call content_stamp)
 
+# Hold is repaired in the shift mode as well, in a session of its own on the saved tree, since
+# the functional repairs never see the tester's 0 ps input budgets.
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/cts.tcl)
+	HOLD_STAGE=cts HOLD_MODE=shift DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/hold_mode.tcl 2>&1 \
+		| tee $(TOP)/logs/cts_shift_hold.log | grep -E '^hold:|ERROR'
 
 # Routing
 $(TOP)/route.stamp: $(TOP)/cts.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/route.tcl \
