@@ -108,8 +108,15 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
     dict set snapshot [$inst getName] [$inst getLocation]
   }
   global_route -start_incremental
+
+  # Repair slew and setup without the delay cells
+  # Given the HB cells, repair_design buffered long wires with HB1xp67, whose weak drive left
+  # those nets at 360 ps and the column 68 ps further from setup after extraction.
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  set_dont_use $delay_cells
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
