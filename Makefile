@@ -203,6 +203,9 @@ ci:
 # Top stages
 -include flow/erc_top/top.mk
 
+# ECO of the next stepping
+-include flow/eco.mk
+
 # Gate-level simulations, lookup latency, own target checks and sign-off runs
 -include tb/gate.mk
 -include tb/latency.mk

@@ -19,6 +19,11 @@ SIGNOFF_PRODUCTS := $(foreach level,$(COLUMN) $(TOP),$(addprefix $(level)/,synth
 	final.v final.def final.spef final.sdc)) $(TOP_VIEWS)
 KEEP_PRODUCTS := $(addprefix -o ,$(SIGNOFF_PRODUCTS))
 
+# Keep the ECOs' products and the base sign-off parasitics that they start from
+ECO_SIGNOFF_PRODUCTS := $(foreach level,$(COLUMN_ECO) $(TOP_ECO),$(addprefix $(level)/,$(ECO_PRODUCTS) final.gds)) \
+	$(TOP_ECO_VIEWS) $(foreach folder,$(COLUMN_PARASITICS) $(TOP_PARASITICS),$(folder)/SS.spef $(folder)/FF.spef)
+KEEP_ECO_PRODUCTS := $(KEEP_PRODUCTS) $(addprefix -o ,$(ECO_SIGNOFF_PRODUCTS))
+
 # Run one step and record its result
 # $(1) step, $(2) command, $(3) "verdict" for a sign-off run, which counts as passed only with
 # SIGNOFF PASS. SIGNOFF OPEN is recorded as open, and fails the target like any other miss.
@@ -47,7 +52,9 @@ endef
 # Stop a step whose build did not pass
 needs_pass = { grep -q -P '^$(1)\tpass\t' $(SIGNOFF_LOGS)/results.tsv || { echo "not run: $(1) did not pass"; false; }; }
 
-# Build every level, then run both sign-off runs and the project's own checks
+# Build every level, then run both sign-off runs and the project's own checks, first for the
+# base revision and then for the next stepping, whose ECOs start from the base databases and
+# the base runs' parasitics
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -60,6 +67,13 @@ signoff:
 	$(call signoff_step,flat-timing,$(FINAL_MAKE) $(KEEP_PRODUCTS) flat-timing)
 	$(call signoff_step,targets,$(FINAL_MAKE) $(KEEP_PRODUCTS) targets)
 	$(call signoff_step,latency,$(MAKE) --no-print-directory latency)
+	$(call signoff_step,column-eco,$(call needs_pass,column-final) && $(FINAL_MAKE) $(KEEP_PRODUCTS) column-eco)
+	$(call signoff_step,top-eco,$(call needs_pass,column-eco) && $(call needs_pass,top-final) && \
+		$(FINAL_MAKE) $(KEEP_PRODUCTS) top-eco)
+	$(call signoff_step,erc_column_eco,$(SIGNOFF) run signoff/erc_column_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),verdict)
+	$(call signoff_step,erc_top_eco,$(SIGNOFF) run signoff/erc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),verdict)
+	$(call signoff_step,flat-timing-next,$(FINAL_MAKE) $(KEEP_ECO_PRODUCTS) CHECK_REVISION=next flat-timing)
+	$(call signoff_step,targets-next,$(FINAL_MAKE) $(KEEP_ECO_PRODUCTS) CHECK_REVISION=next targets)
 	@echo "signoff: summary"
 	@column -t -s $$'\t' $(SIGNOFF_LOGS)/results.tsv | tee $(SIGNOFF_LOGS)/summary.txt
 	@passed=$$(grep -c -P '^\S+\tpass\t' $(SIGNOFF_LOGS)/results.tsv || true); \

@@ -4,28 +4,45 @@ CHECK_CPUS ?= 12-14
 CHECK_OPENROAD := taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -exit -threads 2
 CHECK_REVISION ?= base
 
+# Folders of the revision
+# The next stepping is the ECO of each level, with its own sign-off run. Its outline is the
+# base's, so utilization starts from the base floorplan.
+ifeq ($(CHECK_REVISION),next)
+CHECK_COLUMN := $(COLUMN_ECO)
+CHECK_TOP := $(TOP_ECO)
+CHECK_COLUMN_SIGNOFF := build/signoff/erc_column_eco
+CHECK_TOP_SIGNOFF := build/signoff/erc_top_eco
+CHECK_SUFFIX := _next
+else
+CHECK_COLUMN := $(COLUMN)
+CHECK_TOP := $(TOP)
+CHECK_COLUMN_SIGNOFF := build/signoff/erc_column
+CHECK_TOP_SIGNOFF := build/signoff/erc_top
+CHECK_SUFFIX :=
+endif
+
 # Sign-off's netlists and parasitics, or the flow's own with CHECK_INPUTS=flow
 CHECK_INPUTS ?= signoff
 ifeq ($(CHECK_INPUTS),flow)
-CHECK_TOP_NETLIST ?= $(TOP)/final.v
-CHECK_COLUMN_NETLIST ?= $(COLUMN)/final.v
-CHECK_TOP_SPEF_SS ?= $(TOP)/final.spef
-CHECK_TOP_SPEF_FF ?= $(TOP)/final.spef
-CHECK_COLUMN_SPEF_SS ?= $(COLUMN)/final.spef
-CHECK_COLUMN_SPEF_FF ?= $(COLUMN)/final.spef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP)/final.v
+CHECK_COLUMN_NETLIST ?= $(CHECK_COLUMN)/final.v
+CHECK_TOP_SPEF_SS ?= $(CHECK_TOP)/final.spef
+CHECK_TOP_SPEF_FF ?= $(CHECK_TOP)/final.spef
+CHECK_COLUMN_SPEF_SS ?= $(CHECK_COLUMN)/final.spef
+CHECK_COLUMN_SPEF_FF ?= $(CHECK_COLUMN)/final.spef
 else
-CHECK_TOP_NETLIST ?= build/signoff/erc_top/layout/final.v
-CHECK_COLUMN_NETLIST ?= build/signoff/erc_column/layout/final.v
-CHECK_TOP_SPEF_SS ?= build/signoff/erc_top/parasitics/SS.spef
-CHECK_TOP_SPEF_FF ?= build/signoff/erc_top/parasitics/FF.spef
-CHECK_COLUMN_SPEF_SS ?= build/signoff/erc_column/parasitics/SS.spef
-CHECK_COLUMN_SPEF_FF ?= build/signoff/erc_column/parasitics/FF.spef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_SIGNOFF)/layout/final.v
+CHECK_COLUMN_NETLIST ?= $(CHECK_COLUMN_SIGNOFF)/layout/final.v
+CHECK_TOP_SPEF_SS ?= $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
+CHECK_TOP_SPEF_FF ?= $(CHECK_TOP_SIGNOFF)/parasitics/FF.spef
+CHECK_COLUMN_SPEF_SS ?= $(CHECK_COLUMN_SIGNOFF)/parasitics/SS.spef
+CHECK_COLUMN_SPEF_FF ?= $(CHECK_COLUMN_SIGNOFF)/parasitics/FF.spef
 endif
-CHECK_TOP_FINAL_DB ?= $(TOP)/final.odb
-CHECK_COLUMN_FINAL_DB ?= $(COLUMN)/final.odb
+CHECK_TOP_FINAL_DB ?= $(CHECK_TOP)/final.odb
+CHECK_COLUMN_FINAL_DB ?= $(CHECK_COLUMN)/final.odb
 
-FLAT_DIR ?= build/timing/flat
-TARGETS_DIR ?= build/timing/targets
+FLAT_DIR ?= build/timing/flat$(CHECK_SUFFIX)
+TARGETS_DIR ?= build/timing/targets$(CHECK_SUFFIX)
 
 .PHONY: flat-timing targets
 
@@ -39,10 +56,10 @@ flat-timing:
 		flow/sta/flat_timing.sh 2>&1 | tee $(FLAT_DIR).log
 
 # Targets of one level at one corner
-# $(1) level, $(2) build folder, $(3) final database, $(4) corner, $(5) parasitics
+# $(1) level, $(2) base build folder, $(3) final database, $(4) corner, $(5) parasitics
 define level_targets
-	@echo "targets: $(1) at $(4)"
-	@DESIGN=$(1) BUILD_DIR=$(2) CORNER=$(4) REVISION=$(CHECK_REVISION) OUT_DIR=$(TARGETS_DIR) \
+	@echo "targets: $(1) at $(4), $(CHECK_REVISION) revision"
+	@DESIGN=$(1) BUILD_DIR=$(2) CORNER=$(4) REVISION=$(CHECK_REVISION) OUT_DIR=$(TARGETS_DIR) VIEWS_DIR=$(CHECK_TOP) \
 		DATABASE=$(3) FLOORPLAN_DATABASE=$(2)/floorplan.odb SPEF=$(5) \
 		timeout 1200 $(CHECK_OPENROAD) flow/check/targets.tcl > $(TARGETS_DIR)/$(1)_$(4).log 2>&1 \
 		|| echo "$(1) $(4)" >> $(TARGETS_DIR)/failed

@@ -36,6 +36,19 @@ foreach name $inputs {
   }
 }
 
+# Read the revision's constraints and the column views that its top was built on
+if {$revision eq "next"} {
+  set sdc_files(func) [file dirname $sdc_files(func)]/eco_func.sdc
+}
+if {[info exists ::env(VIEWS_DIR)]} {
+  foreach key [array names block_lef] {
+    set block_lef($key) $::env(VIEWS_DIR)/[file tail $block_lef($key)]
+  }
+  foreach key [array names block_lib] {
+    set block_lib($key) $::env(VIEWS_DIR)/[file tail $block_lib($key)]
+  }
+}
+
 read_kit $place_flavors $corner $macro_masters
 read_db $::env(DATABASE)
 set block [ord::get_db_block]

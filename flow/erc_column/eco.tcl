@@ -1,27 +1,98 @@
-# Column ECO edits
+# Column ECO for the next stepping
 
-# Apply the change order's limits
-# The next stepping takes 10 ps of hold uncertainty and 110 ps on data nets; clock nets keep 80 ps.
-set_clock_uncertainty -hold 10 [get_clocks clk]
-set_max_transition 110 [current_design]
-set_max_transition 80 -clock_path [get_clocks clk]
-
-# Lock every placed cell, so that only new and resized cells move
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+source flow/lib/common.tcl
+source flow/lib/layout.tcl
+source flow/lib/report.tcl
+source flow/lib/eco.tcl
+set start [clock seconds]
+set base $::env(BASE_DIR)
+set parasitics $::env(PARASITICS_DIR)
+if {[info exists ::env(ECO_THREADS)]} {
+  set_thread_count $::env(ECO_THREADS)
 }
 
-# Repair data transitions, then hold, with the delay cells free
-repair_design
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing -hold
-detailed_placement
+# Read the routed base column with sign-off's parasitics
+set clock_tree_built 1
+read_kit $place_flavors {slow fast} $macro_masters
+read_db $base/final.odb
+puts "eco: $design from $base/final.odb"
+set sdc_files(func) constraints/erc_column/eco_func.sdc
+read_constraints func
+set_kit_parasitics
+read_spef -corner slow $parasitics/SS.spef
+read_spef -corner fast $parasitics/FF.spef
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+set summary [open $build/reports/eco_summary.txt w]
+eco_report $summary "before, func"
 
-# Release the locked cells
+# Open the routed database for repair
+# Fill comes out so that new and resized cells find room in the rows, and goes back after.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $place_dont_use
+set instances_before [instance_snapshot]
+set nets_before [net_snapshot]
+remove_fillers
+if {![info exists route_adjustment]} {
+  set route_adjustment 0.25
+}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -start_incremental
+
+# Repair data transitions
+# Slew is repaired to 94 ps, 15% inside the 110 ps limit, because new wires are timed on
+# estimates until the layout is extracted again. Clock nets are not touched. The HB delay
+# cells stay out of use here: with them free, repair_design put HB1xp67 cells on long wires
+# as repeaters, 60 to 77 ps each, and setup at SS fell from -44.5 to -161.7 ps.
+repair_design -slew_margin 15
+
+# Delay the hold endpoints of both modes
+# Sessions of their own timed the base in each mode, one corner each, and listed the endpoints
+# below 6 ps above the 10 ps of uncertainty. They are delayed here, with the functional setup
+# slack at SS as the bound. repair_timing is not used, because with both corners loaded it
+# read the column's hold at SS 6 ps better than a session with SS alone, whose figure agrees
+# with sign-off.
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_L]
+mend_listed_hold [glob -nocomplain $build/reports/hold_before_*.txt] 6 \
+  $build/reports/setup_before_func_slow.txt
+
+# Legalize only new and resized cells
+set locked [lock_unchanged $instances_before]
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+set changes [instance_changes $instances_before]
+
+# Route the touched nets
+set changed_instances [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+puts "eco: [unroute_changed $nets_before $changed_instances] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+route_detail $build/reports/eco_drc.rpt
+route_again_if_dirty $build/reports/eco_drc.rpt
+check_antennas -report_file $build/reports/antenna_eco.rpt
+
+# Fill and connect the supplies
+filler_placement [lmap flavor $place_flavors {string cat FILLER*_ASAP7_75t_$flavor}]
+check_placement -verbose
+global_connect
+check_supplies
+
+# Write the stepping's layout views
+save_stage final
+write_def $build/final.def
+write_verilog -remove_cells [physical_only_masters] $build/final.v
+write_sdc -no_timestamp $build/final.sdc
+puts "eco: wrote final.odb, final.def, final.v and final.sdc"
+
+# Extract and time the stepping
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+puts "eco: wrote final.spef"
+eco_report $summary "after, func"
+eco_record $summary $changes [expr {[clock seconds] - $start}]
+close $summary

@@ -1,0 +1,116 @@
+# Next stepping: hold and transition ECO on both levels
+
+COLUMN_ECO := build/erc_column_eco
+TOP_ECO := build/erc_top_eco
+COLUMN_PARASITICS := build/signoff/erc_column/parasitics
+TOP_PARASITICS := build/signoff/erc_top/parasitics
+TOP_ECO_VIEWS := $(TOP_ECO)/erc_column.lef $(TOP_ECO)/erc_column_slow.lib $(TOP_ECO)/erc_column_typical.lib \
+	$(TOP_ECO)/erc_column_fast.lib
+ECO_PRODUCTS := final.odb final.def final.v final.sdc final.spef
+
+# Pin the top's ECO to the top's cores
+$(TOP_ECO)/%: private OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+
+.PHONY: column-eco top-eco top-eco-abstract
+
+column-eco: $(COLUMN_ECO)/final.odb $(COLUMN_ECO)/final.gds
+top-eco-abstract: $(TOP_ECO_VIEWS)
+top-eco: $(TOP_ECO)/final.odb $(TOP_ECO)/final.gds
+
+# Time a level in one mode at one corner, and list its hold endpoints below the ECO's margin
+# $(1) level, $(2) ECO folder, $(3) database, $(4) mode, $(5) corner, $(6) parasitics, $(7) stage,
+# $(8) more settings
+hold_session = DESIGN=$(1) BUILD_DIR=$(2) DATABASE=$(3) MODE=$(4) CORNER=$(5) SPEF=$(6) VIEWS_DIR=$(TOP_ECO) \
+	HOLD_MARGIN=6 LIST_FILE=$(2)/reports/hold_$(7)_$(4)_$(5).txt STAGE=$(7) $(8) $(OPENROAD) flow/lib/hold_list.tcl \
+	> $(2)/logs/hold_$(7)_$(4)_$(5).log 2>&1
+
+# Time a level in both modes at both corners, a session each and two at a time
+# $(1) level, $(2) ECO folder, $(3) database, $(4) SS parasitics, $(5) FF parasitics, $(6) stage
+define hold_sessions
+	$(call hold_session,$(1),$(2),$(3),func,slow,$(4),$(6),SETUP_FILE=$(2)/reports/setup_$(6)_func_slow.txt) & \
+	slow=$$!; $(call hold_session,$(1),$(2),$(3),func,fast,$(5),$(6)) & fast=$$!; wait $$slow && wait $$fast
+	$(call hold_session,$(1),$(2),$(3),shift,slow,$(4),$(6)) & \
+	slow=$$!; $(call hold_session,$(1),$(2),$(3),shift,fast,$(5),$(6)) & fast=$$!; wait $$slow && wait $$fast
+	@grep -h -E '^(eco|hold list)[ :]|ERROR' $(2)/logs/hold_$(6)_*.log
+	@ls $(2)/reports/hold_$(6)_{func,shift}_{slow,fast}.summary > /dev/null
+endef
+
+# Run one level's ECO on its routed base database and sign-off's parasitics
+# Each mode and corner is timed in a session of its own before and after the ECO session.
+# $(1) level, $(2) ECO folder, $(3) base folder, $(4) parasitics folder
+define eco_stage
+	@echo "stage: eco of $(1)"
+	@rm -rf $(2)/reports
+	@mkdir -p $(2)/logs $(2)/reports
+	@date +%s > $(2)/logs/eco_start
+	$(call hold_sessions,$(1),$(2),$(3)/final.odb,$(4)/SS.spef,$(4)/FF.spef,before)
+	DESIGN=$(1) BUILD_DIR=$(2) BASE_DIR=$(3) PARASITICS_DIR=$(4) $(OPENROAD) flow/$(1)/eco.tcl 2>&1 \
+		| tee $(2)/logs/eco.log | { grep -E '^(eco|supply check|check_setup)[ :]|ERROR' || true; }
+	@test -f $(2)/final.spef
+	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,after)
+	@cat $(2)/reports/hold_before_*.summary $(2)/reports/hold_after_*.summary >> $(2)/reports/eco_summary.txt
+	@seconds=$$(( $$(date +%s) - $$(cat $(2)/logs/eco_start) )); \
+	echo "run time with the timing sessions: $$((seconds / 60)) min $$((seconds % 60)) s" | tee -a $(2)/reports/eco_summary.txt
+	@echo "eco: $(1) summary in $(2)/reports/eco_summary.txt"
+endef
+
+# Column ECO
+$(COLUMN_ECO)/eco.stamp: $(COLUMN)/final.odb $(COLUMN_PARASITICS)/SS.spef $(COLUMN_PARASITICS)/FF.spef \
+		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/erc_column/setup.tcl \
+		flow/erc_column/eco.tcl $(wildcard constraints/erc_column/*.sdc) FORCE
+	$(call content_stamp)
+
+$(addprefix $(COLUMN_ECO)/,$(ECO_PRODUCTS)) &: $(COLUMN_ECO)/eco.stamp
+	$(call eco_stage,erc_column,$(COLUMN_ECO),$(COLUMN),$(COLUMN_PARASITICS))
+
+$(COLUMN_ECO)/final.gds: $(COLUMN_ECO)/final.def flow/lib/gds.py
+	@echo "stage: gds of the erc_column ECO"
+	$(PYTHON) flow/lib/gds.py --design erc_column --def $(COLUMN_ECO)/final.def \
+		--tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef \
+		$(KIT)/lef/fakeregfile_128x64.lef \
+		--gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+		--allow-empty 'fakeram_256x128|fakeregfile_128x64' --out $@.tmp 2>&1 | tee $(COLUMN_ECO)/logs/gds.log
+	@mv $@.tmp $@
+
+# Column views from the column's ECO database, one session a corner
+$(TOP_ECO)/abstract.stamp: $(COLUMN_ECO)/final.odb $(COLUMN_ECO)/final.spef flow/erc_top/abstract.tcl flow/lib/kit.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP_ECO)/erc_column_slow.lib $(TOP_ECO)/erc_column.lef &: $(TOP_ECO)/abstract.stamp
+	@echo "stage: slow view and abstract of the erc_column ECO"
+	@mkdir -p $(TOP_ECO)/logs
+	CORNER=slow COLUMN_DB=$(COLUMN_ECO)/final.odb BUILD_DIR=$(TOP_ECO) $(OPENROAD) flow/erc_top/abstract.tcl 2>&1 \
+		| tee $(TOP_ECO)/logs/abstract_slow.log | grep -E '^abstract:|ERROR'
+	@test -f $(TOP_ECO)/erc_column_slow.lib -a -f $(TOP_ECO)/erc_column.lef
+
+$(TOP_ECO)/erc_column_typical.lib $(TOP_ECO)/erc_column_fast.lib: $(TOP_ECO)/erc_column_%.lib: $(TOP_ECO)/abstract.stamp
+	@echo "stage: $* view of the erc_column ECO"
+	@mkdir -p $(TOP_ECO)/logs
+	CORNER=$* COLUMN_DB=$(COLUMN_ECO)/final.odb BUILD_DIR=$(TOP_ECO) $(OPENROAD) flow/erc_top/abstract.tcl 2>&1 \
+		| tee $(TOP_ECO)/logs/abstract_$*.log | grep -E '^abstract:|ERROR'
+	@test -f $@
+
+# Top ECO on the column's ECO views
+$(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef $(TOP_ECO_VIEWS) \
+		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/erc_top/setup.tcl \
+		flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) FORCE
+	$(call content_stamp)
+
+$(addprefix $(TOP_ECO)/,$(ECO_PRODUCTS)) &: $(TOP_ECO)/eco.stamp
+	$(call eco_stage,erc_top,$(TOP_ECO),$(TOP),$(TOP_PARASITICS))
+
+# GDS of the top with the column's ECO GDS read last, as for the base top
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TOP_ECO)/erc_column.lef $(COLUMN_ECO)/final.gds flow/lib/gds.py
+	@echo "stage: gds of the erc_top ECO"
+	$(PYTHON) flow/lib/gds.py --design erc_top --def $(TOP_ECO)/final.def \
+		--tech $(KIT)/KLayout/asap7.lyt \
+		--lef $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeregfile_128x64.lef \
+		$(TOP_ECO)/erc_column.lef \
+		--gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+		$(COLUMN_ECO)/final.gds \
+		--allow-empty 'fakeram_256x128|fakeregfile_128x64' --out $@.tmp 2>&1 | tee $(TOP_ECO)/logs/gds.log
+	@mv $@.tmp $@

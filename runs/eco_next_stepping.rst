@@ -1,0 +1,159 @@
+Next stepping ECO
+=================
+
+The next stepping takes 10 ps of hold uncertainty and a 110 ps limit on data nets, at SS and
+FF and in both modes, where the base revision has 6 ps and 150 ps. Clock nets keep 80 ps.
+Each level is changed by a script on its routed base database (``make column-eco`` and
+``make top-eco``, ``flow/erc_column/eco.tcl`` and ``flow/erc_top/eco.tcl`` with the procedures
+of ``flow/lib/eco.tcl``), with the constraints ``constraints/LEVEL/eco_func.sdc`` and
+``eco_shift.sdc``. The stepping is judged by ``signoff/erc_column_eco.toml`` and
+``signoff/erc_top_eco.toml``, and by ``make targets`` and ``make flat-timing`` with
+``CHECK_REVISION=next``.
+
+How the ECO runs
+----------------
+
+The ECO reads the level's ``final.odb`` and the parasitics of the base sign-off run
+(``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``, one per corner). It takes out the
+fill, repairs slew with ``repair_design``, delays the hold endpoints that the timing sessions
+listed, legalizes only new and resized cells (every other cell is LOCKED around
+``detailed_placement``), takes up the wires of changed nets and of the cells beside changed
+cells, and routes incrementally. It then fills, connects the supplies, writes the database,
+DEF, netlist and SDC, and extracts the SPEF. ``flow/eco.mk`` writes the GDS with
+``flow/lib/gds.py``, the top's with the column's ECO GDS merged in, and the column's views for
+the top from the column's ECO database with ``flow/erc_top/abstract.tcl``.
+
+Hold is timed in sessions of one mode and one corner each (``flow/lib/hold_list.tcl``) before
+and after the ECO. Two findings forced this:
+
+- The input delays of both modes count from a reference pin (``at_mean_arrival``), and OpenSTA
+  can neither replace nor unset them (the SDC helper stops with "access_read already has an
+  input delay with a reference pin"). Deleting the clocks first crashed the next timing update
+  in ``enqueueRefPinInputDelays``. One session therefore holds one mode. A session with both
+  modes as OpenSTA scenes (``read_sdc -mode``, ``define_scene``) lost the paths of the first
+  mode, and ``repair_timing -hold`` crashed in it.
+- With both corners loaded, the base column's hold at SS read 7.6 ps, and 1.2 ps with SS alone,
+  which agrees with the base sign-off run (5.4 ps with 6 ps of uncertainty). At the top, both
+  corners together gave hold misses of up to 125 ps between the control registers, on the
+  divided ``lite_clk``, and the core, which sign-off does not report. So the ECO does not call
+  ``repair_timing -hold``, and delays each listed endpoint with HB4 cells instead, bounded by
+  its setup slack at SS in the functional mode.
+
+In shift mode, OpenSTA passes no clock through a clock gate whose test enable is held at 1.
+The sessions set each ICG's SE pin to 0 before the constraints are read, so every register is
+timed and the port budgets count from the mean over all registers. Setting it after the
+constraints, as flat timing does, moved the mean and showed 152 column endpoints down to
+-24 ps, which the functional mode and the base sign-off run (5.4 ps over both modes) do not
+show.
+
+Column run
+----------
+
+The column's ECO ran once end to end on the base ``final.odb`` of commit ``4540f46`` (``make column-eco``
+on cores 12 and 13, two threads), with an earlier form of the hold step: ``repair_timing
+-hold`` in the two-corner session, and a shift list from a two-corner session. Its results
+led to the present scripts, which have not yet run on the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, next stepping's constraints
+     - After the ECO
+   * - Setup WNS at SS (sign-off)
+     - -44.5 ps
+     - -161.7 ps, 1,799 of 10,178 endpoints
+   * - Hold worst (sign-off)
+     - 5.4 ps with the base's 6 ps of uncertainty (base run); 1.2 ps at SS with 10 ps
+       (OpenROAD, SS alone)
+     - -3.5 ps at FF, 3 endpoints, both modes
+   * - Pins above 110 ps at SS / TT / FF (sign-off)
+     - 387 / not measured / 18 (OpenROAD)
+     - 254 / 62 / 19, worst 333 ps
+   * - Cells added, resized, moved
+     - 
+     - 365, 115, 52 (1.52% of 31,650 cells)
+   * - Run time
+     - 
+     - 102 min for the ECO session, 105 min with the shift sessions
+
+``repair_design`` fixed 327 slew violations with 359 buffers and 115 resized cells, and hold
+repair added 6 buffers. Three things went wrong:
+
+- The HB delay cells were free during ``repair_design``, which took 106 HB1xp67 cells as
+  repeaters. The worst setup path runs through two of them (77 and 63 ps). The scripts now
+  free HB4 only for the hold step.
+- The incremental detailed route of 997 nets stopped once with DRT-1231 on
+  ``u_result_register.gen_group[3].group_lanes[106]$_DFF_P_/D``, a pin that the ECO did not
+  touch. The script took up that net and routed again, which cost another 40 minutes. The
+  scripts now also route again the nets of the cells beside each changed cell.
+- The second route kept 2,788 violations (1,068 shorts, 720 end-of-line keep-outs) from its
+  third round to its 64th. The extracted layout then holds the 333 ps transitions and much of
+  the setup loss. The scripts now route every signal net again, globally and in detail, when
+  the incremental route leaves violations. This path has not run.
+
+Sign-off of the column's ECO (``signoff run signoff/erc_column_eco.toml --only
+frozen,timing,equiv``) ended SIGNOFF FAIL. ``frozen`` (clock tree, pins, pin order and outline
+kept; 365 cells added, 115 resized, 52 moved, none removed, 1,300 nets rerouted), ``equiv``
+(with scan_en at 0), ``sdc``, ``constrained``, ``clocks``, ``exceptions``, ``corners`` and
+``parasitics`` passed, and ``slack`` and ``electrical`` failed with the figures above. The
+column's views for the top were written from this database.
+
+Top run
+-------
+
+The top's ECO ran on the column's ECO views with the present scripts, on cores 12 and 13 with
+two threads. The sessions of one mode and corner timed the base top at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold worst (10 ps)
+     - Pins above 110 ps
+     - Hold endpoints below 6 ps
+   * - func, SS
+     - -173.4 ps
+     - 5.0 ps
+     - 2,871
+     - 1
+   * - func, FF
+     - 153.5 ps
+     - -11.5 ps
+     - 292
+     - 282
+   * - shift, SS
+     - 2,210.4 ps
+     - -37.1 ps
+     - 2,871
+     - 32
+   * - shift, FF
+     - 2,518.3 ps
+     - -21.2 ps
+     - 292
+     - 222
+
+These agree with the base sign-off run (setup -173.4 ps, hold -7.2 ps at FF and -31.2 ps at
+SS in shift, with 6 ps of uncertainty). The same top with both corners in one session read
+hold at -125.6 ps. ``repair_design`` at the 110 ps limit inserted 617 buffers in 649 nets and
+resized 220 cells, and 278 HB4 cells went on 268 listed hold endpoints. 43 endpoints were left
+because their setup slack at SS is below 60 ps, among them ``u_bag_control.bag_number[*]``,
+which miss hold in shift mode and have -12 to 31 ps of functional setup slack. That makes
+1,115 changed cells, 4.3% of the top's 25,988, over the 3% budget: the 697 data nets above
+110 ps at the base (``make targets``) take a buffer or a new size each. Legalizing moved no
+locked cell (1,115 cells placed, largest move 8.9 um), and 4,001 nets went to the detailed
+router. The route had not finished when this record was written.
+
+What failed or was not run
+--------------------------
+
+- Neither level meets the stepping. The column's ECO database misses setup, hold and slew, for
+  the reasons above, and has to be made again with the present scripts.
+- The column has not run with the present scripts: the per-corner hold lists in place of
+  ``repair_timing -hold``, HB cells held out of ``repair_design``, the neighbours' nets routed
+  again, and the full route after a dirty incremental one.
+- The top's change count is over the 3% budget before any hold repair.
+- WNS at SS stays below zero at both levels, as at the base.
+- Sign-off of the top's ECO, ``make targets`` and ``make flat-timing`` with
+  ``CHECK_REVISION=next``, ``rtl`` and the whole column run were not run.
