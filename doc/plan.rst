@@ -691,6 +691,43 @@ inverted output, so chains invert. Each column has four chains stitched by locat
 the top has four of its own (``scan_in[19:0]``, chains ``4c`` to ``4c + 3`` in column
 ``c`` and 16 to 19 in the top).
 
+Column clock tree
+-----------------
+
+Every register of a column is clocked through the column's own tree, so its insertion delay
+``L`` appears twice in the timing of the design. Sign-off derates the late launch and the
+early capture clock by 5% each, so a path between two registers whose branches share only
+the first buffers loses about 0.05 x 2 x (L - shared delay). With ``L`` at 387 ps (first full
+pass, LVT tree buffers) that was about 30 ps on every path between two gated branches, and
+the top had to delay its own register tree by 328 ps to meet the column's registers, which
+added the same derate there. The column's budget is therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Budget at SS
+     - Closure run (final database, OpenRCX wires)
+   * - Mean insertion delay of the registers
+     - at most 300 ps
+     - 333.7 ps
+   * - Spread over the registers
+     - at most 60 ps
+     - 88.0 ps (290.9 to 379.0 ps)
+   * - Macros ahead of the registers' mean
+     - 120 ps
+     - 103 to 160 ps
+   * - Clock transition
+     - 80 ps
+     - 5 nets over (96 to 142 ps)
+
+At 300 ps the derate costs about 25 ps, 2.7% of the period, and a spread of 60 ps keeps the
+skew between port registers within the sign-off's 5% of the period. The tree is built on M5
+from SLVT buffers, which took the mean from 387 to 334 ps. The remaining spread and the slow
+nets are on the gated branches of the row and skid registers (``u_align``) and the normalizer
+stage, whose upper nets reach many leaf buffers over long wires. These items are open.
+
 Floorplan
 =========
 
@@ -872,6 +909,21 @@ levels, because their drops add. A column may drop 0.5% and the top 2.5%. At thi
 a single feed point per bump does not meet 2.5%, so the top's analysis feeds the grid at
 points along the M9 straps under each bump (``power.sources`` in the top's sign-off
 configuration).
+
+The column draws 54.6 mW on the workload (column sign-off of the closure pass), 78 mA at
+0.7 V, of which 39.8 mW are the macros' stated power. Its share of the drop is 0.5%, 3.5 mV.
+The M6 straps are the column's supply pins, so the current reaches a cell through an M5
+strap, the via stack down to M2 and the M2 and M1 rails. Along a rail fed from straps on both
+sides, at a pitch ``p`` and with an even load, the drop at the middle is ``I R / 8``, where
+``I`` is the rail's current over the pitch and ``R`` its resistance over the pitch, so the
+rail part of the drop grows with the square of ``p``. At a 5.4 um pitch the first full pass
+peaked at 0.846% (VSS) beside the exponent macro and the macro clock buffers, where the lane
+channel draws the most, and stayed below 0.42% elsewhere. Halving the pitch over that band
+(13 to 40 um from the core's west edge) cuts the rail part there to a quarter. With it the
+closure pass measured 0.351% on VDD, and 0.793% on VSS at the west end of the south band
+(x 0 to 16 um, y 40 to 48 um), below the west mantissa macros and outside the band, where a
+normalizer clock buffer sits. That area needs the same step, so the column's drop is still
+open.
 
 Budgets and limits
 ==================

@@ -220,6 +220,56 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 markers
      - not kept
      - top_route.rst
+   * - column, closure pass, routed (57220b0, 24d1596)
+     - erc_column
+     - detailed route
+     - -18.0
+     - -82.8
+     - -2.8
+     - 16 edges at global route, cleared
+     - 0
+     - 4,577.4
+     - closure.rst
+   * - column, closure pass, final round (not kept)
+     - erc_column
+     - final with repair round
+     - -86.2
+     - not kept
+     - +2.2
+     - not kept
+     - 0
+     - not kept
+     - closure.rst
+   * - column, closure pass, sign-off (b2124c3)
+     - erc_column
+     - whole sign-off run, SIGNOFF OPEN (ir, slack, electrical)
+     - -18.0
+     - -109.2
+     - -2.8
+     - 0
+     - 0 (drc passes)
+     - 4,577.4
+     - closure.rst, signoff.rst
+   * - column ECO of the next stepping, first (10 ps hold, 110 ps data slew)
+     - erc_column
+     - ECO final, sign-off of frozen, timing and equiv
+     - -161.7
+     - -77,540
+     - -3.5
+     - not run
+     - 2,788 router violations
+     - not kept
+     - eco_next_stepping.rst
+   * - top ECO of the next stepping, first
+     - erc_top
+     - detailed route, not finished when recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - eco_next_stepping.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -228,6 +278,8 @@ Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``signoff.rst`` (the whole sign-off runs), ``column_clock_tree.rst``, ``column_route.rst``,
 ``top_clock_tree.rst`` and ``top_route.rst`` (the clock trees and routing of both levels),
 ``gate_sims.rst``, ``flat_timing.rst`` and ``targets.rst`` (the project's own checks).
+``closure.rst`` (the closure pass of both levels, by class of open item).
+``eco_next_stepping.rst`` (the hold and transition ECO of both levels).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
 ``erc_column_final.png`` the routed column of the first pass (``make column-picture``), and
 ``erc_top_final.png`` the routed top of ``4540f46`` (``make top-final-picture``).

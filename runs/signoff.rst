@@ -211,3 +211,25 @@ The top was then run whole again with those rows, without ``--record``
 The drc check ran the deck on 168 of the die's 840 windows, with the column's GDS merged in
 and the regfile macros as their LEF pins. Every other check passed, among them lvs, equiv,
 routing, clocks, crossings, the bench and gate-level simulation, coverage and mutants.
+
+Column, closure pass
+--------------------
+
+The column of the closure pass (RTL of ``57220b0``, flow of ``24d1596``, final stage of
+``b2124c3`` without a repair round) was run whole with ``signoff run signoff/erc_column.toml
+-j 4 --record`` on cores 8 to 11, 35 minutes, with ``signoff`` 1.6d::
+
+   OPEN  ir           1 of 2 items passed, 1343 s
+           fail drop/VSS: 0.79343 % (at most 0.5), 5.55 mV at clkbuf_2_2__f_u_normalizer.stage_clk (10.638, 45.36)
+   OPEN  electrical   7 of 13 items passed, 1412 s
+           fail slew/func/SS: 28 pins over; worst u_fill_staging.staged_mantissa[37]$_DFF_P_/D 0.2044 ns (at most 0.15)
+   OPEN  slack        33 of 36 items passed, 1419 s
+           fail setup/func/SS: -0.017993 ns (at least 0), request_group[0]$_DFFE_PP_/QN to u_normalizer.stage_leading[10]$_SDFF_PP1_/D; 18 of 10302 endpoints miss
+           fail hold/func/FF: -0.002757 ns (at least 0), u_accumulator.gen_bank[1].gen_half[1].half_sums[414]$_DFF_P_/QN to u_align.row_mantissa[189]$_DFF_P_/SI; 1 of 10302 endpoints miss
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF OPEN erc_column (not signed off): 25 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run read the list of open items of the first full pass, whose reasons it printed beside
+each miss; the list now gives this run's figures. Power on the workload was 54.6 mW, of which
+39.8 mW are the macros' stated power. The VDD drop passes at 0.351%. The new goal on the die
+area passes (13,875.84 um2 against 13,900).

@@ -33,15 +33,15 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | -44.5 ps, 1,019 of 10,178 endpoints (the accumulation loop) | column sign-off, second pass (`runs/signoff.rst`) | 4540f46 |
-| Hold, column | at or above 0 with 6 ps uncertainty | +5.4 ps (worst over modes and corners) | column sign-off, second pass | 4540f46 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | -18.0 ps, 18 of 10,302 endpoints (drain group select into the normalizer); the accumulation loop now meets | column sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
+| Hold, column | at or above 0 with 6 ps uncertainty | -2.8 ps at FF, one scan input, both modes | column sign-off, closure pass | b2124c3 |
 | Core clock at SS, top | 943 ps, WNS at or above 0 | -173.4 ps, 367 of 8,822 endpoints; outputs -17.3 ps (8 `tdata` bits) | top sign-off, whole run (`runs/signoff.rst`) | 4540f46 |
 | Hold, top | at or above 0 with 6 ps uncertainty | -7.2 ps at FF in func (23 endpoints), -31.2 ps at SS in shift | top sign-off, whole run | 4540f46 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload` (`runs/signoff.rst`) | 4540f46 |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles after acceptance by design; no run measures it | | |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open) | `make latency` (`runs/bench.rst`) | cc4f796 |
 | Placed cells | about 117,000 | 133,638 cells at placement, 145,423 with taps and endcaps (4 x 27,542 + 23,470); routed 4 x 33,938 + 30,164 = 165,916 with trees, hold and repair buffers | placements (`runs/index.rst`), routes (`runs/column_route.rst`, `runs/top_route.rst`) | bcb046e, 4540f46 |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
-| Column start utilization | 52% | 51.6% at the floorplan, 60.5% routed (column 64.00 x 216.81 um) | own target check (`runs/targets.rst`) | 4540f46 |
+| Column start utilization | 52% | 52.0% at the floorplan, 60.5% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | own target script on the closure pass (`runs/closure.rst`) | b2124c3 |
 | Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um) | own target check | 4540f46 |
 | Pins | south edge only | every column and top pin on the south edge | column and top floorplans | 4540f46 |
 | SLVT share | at most 25% of cells | column 9.9%, top 6.6% | own target check | 4540f46 |
