@@ -188,3 +188,126 @@ round (``final_repair 1``)::
 In the scratch build on the previous views the routed top measured -19.4 ps of setup at SS in
 sign-off's timing (122 of 8,822 endpoints), hold -2.3 ps at FF in func and -7.7 ps in shift,
 and 93 pins over 150 ps at SS (710 in the first pass).
+
+The detailed router took the top from 12,321 markers to none in about 30 minutes on 8 threads,
+and the routed top was far closer than in the first pass::
+
+   detailed route: WNS -30.5 ps, TNS -1415.3 ps at SS; 29225 cells
+   final: routed setup WNS -30.5 ps at SS, hold worst -5.1 ps at FF, 78 slew misses
+
+The final round then ran, with the HB cells kept out of its slew and setup repair. It added
+130 buffers on 135 nets for slew, repaired 96 setup endpoints and added 80 hold buffers (314
+cells new or moved), and routed every signal net again from its global route, 12,693 markers
+to none. After extraction::
+
+   final: SS setup WNS -72.3 ps, hold worst 19.3 ps
+   final: FF setup WNS 128.6 ps, hold worst -0.8 ps
+
+The worst path is the tag compare of C2 into ``u_column0/access_way[1]``, whose last leg is a
+BUFx2 that the round's slew repair put on a long wire (207 ps out of it, 305 ps at the column
+pin). As in the column, the round's own estimate (``repair round: WNS 0.1 ps``) rested on the
+old extraction, and routing every net again from the global routes moved the wires that the
+repair had sized for. The round helped hold (-5.1 to -0.8 ps at FF) and lost 42 ps of setup.
+The next change is to route only the touched nets and to unroute, on DRT-1231, only the net of
+the pin that the router names.
+
+.. list-table:: Top, first full pass and closure pass (flow figures, OpenRCX)
+   :header-rows: 1
+
+   * - Figure
+     - First full pass (4540f46)
+     - Closure pass, routed
+     - Closure pass, final
+   * - Setup at SS after the tree
+     - -115.9 ps
+     - -0.8 ps
+     - 
+   * - Setup at SS
+     - -173.4 ps (no round)
+     - -30.5 ps
+     - -72.3 ps
+   * - Hold at FF
+     - -121.6 ps
+     - -5.1 ps
+     - -0.8 ps
+   * - Hold buffers after the tree
+     - 2,403
+     - 806
+     - 
+   * - Cells
+     - 30,164
+     - 29,225
+     - 29,435
+
+Sign-off and the project's checks
+---------------------------------
+
+Both levels were run whole (``runs/signoff.rst``). The column gives SIGNOFF OPEN with 25
+checks passing. The top's first whole run stopped as FAIL only on two rows of the open list
+that no longer failed (``erc_top:power`` and ``erc_top:ir``, which stood on the locked key
+that the limits have since dropped); the rows were removed and the top was run whole again
+with ``--record``.
+
+.. list-table:: Figures of the closure pass
+   :header-rows: 1
+
+   * - Figure
+     - Column
+     - Top
+   * - Setup at SS (sign-off)
+     - -18.0 ps, 18 endpoints
+     - -72.3 ps, 125 endpoints
+   * - Hold (sign-off, worst over modes and corners)
+     - -2.8 ps at FF, 1 endpoint
+     - -1.6 ps at FF in shift, 7 endpoints
+   * - Pins over 150 ps at SS (sign-off)
+     - 28
+     - 119
+   * - IR drop VDD / VSS (sign-off)
+     - 0.351% / 0.793%
+     - 2.425% / 2.313%
+   * - Clock nets over 80 ps at SS / FF (``make targets``)
+     - 5 / 5
+     - 3 / 2
+   * - Data nets over 150 ps at SS / FF (``make targets``)
+     - 7 / 1
+     - 44 / 23
+   * - SLVT share, hold-buffer area (``make targets``)
+     - 10.3%, 6.2%
+     - 9.6%, 2.9%
+   * - Scan shift and four-state (``make gate-sims``)
+     - 4 chains pass
+     - 20 chains pass, four-state passes
+   * - Lookup latency (``make latency``)
+     -
+     - 6 cycles, limit 7
+
+Flat timing (``make flat-timing`` on the sign-off netlists and parasitics of both levels)::
+
+   mode   corner  setup WNS    setup TNS  hold WNS   hold TNS   hold@10 holds<0@10  data>150  data>110  clock>80    untimed  base
+   func   SS         -154.5      -1301.3      -5.5       -7.5      -9.5          4        73       810        23          0  FAIL
+   func   FF          121.0          0.0      -2.8      -12.1      -6.8        107        27       100        22          0  FAIL
+   shift  SS         2186.1          0.0      14.3        0.0      10.3          0        73       810        23          0  FAIL
+   shift  FF         2542.3          0.0      -2.8      -12.1      -6.8        104        27       100        22          0  FAIL
+
+The worst flat path is the C2 tag compare into ``u_column1/u_access_register.macro_way[1]``
+at -154.5 ps, 82 ps worse than the top's own run, which times the same path to the column pin
+against the setup time in the column's view (-72.3 ps). The views therefore understate the
+column's input side of that path by that much; the cause is not yet found. A first flat run
+of this pass read the top's parasitics while the second whole top run was emptying its
+folder, so its shift mode stopped (``TOP_SPEF ... cannot be read``); the table is from the
+run after.
+
+Starting figures of the change order
+------------------------------------
+
+With the next stepping's 10 ps of hold uncertainty, flat timing finds 4 endpoints at SS and
+107 at FF short in the functional mode (104 in shift at FF): 7 in the top and 25 in each
+column. Data nets above 110 ps at SS number 328 in the top and about 120 in each column (48
+and 13 at FF). At one cell for each endpoint and each net, the column needs about 145 cells,
+0.5% of its 31,521 instances, and the top about 340, 1.2% of 29,435, both under the 3% of the
+change order. The ECO's first column run on this pass's base (``make column-eco`` on four
+threads) listed 154 hold endpoints at FF in the shift mode and none at SS, put 153 delay cells
+on them and took up 3,652 nets. Its detailed route stopped twice with DRT-1231 (``net9368``,
+then ``u_align.gen_lane[19].u_lane.aligned[20]``), each time retried by the script, and the run
+was stopped in its third route after 92 minutes, so it gave no stepping.

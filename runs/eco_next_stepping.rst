@@ -157,3 +157,14 @@ What failed or was not run
 - WNS at SS stays below zero at both levels, as at the base.
 - Sign-off of the top's ECO, ``make targets`` and ``make flat-timing`` with
   ``CHECK_REVISION=next``, ``rtl`` and the whole column run were not run.
+
+Column run on the closure pass's base
+-------------------------------------
+
+``make column-eco`` ran on the column of the closure pass (``b2124c3``) with four threads. The
+sessions before the ECO found the base at -18.0 ps of setup at SS and -6.8 ps of hold at FF
+with 10 ps of uncertainty, and 450 pins above 110 ps at SS. The ECO put 153 delay cells on 153
+listed endpoints (one left, ``u_access_register.macro_read``, for its 73.9 ps of setup slack),
+took up 3,652 nets and routed. The detailed route stopped twice with DRT-1231, on nets that
+the ECO had not changed, and the script took up their wires and routed again each time. The
+run was stopped in its third route after 92 minutes, with no stepping written.

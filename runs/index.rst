@@ -250,6 +250,36 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 (drc passes)
      - 4,577.4
      - closure.rst, signoff.rst
+   * - top, closure pass, routed (b2124c3)
+     - erc_top
+     - detailed route
+     - -30.5
+     - -1,415.3
+     - -5.1
+     - 0
+     - 0
+     - not kept
+     - closure.rst
+   * - top, closure pass, final with the repair round (b2124c3)
+     - erc_top
+     - final and GDS
+     - -72.3
+     - not printed
+     - -0.8
+     - 0
+     - 0
+     - not kept
+     - closure.rst
+   * - top, closure pass, sign-off (b2124c3)
+     - erc_top
+     - whole sign-off run
+     - -72.3
+     - -844.4
+     - -0.8 (func), -1.6 (shift)
+     - 0
+     - see signoff.rst
+     - not kept
+     - closure.rst, signoff.rst
    * - column ECO of the next stepping, first (10 ps hold, 110 ps data slew)
      - erc_column
      - ECO final, sign-off of frozen, timing and equiv

@@ -233,3 +233,43 @@ The run read the list of open items of the first full pass, whose reasons it pri
 each miss; the list now gives this run's figures. Power on the workload was 54.6 mW, of which
 39.8 mW are the macros' stated power. The VDD drop passes at 0.351%. The new goal on the die
 area passes (13,875.84 um2 against 13,900).
+
+Top, closure pass
+-----------------
+
+The top of the closure pass (commit ``b2124c3``, on the closure column's final views) was run
+whole with ``signoff run signoff/erc_top.toml -j 10 --record`` on cores 0 to 7, 12 and 13. A
+first whole run was stopped after its power and ir checks had failed only on two rows of the
+open list that no longer failed::
+
+   FAIL  power        3 of 4 items passed, 686 s
+           fail pending/*: nothing fails under the pending row erc_top:power: remove the row
+   FAIL  ir           2 of 3 items passed, 979 s
+           fail pending/*: nothing fails under the pending row erc_top:ir: remove the row
+
+Both rows stood on the locked power key for the column's macro, which the limits no longer
+hold, so the top's power and IR drop are now measured for real. The rows were removed and the
+run was started again::
+
+   OPEN  electrical   7 of 13 items passed, 209 s
+           fail slew/func/SS: 119 pins over; worst place6404/A 0.3543 ns (at most 0.15), u_column1/fill_data[69] 0.3533 ns (at most 0.15)
+   OPEN  slack        38 of 42 items passed, 211 s
+           fail setup/func/SS: -0.072302 ns (at least 0), u_lookup_control.u_tag_array.g_macro[1].u_tags.u_macro/rdata_out[24] to u_column0/access_way[1]; 125 of 8822 endpoints miss
+           fail output_setup/func/SS: -0.014365 ns (at least 0), u_column2/scan_out[0] to scan_out[8]; 1 of 623 endpoints miss
+           fail hold/func/FF: -0.000793 ns (at least 0), u_lookup_control.walk_q$_SDFF_PN1_/QN to u_lookup_control.u_tag_array.g_macro[1].u_tags.u_macro/wmask_in[30]; 2 of 8819 endpoints miss
+           fail hold/shift/FF: -0.001608 ns (at least 0), m_axi_rdata[129] to u_fill_master.fill_data[129]$_DFF_P_/D; 7 of 8814 endpoints miss
+   PASS  power        3 of 3 items passed, 671 s
+   PASS  lvs          7 of 7 items passed, 822 s
+   PASS  ir           2 of 2 items passed, 929 s
+   PASS  drc          3 of 3 items passed, 1905 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail erc_column: build/signoff/erc_column/report.json says OPEN
+   OPEN  goals        2 of 3 items passed, 0 s
+           error bench_lookup_latency_cycles: this run measured no figure bench_lookup_latency_cycles
+   SIGNOFF OPEN erc_top (not signed off): 25 passed; open: slack, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top drew 257.3 mW on the workload, of which 242.1 mW are the macros' stated power (each
+column counted with its own run's 54.6 mW), and dropped 2.425% at most, within its 2.5%. The
+goal on the lookup latency has no figure, because the sign-off bench may not reach inside the
+design to see the add into a bank; ``make latency`` measures it (6 cycles, ``runs/bench.rst``),
+and the goal stands open with a 'tool:' reason. The die-area goal passes (81,532 um2).

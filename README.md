@@ -11,16 +11,18 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been run whole through
-`signoff`. The column (with its repair round on extracted wires) gives SIGNOFF OPEN with 24
-checks passing and setup, slew and IR drop open. The top, routed on the column's final views,
-gives SIGNOFF OPEN with 25 checks passing, among them drc and lvs, and setup, hold, slew,
-power, IR drop and the column's verdict open. Its power and IR checks stop on a locked limit
-that names a macro the top does not hold, and a scratch configuration measures the top's IR
-drop at 3.1% against 2.5% (`runs/signoff.rst`). Flat timing, the scan shift and four-state simulations of the routed
-netlists and the project's own target checks have run on this pass (`runs/`). Every open item
-is listed in `signoff/pending`, the project's one list of open items. The hold and transition
-ECO of the change order has not been built.
+The design is **not signed off**. In the closure pass both levels were built again and run
+whole through `signoff` (`runs/closure.rst`, `runs/signoff.rst`). The column gives SIGNOFF OPEN
+with 25 checks passing and setup (-18.0 ps), hold (-2.8 ps at FF), slew and its VSS drop open.
+The top, built on that column's final views, gives SIGNOFF OPEN with 25 checks passing, among
+them power, IR drop, drc and lvs, and setup (-72.3 ps), hold (-1.6 ps at FF), slew, the lookup
+latency goal and the column's verdict open (see the table).
+The lookup latency goal can only be measured inside the design, which the sign-off bench may
+not reach, so `make latency` stands in for it. The hold and transition ECO of the change order
+is scripted (`make column-eco`, `make top-eco`, `signoff/*_eco.toml`) but has not yet produced a
+stepping that passes (`runs/eco_next_stepping.rst`). `make signoff` has not been run as one
+command from a clean checkout. Every open item is listed in `signoff/pending`, the project's one
+list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -35,28 +37,28 @@ record under `runs/` and the commit whose files produced it.
 |---|---|---|---|---|
 | Core clock at SS, column | 943 ps, WNS at or above 0 | -18.0 ps, 18 of 10,302 endpoints (drain group select into the normalizer); the accumulation loop now meets | column sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
 | Hold, column | at or above 0 with 6 ps uncertainty | -2.8 ps at FF, one scan input, both modes | column sign-off, closure pass | b2124c3 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -173.4 ps, 367 of 8,822 endpoints; outputs -17.3 ps (8 `tdata` bits) | top sign-off, whole run (`runs/signoff.rst`) | 4540f46 |
-| Hold, top | at or above 0 with 6 ps uncertainty | -7.2 ps at FF in func (23 endpoints), -31.2 ps at SS in shift | top sign-off, whole run | 4540f46 |
-| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload` (`runs/signoff.rst`) | 4540f46 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -72.3 ps, 125 of 8,822 endpoints (C2 tag compare into `u_column0/access_way[1]`); -30.5 ps routed, before the final round; outputs -14.4 ps (`scan_out[8]`) | top sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
+| Hold, top | at or above 0 with 6 ps uncertainty | -0.8 ps at FF in func (2 endpoints), -1.6 ps at FF in shift (7 endpoints) | top sign-off, closure pass | b2124c3 |
+| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top closure run (`runs/signoff.rst`) | b2124c3 |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open) | `make latency` (`runs/bench.rst`) | cc4f796 |
-| Placed cells | about 117,000 | 133,638 cells at placement, 145,423 with taps and endcaps (4 x 27,542 + 23,470); routed 4 x 33,938 + 30,164 = 165,916 with trees, hold and repair buffers | placements (`runs/index.rst`), routes (`runs/column_route.rst`, `runs/top_route.rst`) | bcb046e, 4540f46 |
+| Placed cells | about 117,000 | 4 x 31,521 + 25,259 = 151,343 standard cells in the final layouts (sign-off's count, with trees, hold and repair buffers); 133,638 at the first placement | sign-off of both levels, closure pass (`runs/closure.rst`) | b2124c3 |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.0% at the floorplan, 60.5% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | own target script on the closure pass (`runs/closure.rst`) | b2124c3 |
-| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um) | own target check | 4540f46 |
-| Pins | south edge only | every column and top pin on the south edge | column and top floorplans | 4540f46 |
-| SLVT share | at most 25% of cells | column 9.9%, top 6.6% | own target check | 4540f46 |
-| Hold buffers | under 10% of cell area | column 6.2% (2,764 buffers), top 6.8% (2,403) | own target check | 4540f46 |
-| Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check at both levels | 4540f46 |
-| Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels | sign-off | 4540f46 |
-| Static IR drop | 0.5% column, 2.5% top | column 0.751% VDD, 0.846% VSS (missed); top 2.588% VDD, 3.094% VSS (missed, measured in a scratch configuration, because a locked limit stops the check itself); a scratch rebuild with straps at half the pitch measured 2.38% and 2.07% but lost 52 ps of setup | sign-off; scratch rebuild (`runs/top_route.rst`) | 4540f46 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column 12 pins over 150 ps at SS (worst 180.0 ps); top 710 pins over at SS (worst 410.4 ps); clock nets over 80 ps: column 5, top 3 | sign-off electrical, own target check | 4540f46 |
-| DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off | 4540f46 |
-| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 358 of 359 branches | sign-off coverage, in CI | 4540f46 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 27 of 30 and 19 of 20; column: 29 of 30 and 20 of 20 | `signoff --only mutants` at each level (`runs/bench.rst`) | ccc2f8c |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` (`runs/gate_sims.rst`) | 4540f46 |
-| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -173.4 ps, hold -39.4 ps at SS and -25.0 ps at FF; with 10 ps of hold uncertainty 307 endpoints miss at FF, all in the top | `make flat-timing` (`runs/flat_timing.rst`) | 4540f46 |
-| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN (ir, slack, electrical); top SIGNOFF OPEN (power, ir, slack, electrical, levels) | `runs/signoff.rst` | 4540f46 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | not built | | |
+| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals, closure pass | b2124c3 |
+| Pins | south edge only | every column and top pin on the south edge | column and top floorplans | b2124c3 |
+| SLVT share | at most 25% of cells | column 10.3%, top 9.6% | `make targets` on the closure pass | b2124c3 |
+| Hold buffers | under 10% of cell area | column 6.2% (2,776 buffers), top 2.9% (1,017) | `make targets` on the closure pass | b2124c3 |
+| Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check, closure pass | b2124c3 |
+| Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels | sign-off, closure pass | b2124c3 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.793% VSS (VSS missed, at the west end of the south band); top 2.425% VDD, 2.313% VSS (pass, with the slot straps) | column and top sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column 28 pins over 150 ps at SS (worst 204.4 ps); top 119 pins over at SS (worst 354.3 ps, the fill bus); clock nets over 80 ps: column 5 | sign-off electrical, own target script (`runs/closure.rst`) | b2124c3 |
+| DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off, closure pass | b2124c3 |
+| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage, closure pass, and in CI | b2124c3 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants, closure pass (`runs/bench.rst`) | b2124c3 |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` on the closure pass | b2124c3 |
+| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -154.5 ps (C2 tag compare into column 1's access register), hold -5.5 ps at SS and -2.8 ps at FF; with 10 ps of hold uncertainty 107 endpoints miss at FF (7 in the top, 25 in each column) | `make flat-timing` (`runs/closure.rst`) | b2124c3 |
+| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN, 25 passed (ir, slack, electrical open); top SIGNOFF OPEN, 25 passed (slack, electrical, levels, goals open; power 257.3 mW, ir, drc and lvs pass) | `runs/signoff.rst` | b2124c3 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | scripted, not passing: the column's first run on the previous base changed 480 cells (1.5%) but fell to -161.7 ps of setup; the top's first run needed 1,115 cells (4.3%) and did not finish | `make column-eco`, `make top-eco` (`runs/eco_next_stepping.rst`) | 92e0982 |
 
 ## Using the repository
 
