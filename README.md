@@ -51,7 +51,7 @@ record under `runs/` and the commit whose files produced it.
 | Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check, closure pass | b2124c3 |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels | sign-off, closure pass | b2124c3 |
 | Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.793% VSS (VSS missed, at the west end of the south band); top 2.425% VDD, 2.313% VSS (pass, with the slot straps) | column and top sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column 28 pins over 150 ps at SS (worst 204.4 ps); top 119 pins over at SS (worst 354.3 ps, the fill bus); clock nets over 80 ps: column 5 | sign-off electrical, own target script (`runs/closure.rst`) | b2124c3 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column 28 pins over 150 ps at SS (worst 204.4 ps); top 119 pins over at SS (worst 354.3 ps, the fill bus); clock nets over 80 ps at SS: column 5, top 3 | sign-off electrical, own target script (`runs/closure.rst`) | b2124c3 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off, closure pass | b2124c3 |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage, closure pass, and in CI | b2124c3 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants, closure pass (`runs/bench.rst`) | b2124c3 |
