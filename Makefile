@@ -115,15 +115,12 @@ $(COLUMN)/route.stamp: $(COLUMN)/cts.odb $(LIB_COMMON) flow/lib/layout.tcl flow/
 $(COLUMN)/route.odb: $(COLUMN)/route.stamp
 	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/route.tcl)
 
-# The final stage writes the views from the routed column as it is. FINAL_REPAIR=1 runs a repair
-# round on the extracted wires first. In the closure run of 16:04 that round buffered long
-# wires with HB1xp67 cells and routed every net again, which took setup from -18.0 to -86.2 ps
-# and the slew misses from 28 to 46, so it stays off for the column until it is run again with
-# the delay cells kept out of its slew repair.
-FINAL_REPAIR ?= 0
+# The final stage repairs the routed column on its extracted wires when it misses timing or
+# slew. FINAL_REPAIR=0 writes the views from the routed column as it is.
+FINAL_REPAIR ?= 1
 export FINAL_REPAIR
 
-$(COLUMN)/final.stamp: $(COLUMN)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/final.tcl \
+$(COLUMN)/final.stamp: $(COLUMN)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
 		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(FINAL_REPAIR))
 

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/layout.tcl
 source flow/lib/report.tcl
+source flow/lib/reroute.tcl
 source flow/lib/eco.tcl
 set start [clock seconds]
 set base $::env(BASE_DIR)
@@ -36,7 +37,6 @@ eco_report $summary "before, func"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $place_dont_use
 set instances_before [instance_snapshot]
-set nets_before [net_snapshot]
 remove_fillers
 if {![info exists route_adjustment]} {
   set route_adjustment 0.25
@@ -70,12 +70,11 @@ foreach inst $locked {
 check_placement -verbose
 set changes [instance_changes $instances_before]
 
-# Route the touched nets
-set changed_instances [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
-puts "eco: [unroute_changed $nets_before $changed_instances] nets to route again"
+# Route the changed nets globally, then every signal net in detail
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+puts "eco: [unroute_signal_nets] signal nets to route again"
 route_detail $build/reports/eco_drc.rpt
-route_again_if_dirty $build/reports/eco_drc.rpt
+puts "eco: [route_violations $build/reports/eco_drc.rpt] violations after the detailed route"
 check_antennas -report_file $build/reports/antenna_eco.rpt
 
 # Fill and connect the supplies

@@ -1,8 +1,8 @@
 # Top level stages
 
 COLUMN_DB ?= $(if $(wildcard $(COLUMN)/final.odb),$(COLUMN)/final.odb,$(COLUMN)/place.odb)
-TOP_CPUS ?= 0-3
-TOP_THREADS ?= 4
+TOP_CPUS ?= 0-7
+TOP_THREADS ?= 8
 export TOP_THREADS
 TOP_VIEWS := $(TOP)/erc_column.lef $(TOP)/erc_column_slow.lib $(TOP)/erc_column_typical.lib \
 	$(TOP)/erc_column_fast.lib
@@ -120,7 +120,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/route.tcl)
 
 # Fill, netlist, DEF, constraints and parasitics
-$(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/final.tcl \
+$(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
 		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
 	$(call content_stamp)
 

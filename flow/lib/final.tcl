@@ -3,29 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/layout.tcl
 source flow/lib/report.tcl
-
-# Masters with no signal pin, such as taps and fillers
-proc physical_only_masters {} {
-  set names {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master isBlock]} {
-        continue
-      }
-      set signal 0
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-          set signal 1
-          break
-        }
-      }
-      if {!$signal} {
-        lappend names [$master getName]
-      }
-    }
-  }
-  return $names
-}
+source flow/lib/reroute.tcl
 
 # Worst slack of one corner, in ps
 # Each path group returns its own worst path, so the least of them is taken.
@@ -60,25 +38,6 @@ proc report_corner {corner kit_corner} {
     [worst_slack_at $corner max] [worst_slack_at $corner min]]
 }
 
-# Take up the wires of instances that are new or have moved since a snapshot
-proc unroute_moved {snapshot} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [$inst getLocation]} {
-      continue
-    }
-    incr count
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  return $count
-}
-
 # Read the routed stage with its extracted wires and port budgets
 set clock_tree_built 1
 load_stage route $place_flavors {slow fast}
@@ -95,18 +54,13 @@ puts [format "final: routed setup WNS %.1f ps at SS, hold worst %.1f ps at FF, %
   $setup_slack $hold_slack $slew_misses]
 
 # Repair on extracted wires
-# This round runs only when the routed block misses timing or slew. New and moved cells lose
-# their wires before the incremental global route, and the detailed router then makes a full
-# pass over the block (25 minutes on the column). A block's setup or FINAL_REPAIR=0 in the
-# environment turns the round off.
+# This round runs only when the routed block misses timing or slew. A block's setup or
+# FINAL_REPAIR=0 in the environment turns it off.
 if {![info exists final_repair]} {
   set final_repair [expr {[info exists ::env(FINAL_REPAIR)] ? $::env(FINAL_REPAIR) : 1}]
 }
 if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} {
-  set snapshot [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set snapshot [$inst getName] [$inst getLocation]
-  }
+  set instances_before [instance_snapshot]
   global_route -start_incremental
 
   # Repair slew and setup without the delay cells
@@ -120,20 +74,17 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
-  puts "final: [unroute_moved $snapshot] instances new or moved"
+  set changes [instance_changes $instances_before]
+  puts [format "final: %d instances added, %d resized, %d moved, %d removed" \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/congestion_final.rpt
 
-  # Take up the wires of every other signal net too
-  # With only the touched nets unrouted, the detailed router stopped on the column with
-  # DRT-1231 at the scan enable pin of an unchanged flop. From the global routes alone it
-  # routes the whole block in about the time of its full pass.
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $build/reports/final_drc.rpt -verbose 1
+  # Route the signal nets again
+  puts "final: [unroute_signal_nets] signal nets to route again"
+  route_detail $build/reports/final_drc.rpt
+  puts "final: [route_violations $build/reports/final_drc.rpt] violations after the detailed route"
   check_antennas -report_file $build/reports/antenna_final.rpt
   report_stage_timing "repair round"
   save_stage repaired

@@ -36,8 +36,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grids on the SRAM supply pins
 # The macros' supply pins run across them on M4, so denser M5 straps over each macro pick them up.
+# The core straps stop at the grid's halo, and with the full placement halo they stopped one
+# rail short of the last row under each macro: the VSS rail on the halo's edge was fed along M1
+# and M2 from the next full-height strap, 17 um away, and the column's drop peaked there at
+# 0.79%. Half the placement halo lets the straps cross that rail.
+set grid_halo [expr {$halo / 2}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -halo [list $halo $halo $halo $halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

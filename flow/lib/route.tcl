@@ -51,15 +51,21 @@ report_worst_slack -min
 
 # Repair on the global routes
 # Wires across the macros and the strip come out longer than placement estimated, so slew is
-# repaired with a margin here, while moved cells still cost only an incremental global route.
-global_route -start_incremental
+# repaired with a margin here. The HB delay cells are kept out of slew and setup repair, as in
+# the final round, since their weak drive on a long wire leaves it slow once extracted. The
+# incremental global router is not used: under repair_timing it stopped on the column with
+# GRT-0228 (an edge usage of 65535, which is an underflow), so the block is routed globally
+# again after the repair.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build/reports/congestion_repaired.rpt
+global_route -congestion_report_file $build/reports/congestion_repaired.rpt -allow_congestion \
+  -congestion_iterations 10
 estimate_parasitics -global_routing
 report_stage_timing "global route repaired"
 report_worst_slack -min

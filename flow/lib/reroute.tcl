@@ -1,0 +1,157 @@
+# Routing a routed block again after cell changes
+
+# Master and location of every instance
+proc instance_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Physical-only instances, which the ECO removes and places again
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+# Instances added, resized, moved and removed since a snapshot, fill aside
+proc instance_changes {snapshot} {
+  set changes [dict create added {} resized {} moved {} removed {}]
+  set present [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_filler $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $snapshot $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    lassign [dict get $snapshot $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+      dict lappend changes resized $name
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      dict lappend changes moved $name
+    }
+  }
+  dict for {name record} $snapshot {
+    if {![dict exists $present $name] && ![string match FILLER* [lindex $record 0]]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+# Nets that an error message names through a pin, a port or the net itself
+proc nets_in_message {message} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach token [regexp -all -inline {[^\s(),:;']+} $message] {
+    set net NULL
+    if {[regexp {^(.+)/([^/]+)$} $token -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      set bterm [$block findBTerm $token]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      set net [$block findNet $token]
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Route in detail, and route again where pin access fails
+# On a routed block the router can stop with DRT-1231 on a pin of a net that no change
+# touched, once a new neighbour has taken its access point. The wires of the nets that the
+# message names are taken up and the router runs again.
+proc route_detail {drc_report} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![string match *DRT-1231* "$message $log"]} {
+      error $message
+    }
+    set nets [nets_in_message [lindex [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$log"] end]]
+    if {[llength $nets] == 0} {
+      utl::error FLW 61 "DRT-1231 names no net: $message"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route: DRT-1231 on [join [lmap net $nets {$net getName}] {, }], wires taken up, route $attempt repeated"
+  }
+  utl::error FLW 62 "detailed routing still fails pin access after four rounds"
+}
+
+# Violations that the detailed router left in its report
+proc route_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    return 0
+  }
+  set handle [open $drc_report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Take up the wires of every signal net but the clock nets
+# An incremental detailed route did not converge on the column. The 997 nets of an ECO kept
+# 2,788 violations through 64 rounds, most of them shorts between new and kept wires, and the
+# 1,864 nets of a repair round kept about 3,000 through the first rounds while the router
+# stopped twice with DRT-1231 on pins of unchanged cells. Every signal net is therefore routed
+# again in detail from its global route. The clock nets keep their wires, so that the tree's
+# arrivals stay as routed.
+proc unroute_signal_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+# Masters with no signal pin, such as taps and fillers
+proc physical_only_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        continue
+      }
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set signal 1
+          break
+        }
+      }
+      if {!$signal} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
