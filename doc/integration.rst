@@ -13,8 +13,16 @@ Clocks
 
 ``clk`` is the core clock, 1.06 GHz (943 ps) in functional mode and 100 MHz in scan shift.
 The block balances its clock tree from the ``clk`` pin. Its port budgets count from the mean
-clock arrival at the block's port registers, so the chip balances its clock to the
-insertion delay that the block's Liberty view gives for ``clk``.
+clock arrival at the top's own registers, and the hand-off constraints give each budget
+against the one register whose arrival is nearest that mean at SS (its ``-reference_pin``).
+A chip timing run that reads them needs no script of its own to place the budgets, and the
+chip balances its clock to the arrival at that register.
+
+Each column has its own clock tree below its ``clk`` pin. The column's timing views carry
+that tree as the insertion arcs of ``clk`` (``min_clock_tree_path`` and
+``max_clock_tree_path``), so a run that reads the columns through their Liberty views
+includes it. At SS the column's clock insertion delay is the one that the ``clk`` insertion
+arcs of ``erc_column_slow.lib`` give in the revision you use.
 
 The AXI4-Lite port runs on ``lite_clk``, which the block makes by gating ``clk`` on every
 other cycle. The chip's clock controller drives ``lite_phase`` and clocks the AXI4-Lite
@@ -94,13 +102,33 @@ drive the logic directly, so the tester controls ``rst_n`` and ``lite_rst_n``. I
 functional mode ``scan_mode`` and ``scan_en`` must be 0.
 
 There are 20 chains. Chains ``4c`` to ``4c + 3`` (``scan_in[4c+3:4c]`` and
-``scan_out[4c+3:4c]``) serve column ``c``, and chains 16 to 19 serve the top. The column
-floorplan run of 01:01 swapped 4,734 flops to scan flops, which gives a column four chains
-of 1,183 or 1,184 flops. The top floorplan run of 00:12 swapped 3,564 flops, which gives
-the top four chains of 891 flops. The reset synchronizers and the two flops that follow
-each of them stay out of the chains. The ASAP7 scan flops have only an inverted output,
-so a chain can invert, and the tester must take each chain's inversion from the
-scan-inserted netlist. Capture runs at the shift clock.
+``scan_out[4c+3:4c]``) serve column ``c``, and chains 16 to 19 serve the top. The lengths
+below were counted in the final netlists of the base revision by following each chain from
+its ``scan_in`` port through the SI and QN pins of the scan flops to its ``scan_out`` port.
+Every scan flop of both netlists is on a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Chains
+     - Level
+     - Flops in each chain
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 15
+     - column ``c`` for chains ``4c`` to ``4c + 3``
+     - 1,199
+     - inverted
+   * - 16 to 19
+     - top
+     - 898
+     - not inverted
+
+The ASAP7 scan flops have only an inverted output, and no inverter sits between two flops of
+a chain, so a chain with an odd number of flops returns the complement of what was shifted
+in. The reset synchronizers and the two flops that follow each of them stay out of the
+chains. Capture runs at the shift clock. The ECO of the next stepping adds no flop, so its
+chains hold the same flops in the same order.
 
 Power
 =====
@@ -157,55 +185,120 @@ Timing at the boundary
 Hand-off views
 ==============
 
-``make handoff`` builds both levels, with the views of the column taken from the routed
-column, and copies the files below into ``build/handoff``. It writes ``MANIFEST.sha256``
-beside them and fails if any file is missing or empty. Use the files of one hand-off
-together, because the top was placed and timed against exactly these column views.
+``make handoff`` collects both revisions from the builds as they stand, the base revision
+into ``build/handoff/base`` and the next stepping into ``build/handoff/next``.
+``make handoff-base`` and ``make handoff-next`` collect one revision each. The target never
+rebuilds a layout, because each level's sign-off extraction and verdict belong to exactly
+the layout that was signed off, so you run ``make signoff`` first. If any product of a
+revision is missing, a sign-off extraction included, the target names the file and fails.
+``make handoff`` still collects the other revision before it fails.
+
+Each revision's folder holds the files below, under the same names in both revisions, and a
+``MANIFEST.sha256`` of all of them. The target fails if a file is missing, empty, not listed
+or changed. Use the files of one revision together, because its top was placed and timed
+against exactly its column views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 34 42
+   :widths: 20 38 42
 
    * - View
      - File
-     - Produced by
+     - Source
    * - Column layout
      - ``erc_column.gds``
-     - ``make column-final``, streamed out with KLayout from the final DEF
+     - the column's final GDS (``make column-final``, ``make column-eco`` for the next
+       stepping), streamed out with KLayout from the final DEF
    * - Column netlist
      - ``erc_column.v``
-     - ``make column-final``, OpenROAD ``write_verilog`` without supply pins
-   * - Column parasitics
-     - ``erc_column.spef``
-     - ``make column-final``, OpenRCX with the PDK's extraction rules
-   * - Column constraints
-     - ``erc_column.sdc``
-     - ``make column-final``, OpenROAD ``write_sdc`` of the functional mode
+     - the column's final netlist, OpenROAD ``write_verilog`` without supply pins
    * - Column abstract
      - ``erc_column.lef``
-     - ``make top-abstract``, from the routed column
+     - ``make top-abstract`` (``make top-eco-abstract``), from the column's final database
    * - Column timing
      - ``erc_column_slow.lib``, ``erc_column_typical.lib``, ``erc_column_fast.lib``
-     - ``make top-abstract``, from the routed column and its parasitics, one corner per
+     - the same targets, from the column's final database and parasitics, one corner per
        OpenROAD session
+   * - Column parasitics
+     - ``erc_column_SS.spef``, ``erc_column_FF.spef``
+     - the column's sign-off run, its extraction at each corner
+   * - Column constraints
+     - ``erc_column_func.sdc``, ``erc_column_shift.sdc``
+     - OpenROAD ``write_sdc`` of each mode, on the column's netlist and SS parasitics
    * - Block layout
      - ``erc_top.gds``
-     - ``make top-final``, streamed out with KLayout from the final DEF, with the column's
-       layout merged into ``erc_column``
+     - the top's final GDS (``make top-final``, ``make top-eco``), with the column's layout
+       of the same revision merged into ``erc_column``
    * - Block netlist
      - ``erc_top.v``
-     - ``make top-final``, OpenROAD ``write_verilog`` without supply pins, with the four
-       columns as instances of ``erc_column``
+     - the top's final netlist, with the four columns as instances of ``erc_column``
    * - Block parasitics
-     - ``erc_top.spef``
-     - ``make top-final``, OpenRCX, the top's own nets only
+     - ``erc_top_SS.spef``, ``erc_top_FF.spef``
+     - the top's sign-off run, its extraction at each corner, the top's own nets only
    * - Block constraints
-     - ``erc_top.sdc``
-     - ``make top-final``, OpenROAD ``write_sdc`` of the functional mode
+     - ``erc_top_func.sdc``, ``erc_top_shift.sdc``
+     - OpenROAD ``write_sdc`` of each mode, on the top's netlist and SS parasitics
+   * - Timing reports
+     - ``timing/LEVEL_MODE_CORNER_setup.rpt``, ``_hold.rpt`` and ``_transition.rpt``, and
+       ``timing/summary.txt``
+     - OpenSTA, one session for each level, mode and corner, on the files above
+
+The repository's constraints measure the mean clock arrival with a script of the sign-off
+tool. Each hand-off SDC is written after that script has run on the level's netlist and SS
+parasitics, so it stands alone. Every clock is propagated, and every port budget names its
+reference register. The sign-off runs choose that register again at each corner, so at FF a
+port path in the hand-off reports can differ from the sign-off run by the few picoseconds
+between the register's arrival and the FF mean. OpenSTA passes no clock through a clock gate
+whose test enable is held at 1. In shift mode the hand-off sessions therefore set the SE
+pins of the clock gates to 0 by case analysis, and you do the same in OpenSTA. The hand-off
+SDC leaves that setting out.
+
+The timing sessions read only the revision's hand-off files and the kit's Liberty of the
+corner, and the top reads each column through ``erc_column_slow.lib`` at SS and
+``erc_column_fast.lib`` at FF. Each session stops on a missing file, on a constraint that
+names nothing and on a switching net without parasitics. It reports the 20 worst setup and
+hold paths with the worst and total negative slack, and the pins above their transition
+limit. OpenSTA holds clock pins to the design's transition limit and not to the 80 ps of
+the clock path, so the transition report lists the clock nets above 80 ps apart, by their
+driver. ``timing/summary.txt`` gives one line for each session.
 
 The PDK has no layout for its SRAM macros, so ``fakeram_256x128`` and
 ``fakeregfile_128x64`` are empty cells in the GDS, and their LEF is the only physical view.
 The timing views of the column contain paths through its SRAMs, whose models are
 typical-only, so the slow and fast figures of those paths are estimates. For timing across
-both levels you link ``erc_top.v`` with ``erc_column.v`` and read ``erc_column.spef`` once
-for each column instance (``u_column0`` to ``u_column3``).
+both levels you link ``erc_top.v`` with ``erc_column.v`` and read the column's SPEF of the
+corner once for each column instance (``u_column0`` to ``u_column3``).
+
+Revisions
+=========
+
+Both revisions are delivered. The next stepping is made from the base revision's routed
+databases by a scripted ECO on each level, which only adds buffers and resizes cells. The
+clock tree, the macros, the pins and the outlines are frozen, so the pin order, the clocking,
+the resets, the scan chains, the power feed and the port budgets above hold for both. The
+revisions differ in their constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Constraint
+     - Base revision
+     - Next stepping
+   * - Hold uncertainty at SS and FF
+     - 6 ps
+     - 10 ps
+   * - Transition limit on data nets
+     - 150 ps
+     - 110 ps
+   * - Transition limit on clock nets
+     - 80 ps
+     - 80 ps
+   * - Sign-off runs
+     - ``erc_column``, ``erc_top``
+     - ``erc_column_eco``, ``erc_top_eco``
+
+Setup uncertainty, clocks, port budgets and timing exceptions are the same in both. The
+hand-off SDC of each revision carries its own limits, so the timing reports of the next
+stepping count hold with 10 ps and data transitions against 110 ps. The figures of the next
+stepping come from its sign-off runs.

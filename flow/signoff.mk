@@ -1,11 +1,10 @@
 # Sign-off and hand-off
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff handoff-base handoff-next handoff-check-base handoff-check-next
 
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/make
-HANDOFF := build/handoff
 
 # Build every level on the routed column
 # The top's views of the column must come from the column's final database, so each recursive
@@ -81,46 +80,139 @@ signoff:
 	echo "signoff: $$passed of $$total steps passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	test $$passed -eq $$total
 
-# Name the hand-off views
-# Each level's GDS, netlist, parasitics and constraints, and the column's abstract and timing
-# views as the top was built with them.
-HANDOFF_VIEWS := \
-	$(COLUMN)/final.gds:erc_column.gds \
-	$(COLUMN)/final.v:erc_column.v \
-	$(COLUMN)/final.spef:erc_column.spef \
-	$(COLUMN)/final.sdc:erc_column.sdc \
-	$(TOP)/erc_column.lef:erc_column.lef \
-	$(TOP)/erc_column_slow.lib:erc_column_slow.lib \
-	$(TOP)/erc_column_typical.lib:erc_column_typical.lib \
-	$(TOP)/erc_column_fast.lib:erc_column_fast.lib \
-	$(TOP)/final.gds:erc_top.gds \
-	$(TOP)/final.v:erc_top.v \
-	$(TOP)/final.spef:erc_top.spef \
-	$(TOP)/final.sdc:erc_top.sdc
+# Hand-off of both revisions
+# The views are taken from the builds as they stand and never rebuilt here, because each
+# level's sign-off extraction and verdict belong to exactly those layouts. A missing product
+# stops its revision's hand-off, and make signoff builds it.
+HANDOFF := build/handoff
+HANDOFF_CPUS ?= 12-14
+HANDOFF_OPENROAD := taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -exit -threads 1
+HANDOFF_STA := taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -exit -threads 1
 
-handoff_source = $(firstword $(subst :, ,$(1)))
-handoff_name = $(lastword $(subst :, ,$(1)))
+# Name the views of one revision
+# $(1) column folder, $(2) top folder with the column's views, $(3) and $(4) sign-off runs of
+# the column and the top, whose extraction gives the parasitics of each corner
+handoff_views = \
+	$(1)/final.gds:erc_column.gds \
+	$(1)/final.v:erc_column.v \
+	$(2)/erc_column.lef:erc_column.lef \
+	$(2)/erc_column_slow.lib:erc_column_slow.lib \
+	$(2)/erc_column_typical.lib:erc_column_typical.lib \
+	$(2)/erc_column_fast.lib:erc_column_fast.lib \
+	build/signoff/$(3)/parasitics/SS.spef:erc_column_SS.spef \
+	build/signoff/$(3)/parasitics/FF.spef:erc_column_FF.spef \
+	$(2)/final.gds:erc_top.gds \
+	$(2)/final.v:erc_top.v \
+	build/signoff/$(4)/parasitics/SS.spef:erc_top_SS.spef \
+	build/signoff/$(4)/parasitics/FF.spef:erc_top_FF.spef
 
-handoff:
-	@echo "handoff: building the views"
-	$(FINAL_MAKE) $(foreach view,$(HANDOFF_VIEWS),$(call handoff_source,$(view)))
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)
-# Copy each view under its hand-off name
-	@for view in $(HANDOFF_VIEWS); do \
-	  if [ -s $${view%%:*} ]; then cp $${view%%:*} $(HANDOFF)/$${view##*:}; echo "handoff: $${view##*:} from $${view%%:*}"; fi; \
-	done
-# Record the checksums
-	@cd $(HANDOFF) && sha256sum $(foreach view,$(HANDOFF_VIEWS),$(call handoff_name,$(view))) 2>/dev/null > MANIFEST.sha256 || true
-	@echo "handoff: checksums in $(HANDOFF)/MANIFEST.sha256"
-# Check that every view is there, not empty and listed
+HANDOFF_VIEWS_base := $(call handoff_views,$(COLUMN),$(TOP),erc_column,erc_top)
+HANDOFF_VIEWS_next := $(call handoff_views,$(COLUMN_ECO),$(TOP_ECO),erc_column_eco,erc_top_eco)
+
+# Pick the constraint files of each revision by their prefix
+HANDOFF_CONSTRAINTS_base :=
+HANDOFF_CONSTRAINTS_next := eco_
+
+# Name every file of a revision's folder
+HANDOFF_LEVELS := erc_column erc_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
+HANDOFF_REPORTS := timing/summary.txt $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach report,setup hold transition, \
+	timing/$(level)_$(mode)_$(corner)_$(report).rpt))))
+HANDOFF_FILES := $(foreach view,$(HANDOFF_VIEWS_base),$(lastword $(subst :, ,$(view)))) $(HANDOFF_SDC) $(HANDOFF_REPORTS)
+
+# Write one level's constraints in one mode
+# The session reads the handed-off netlist and SS parasitics with the repository's SDC, and
+# write_sdc keeps the budgets as the sign-off tool's helper resolved them.
+# $(1) revision, $(2) level, $(3) mode, $(4) constraints
+define handoff_sdc
+	@LEVEL=$(2) MODE=$(3) SDC=$(4) NETLIST=$(HANDOFF)/$(1)/$(2).v SPEF=$(HANDOFF)/$(1)/$(2)_SS.spef \
+		COLUMN_LEF=$(HANDOFF)/$(1)/erc_column.lef COLUMN_LIB=$(HANDOFF)/$(1)/erc_column_slow.lib \
+		OUTPUT=$(HANDOFF)/$(1)/$(2)_$(3).sdc $(HANDOFF_OPENROAD) flow/sta/handoff_sdc.tcl 2>&1 \
+		| tee $(HANDOFF)/logs/$(1)/$(2)_$(3)_sdc.log | grep -E '^handoff sdc:|ERROR|Error'
+
+endef
+
+# Time one level in one mode at one corner from the handed-off files alone
+# $(1) revision, $(2) level, $(3) mode, $(4) kit corner, $(5) corner of the Liberty views
+define handoff_timing
+	@LEVEL=$(2) MODE=$(3) CORNER=$(5) NETLIST=$(HANDOFF)/$(1)/$(2).v SPEF=$(HANDOFF)/$(1)/$(2)_$(4).spef \
+		SDC=$(HANDOFF)/$(1)/$(2)_$(3).sdc COLUMN_LIB=$(HANDOFF)/$(1)/erc_column_$(5).lib \
+		REPORT_PREFIX=$(HANDOFF)/$(1)/timing/$(2)_$(3)_$(4) FIGURES=$(HANDOFF)/logs/$(1)/$(2)_$(3)_$(4).txt \
+		$(HANDOFF_STA) flow/sta/handoff_timing.tcl 2>&1 \
+		| tee $(HANDOFF)/logs/$(1)/$(2)_$(3)_$(4)_timing.log | grep -E '^handoff timing:|Error'
+	@cat $(HANDOFF)/logs/$(1)/$(2)_$(3)_$(4).txt >> $(HANDOFF)/$(1)/timing/summary.txt
+
+endef
+
+# Collect one revision
+handoff-base handoff-next: handoff-%:
+	@echo "handoff: $* revision"
+	@rm -rf $(HANDOFF)/$* $(HANDOFF)/logs/$*
+
+# Stop on a missing product
 	@missing=0; \
-	for view in $(foreach view,$(HANDOFF_VIEWS),$(call handoff_name,$(view))); do \
-	  if [ ! -s $(HANDOFF)/$$view ] || ! grep -q "  $$view$$" $(HANDOFF)/MANIFEST.sha256; then \
-	    echo "handoff: $$view is missing or empty"; \
-	    missing=$$((missing + 1)); \
+	for view in $(HANDOFF_VIEWS_$*); do \
+	  source=$${view%%:*}; \
+	  if [ -s $$source ]; then continue; fi; \
+	  missing=$$((missing + 1)); \
+	  case $$source in \
+	    build/signoff/*) run=$$(echo $$source | cut -d/ -f3); \
+	      echo "handoff: $$source is missing, the sign-off extraction of $$run (signoff run signoff/$$run.toml)" ;; \
+	    *) echo "handoff: $$source is missing or empty" ;; \
+	  esac; \
+	done; \
+	if [ $$missing -gt 0 ]; then \
+	  echo "handoff: FAIL, the $* revision lacks $$missing of its $(words $(HANDOFF_VIEWS_$*)) views, which make signoff builds"; \
+	  exit 1; \
+	fi
+	@mkdir -p $(HANDOFF)/$*/timing $(HANDOFF)/logs/$*
+
+# Copy each view under its hand-off name
+	@for view in $(HANDOFF_VIEWS_$*); do \
+	  cp $${view%%:*} $(HANDOFF)/$*/$${view##*:}; \
+	  echo "handoff: $*/$${view##*:} from $${view%%:*}"; \
+	done
+
+# Write the constraints of each level and mode
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+		$(call handoff_sdc,$*,$(level),$(mode),constraints/$(level)/$(HANDOFF_CONSTRAINTS_$*)$(mode).sdc)))
+
+# Time each level, mode and corner
+	@echo "level mode corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps transition_pins clock_nets" \
+		> $(HANDOFF)/$*/timing/summary.txt
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+		$(call handoff_timing,$*,$(level),$(mode),SS,slow)$(call handoff_timing,$*,$(level),$(mode),FF,fast)))
+	@column -t $(HANDOFF)/$*/timing/summary.txt
+
+# Record the checksums
+	@cd $(HANDOFF)/$* && sha256sum $(HANDOFF_FILES) > MANIFEST.sha256 || true
+	@echo "handoff: checksums in $(HANDOFF)/$*/MANIFEST.sha256"
+	@$(MAKE) --no-print-directory HANDOFF=$(HANDOFF) handoff-check-$*
+
+# Check that every file is there, not empty and listed
+handoff-check-base handoff-check-next: handoff-check-%:
+	@faults=0; \
+	for file in $(HANDOFF_FILES); do \
+	  if [ ! -s $(HANDOFF)/$*/$$file ] || ! grep -q "  $$file$$" $(HANDOFF)/$*/MANIFEST.sha256 2>/dev/null; then \
+	    echo "handoff: $*/$$file is missing, empty or not listed"; \
+	    faults=$$((faults + 1)); \
 	  fi; \
 	done; \
-	if ! (cd $(HANDOFF) && sha256sum --check --quiet MANIFEST.sha256); then missing=$$((missing + 1)); fi; \
-	echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) of $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), $$missing missing"; \
-	test $$missing -eq 0
+	if ! (cd $(HANDOFF)/$* && sha256sum --check --quiet MANIFEST.sha256); then faults=$$((faults + 1)); fi; \
+	echo "handoff: $$(cat $(HANDOFF)/$*/MANIFEST.sha256 2>/dev/null | wc -l) of $(words $(HANDOFF_FILES)) files listed in $(HANDOFF)/$*, $$faults faults"; \
+	test $$faults -eq 0
+
+# Collect both revisions
+# The base revision is collected even when the next stepping's products are missing, and the
+# target then fails for the next stepping.
+handoff:
+	@rm -rf $(HANDOFF)
+	@failed=; \
+	for revision in base next; do \
+	  $(MAKE) --no-print-directory HANDOFF=$(HANDOFF) handoff-$$revision || failed="$$failed $$revision"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff: FAIL for the revisions:$$failed"; exit 1; fi; \
+	echo "handoff: both revisions in $(HANDOFF)"

@@ -18,14 +18,7 @@ foreach name {TOP_NETLIST COLUMN_NETLIST TOP_SPEF COLUMN_SPEF} {
 }
 
 # Read the kit's cells and macros
-foreach flavor {L SL} {
-  foreach lib [cell_libs $flavor $corner] {
-    read_liberty $lib
-  }
-}
-foreach master {fakeram_256x128 fakeregfile_128x64} {
-  read_liberty [macro_lib $master $corner]
-}
+read_kit_liberty $corner
 
 # Link the columns as their own netlist
 read_verilog $::env(COLUMN_NETLIST)

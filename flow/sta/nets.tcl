@@ -94,3 +94,31 @@ proc unannotated_drivers {} {
   }
   return $missing
 }
+
+# Read the kit's cell and macro timing at one corner
+proc read_kit_liberty {corner} {
+  foreach flavor {L SL} {
+    foreach lib [cell_libs $flavor $corner] {
+      read_liberty $lib
+    }
+  }
+  foreach master {fakeram_256x128 fakeregfile_128x64} {
+    read_liberty [macro_lib $master $corner]
+  }
+}
+
+# Open the clock gates by their test enables in shift mode
+# OpenSTA passes no clock through a clock gate whose SE pin is held at 1, which leaves the
+# registers behind it untimed. Each SE pin is taken as 0 before the constraints are read, so
+# the gate passes the clock as its enable allows, and the clock path through it is the same.
+proc open_clock_gates {mode} {
+  if {$mode ne "shift"} {
+    return {}
+  }
+  set gates [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
+    -filter "lib_pin_name == SE"]
+  if {[llength $gates] > 0} {
+    set_case_analysis 0 $gates
+  }
+  return $gates
+}
