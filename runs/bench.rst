@@ -85,6 +85,17 @@ Note that the workload run has no contention, so the monitor's contention rule d
 nothing in it. The latency of misses, merges and replays is not measured, nor that of the
 netlists, and the target is not part of CI.
 
+The conflict was tried again with ``signoff`` 1.6d on a scratch copy whose ``design.json``
+listed the monitor among the bench files (``signoff run signoff/erc_top.toml --only
+design,bench,goals``). The bench passed its 15 items and the goal read
+``bench_lookup_latency_cycles=6``, but the design check failed::
+
+   FAIL  design       13 of 14 items passed, 11 s
+           fail bench/inside: 15 places where the bench reaches inside the design: tb/erc_latency_monitor.sv:142 bind erc_tb, ...
+
+So the goal stays open in the sign-off run with a pending row whose reason starts with
+``tool:``.
+
 Mutants
 -------
 
