@@ -704,23 +704,28 @@ added the same derate there. The column's budget is therefore:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Item
      - Budget at SS
      - Closure run (final database, OpenRCX wires)
+     - Second closure run (sign-off parasitics)
    * - Mean insertion delay of the registers
      - at most 300 ps
      - 333.7 ps
+     - 341.4 ps
    * - Spread over the registers
      - at most 60 ps
      - 88.0 ps (290.9 to 379.0 ps)
+     - 82.6 ps (302.5 to 385.1 ps)
    * - Macros ahead of the registers' mean
      - 120 ps
      - 103 to 160 ps
+     - 93 to 161 ps (macros at 180.8 to 248.4 ps)
    * - Clock transition
      - 80 ps
      - 5 nets over (96 to 142 ps)
+     - 4 nets over
 
 At 300 ps the derate costs about 25 ps, 2.7% of the period, and a spread of 60 ps keeps the
 skew between port registers within the sign-off's 5% of the period. The tree is built on M5
@@ -921,9 +926,12 @@ peaked at 0.846% (VSS) beside the exponent macro and the macro clock buffers, wh
 channel draws the most, and stayed below 0.42% elsewhere. Halving the pitch over that band
 (13 to 40 um from the core's west edge) cuts the rail part there to a quarter. With it the
 closure pass measured 0.351% on VDD, and 0.793% on VSS at the west end of the south band
-(x 0 to 16 um, y 40 to 48 um), below the west mantissa macros and outside the band, where a
-normalizer clock buffer sits. That area needs the same step, so the column's drop is still
-open.
+(x 0 to 16 um, y 40 to 48 um), below the west mantissa macros. That peak was not a matter of
+pitch. The core straps stop at the macro grid's halo, and the last row under each macro ends
+on that line, so its VSS rail was crossed by no strap and was fed along the rails from 17 um
+away. With the macro grid's halo at half the placement halo, the straps cross that rail, and
+the second closure pass measured 0.351% on VDD and 0.344% on VSS, both at the exponent macro's
+supply pins.
 
 Budgets and limits
 ==================

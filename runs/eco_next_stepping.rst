@@ -17,8 +17,10 @@ The ECO reads the level's ``final.odb`` and the parasitics of the base sign-off 
 (``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``, one per corner). It takes out the
 fill, repairs slew with ``repair_design``, delays the hold endpoints that the timing sessions
 listed, legalizes only new and resized cells (every other cell is LOCKED around
-``detailed_placement``), takes up the wires of changed nets and of the cells beside changed
-cells, and routes incrementally. It then fills, connects the supplies, writes the database,
+``detailed_placement``), routes the changed nets globally with the incremental router, and
+then routes every signal net again in detail from its global route, the clock nets keeping
+their wires (``flow/lib/reroute.tcl``). An incremental detailed route did not converge on this
+design (see the runs below). It then fills, connects the supplies, writes the database,
 DEF, netlist and SDC, and extracts the SPEF. ``flow/eco.mk`` writes the GDS with
 ``flow/lib/gds.py``, the top's with the column's ECO GDS merged in, and the column's views for
 the top from the column's ECO database with ``flow/erc_top/abstract.tcl``.
@@ -168,3 +170,54 @@ listed endpoints (one left, ``u_access_register.macro_read``, for its 73.9 ps of
 took up 3,652 nets and routed. The detailed route stopped twice with DRT-1231, on nets that
 the ECO had not changed, and the script took up their wires and routed again each time. The
 run was stopped in its third route after 92 minutes, with no stepping written.
+
+Column run on the second closure pass's base
+--------------------------------------------
+
+``make column-eco`` ran on the column of the second closure pass (commit ``5dd8b18``, eight
+threads on cores 8 to 13), with the detailed route of every signal net and the clock wires
+kept. The run took 47 minutes for the ECO session and 51 with the timing sessions, and its
+detailed route ended with 0 violations and no DRT-1231. From ``eco_summary.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (OpenROAD, one mode and corner a session)
+     - Base, next stepping's constraints
+     - After the ECO
+   * - Setup WNS at SS, func
+     - -25.1 ps, TNS -132.3 ps
+     - -49.2 ps, TNS -2,070.9 ps
+   * - Hold worst (10 ps), SS / FF, both modes
+     - 7.3 ps / -3.7 ps
+     - -9.4 ps / -20.6 ps
+   * - Pins above 110 ps, SS / FF
+     - 227 / 11
+     - 58 / 4
+   * - Cells added, resized, moved
+     -
+     - 518, 127, 57 (645 changed, 2.05% of 31,502 cells)
+
+``repair_design`` inserted 417 buffers in 311 nets and resized 127 cells, and 101 HB4 cells
+went on the 101 listed hold endpoints (one left for its setup slack). The count stays under
+the 3% budget. Routing every signal net again, however, moved the delays that the hold lists
+were made from: hold at FF fell from -3.7 to -20.6 ps although every listed endpoint had got
+its cells, and setup at SS lost 24 ps. A stepping that passes needs either a detailed route
+that keeps the unchanged nets' wires or a second round of hold and slew repair on the
+extracted ECO database, which the script does not have yet.
+
+The column's ECO database was signed off whole (``signoff run signoff/erc_column_eco.toml -j
+4``): SIGNOFF FAIL with 27 checks passing, among them ``frozen`` (clock tree, pins, pin order
+and outline kept), ``equiv``, ``rtl``, ``drc``, ``lvs`` and ``ir``. ``slack`` failed with setup
+-49.2 ps at SS on 141 of 10,302 endpoints and hold -7.8 ps at FF on 7 ``fill_data`` inputs,
+``electrical`` with 58 pins over 110 ps at SS, 6 at TT and 4 at FF (the last two on input pins
+of leaf clock buffers, up to 116.2 ps), and ``record`` because ``runs/signoff.csv`` had no row
+for the stepping yet. Sign-off's hold at FF (-7.8 ps) is better than the OpenROAD session's
+(-20.6 ps). A second run with ``--record`` in a folder of its own followed, with pending rows
+for ``slack`` and ``electrical``.
+
+The top's ECO on this base was not run. Its make target found the column's ECO products out
+of date under the ``-o`` flags that were given by hand to keep the base products, started the
+column's ECO again, and was stopped; stopping it removed the column's ECO database from the
+build folder (the sign-off runs keep their own copies). ``make targets`` and ``make
+flat-timing`` with ``CHECK_REVISION=next`` were not run either.

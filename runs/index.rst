@@ -300,6 +300,56 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - not run
      - not kept
      - eco_next_stepping.rst
+   * - column, second closure pass, routed (5dd8b18)
+     - erc_column
+     - detailed route
+     - -30.4
+     - -2,106.3
+     - -10.0
+     - 0
+     - 0 router violations
+     - not kept
+     - closure_second_pass.rst
+   * - column, second closure pass, final and sign-off (5dd8b18)
+     - erc_column
+     - final round, sign-off
+     - -25.1
+     - -178.4
+     - +0.3
+     - 0
+     - drc passes
+     - 4,573.1
+     - closure_second_pass.rst, signoff.rst
+   * - top, second closure pass, routed (5dd8b18)
+     - erc_top
+     - detailed route
+     - -35.9
+     - -402.4
+     - -1.0
+     - 0
+     - 0 router violations
+     - not kept
+     - closure_second_pass.rst
+   * - top, second closure pass, final and sign-off (5dd8b18)
+     - erc_top
+     - final round, sign-off
+     - -68.8
+     - -374.5
+     - +4.1
+     - 0
+     - drc passes
+     - 3,563.8
+     - closure_second_pass.rst, signoff.rst
+   * - column ECO of the next stepping, on the second pass's column (5dd8b18)
+     - erc_column
+     - ECO final, whole sign-off
+     - -49.2
+     - -2,117
+     - -7.8 (10 ps)
+     - 0
+     - 0 router violations
+     - 4,618.8
+     - eco_next_stepping.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -308,8 +358,9 @@ Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``signoff.rst`` (the whole sign-off runs), ``column_clock_tree.rst``, ``column_route.rst``,
 ``top_clock_tree.rst`` and ``top_route.rst`` (the clock trees and routing of both levels),
 ``gate_sims.rst``, ``flat_timing.rst`` and ``targets.rst`` (the project's own checks).
-``closure.rst`` (the closure pass of both levels, by class of open item).
+``closure.rst`` (the closure pass of both levels, by class of open item) and
+``closure_second_pass.rst`` (the second closure pass).
 ``eco_next_stepping.rst`` (the hold and transition ECO of both levels).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_column_final.png`` the routed column of the first pass (``make column-picture``), and
-``erc_top_final.png`` the routed top of ``4540f46`` (``make top-final-picture``).
+``erc_column_final.png`` the routed column and ``erc_top_final.png`` the routed top of the
+second closure pass (``5dd8b18``, ``make column-picture`` and ``make top-final-picture``).

@@ -19,16 +19,16 @@ erc_top,bench_cycles,2160
 erc_top,bench_hit_rows_per_cycle,1
 erc_top,bench_hit_window_end_ns,2932.7
 erc_top,bench_hit_window_start_ns,894
-erc_top,cell_area_um2,3552.72
+erc_top,cell_area_um2,3563.79
 erc_top,core_area_um2,80913.2
 erc_top,die_area_um2,81532.2
 erc_top,excepted_endpoints,3390
 erc_top,exceptions,8
-erc_top,hold_slack_ns,-0.001608
+erc_top,hold_slack_ns,0.004084
 erc_top,max_delays_ns,3.943
 erc_top,period_ns,0.943
-erc_top,power_mw,257.324
-erc_top,setup_slack_ns,-0.072302
+erc_top,power_mw,257.259
+erc_top,setup_slack_ns,-0.068775
 erc_top,synth_cells,21219
 erc_top,timed_endpoints,18895
-erc_top,wire_length_um,302904
+erc_top,wire_length_um,298287

@@ -273,3 +273,23 @@ column counted with its own run's 54.6 mW), and dropped 2.425% at most, within i
 goal on the lookup latency has no figure, because the sign-off bench may not reach inside the
 design to see the add into a bank; ``make latency`` measures it (6 cycles, ``runs/bench.rst``),
 and the goal stands open with a 'tool:' reason. The die-area goal passes (81,532 um2).
+
+Second closure pass
+-------------------
+
+The column of commit ``5dd8b18`` (rebuilt from its power grid, with the final repair round)
+was run whole twice: once with ``-j 4`` (43 minutes), which ended SIGNOFF FAIL only because the
+``erc_column:ir`` row stood over a check that now passes, and then with ``--record`` and
+``--out`` in a folder of its own (``-j 3``, 47 minutes) after that row was removed::
+
+   SIGNOFF OPEN erc_column (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top, built on that column's views, ran once with ``--record`` (``-j 8``, 42 minutes)::
+
+   SIGNOFF OPEN erc_top (not signed off): 25 passed; open: slack, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items with their figures are in ``signoff/pending`` and ``closure_second_pass.rst``.
+The column's ECO database of the next stepping ran whole once (``-j 4``), which ended SIGNOFF
+FAIL on ``slack``, ``electrical`` and on ``record``, since ``runs/signoff.csv`` had no row for
+``erc_column_eco`` yet; a second run with ``--record`` followed with pending rows for the first
+two (``eco_next_stepping.rst``).

@@ -11,18 +11,18 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the closure pass both levels were built again and run
-whole through `signoff` (`runs/closure.rst`, `runs/signoff.rst`). The column gives SIGNOFF OPEN
-with 25 checks passing and setup (-18.0 ps), hold (-2.8 ps at FF), slew and its VSS drop open.
-The top, built on that column's final views, gives SIGNOFF OPEN with 25 checks passing, among
-them power, IR drop, drc and lvs, and setup (-72.3 ps), hold (-1.6 ps at FF), slew, the lookup
-latency goal and the column's verdict open (see the table).
-The lookup latency goal can only be measured inside the design, which the sign-off bench may
-not reach, so `make latency` stands in for it. The hold and transition ECO of the change order
-is scripted (`make column-eco`, `make top-eco`, `signoff/*_eco.toml`) but has not yet produced a
-stepping that passes (`runs/eco_next_stepping.rst`). `make signoff` has not been run as one
-command from a clean checkout. Every open item is listed in `signoff/pending`, the project's one
-list of open items.
+The design is **not signed off**. In the second closure pass the column was rebuilt from its
+power grid on and the top from synthesis on the column's new views, both run whole through
+`signoff` (`runs/closure_second_pass.rst`, `runs/signoff.rst`). The column gives SIGNOFF OPEN
+with 26 checks passing, IR drop and hold now among them; setup (-25.1 ps) and one slew pin stay
+open. The top, on that column's final views, gives setup (-68.8 ps) and slew (115 pins) open,
+the column's verdict not at PASS (`levels`), and the lookup latency goal, which can only be
+measured inside the design where the sign-off bench may not reach (`make latency` stands in for
+it); power, IR drop, hold, drc and lvs pass. The hold and transition ECO of the change order
+ran on the column (645 cells, 2.05%) but the stepping misses setup, hold and slew
+(`runs/eco_next_stepping.rst`). `make signoff` has not been run as one command from a clean
+checkout, and release 1.0 has not been made. Every open item is listed in `signoff/pending`,
+the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -35,30 +35,30 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | -18.0 ps, 18 of 10,302 endpoints (drain group select into the normalizer); the accumulation loop now meets | column sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
-| Hold, column | at or above 0 with 6 ps uncertainty | -2.8 ps at FF, one scan input, both modes | column sign-off, closure pass | b2124c3 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -72.3 ps, 125 of 8,822 endpoints (C2 tag compare into `u_column0/access_way[1]`); -30.5 ps routed, before the final round; outputs -14.4 ps (`scan_out[8]`) | top sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
-| Hold, top | at or above 0 with 6 ps uncertainty | -0.8 ps at FF in func (2 endpoints), -1.6 ps at FF in shift (7 endpoints) | top sign-off, closure pass | b2124c3 |
-| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top closure run (`runs/signoff.rst`) | b2124c3 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | -25.1 ps, 29 of 10,302 endpoints (drain group select and the rounding increment into the normalizer) | column sign-off, second closure pass (`runs/closure_second_pass.rst`) | 5dd8b18 |
+| Hold, column | at or above 0 with 6 ps uncertainty | passes in both modes, +0.3 ps at FF | column sign-off, second closure pass | 5dd8b18 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -68.8 ps, 10 of 8,822 endpoints (`m_axis_tready` into the result stream's beat select); -35.9 ps routed, before the final round; outputs -48.4 ps (`scan_out[15]`) | top sign-off, second closure pass (`runs/closure_second_pass.rst`) | 5dd8b18 |
+| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +4.1 ps at FF | top sign-off, second closure pass | 5dd8b18 |
+| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top run of the second closure pass (`runs/signoff.rst`) | 5dd8b18 |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open) | `make latency` (`runs/bench.rst`) | cc4f796 |
-| Placed cells | about 117,000 | 4 x 31,521 + 25,259 = 151,343 standard cells in the final layouts (sign-off's count, with trees, hold and repair buffers); 133,638 at the first placement | sign-off of both levels, closure pass (`runs/closure.rst`) | b2124c3 |
+| Placed cells | about 117,000 | 4 x 31,502 + 25,209 = 151,217 standard cells in the final layouts (sign-off's count, with trees, hold and repair buffers); 133,638 at the first placement | sign-off of both levels, second closure pass | 5dd8b18 |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
-| Column start utilization | 52% | 52.0% at the floorplan, 60.5% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | own target script on the closure pass (`runs/closure.rst`) | b2124c3 |
-| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals, closure pass | b2124c3 |
+| Column start utilization | 52% | 52.0% at the floorplan, 60.5% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` on the second closure pass | 5dd8b18 |
+| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals, second closure pass | 5dd8b18 |
 | Pins | south edge only | every column and top pin on the south edge | column and top floorplans | b2124c3 |
-| SLVT share | at most 25% of cells | column 10.3%, top 9.6% | `make targets` on the closure pass | b2124c3 |
-| Hold buffers | under 10% of cell area | column 6.2% (2,776 buffers), top 2.9% (1,017) | `make targets` on the closure pass | b2124c3 |
-| Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check, closure pass | b2124c3 |
-| Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels | sign-off, closure pass | b2124c3 |
-| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.793% VSS (VSS missed, at the west end of the south band); top 2.425% VDD, 2.313% VSS (pass, with the slot straps) | column and top sign-off, closure pass (`runs/closure.rst`) | b2124c3 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column 28 pins over 150 ps at SS (worst 204.4 ps); top 119 pins over at SS (worst 354.3 ps, the fill bus); clock nets over 80 ps at SS: column 5, top 3 | sign-off electrical, own target script (`runs/closure.rst`) | b2124c3 |
-| DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off, closure pass | b2124c3 |
-| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage, closure pass, and in CI | b2124c3 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants, closure pass (`runs/bench.rst`) | b2124c3 |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` on the closure pass | b2124c3 |
-| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -154.5 ps (C2 tag compare into column 1's access register), hold -5.5 ps at SS and -2.8 ps at FF; with 10 ps of hold uncertainty 107 endpoints miss at FF (7 in the top, 25 in each column) | `make flat-timing` (`runs/closure.rst`) | b2124c3 |
-| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN, 25 passed (ir, slack, electrical open); top SIGNOFF OPEN, 25 passed (slack, electrical, levels, goals open; power 257.3 mW, ir, drc and lvs pass) | `runs/signoff.rst` | b2124c3 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | scripted, not passing: the column's first run on the previous base changed 480 cells (1.5%) but fell to -161.7 ps of setup; the top's first run needed 1,115 cells (4.3%) and did not finish | `make column-eco`, `make top-eco` (`runs/eco_next_stepping.rst`) | 92e0982 |
+| SLVT share | at most 25% of cells | column 10.3%, top 8.3% | `make targets` on the second closure pass | 5dd8b18 |
+| Hold buffers | under 10% of cell area | column 6.1% (2,724 buffers), top 2.6% (926) | `make targets` on the second closure pass | 5dd8b18 |
+| Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check, second closure pass | 5dd8b18 |
+| Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 29.2 ps) | sign-off, second closure pass | 5dd8b18 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.344% VSS (pass; the core straps now cross the last rail under each macro); top 2.395% VDD, 2.314% VSS (pass) | column and top sign-off, second closure pass (`runs/closure_second_pass.rst`) | 5dd8b18 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column 1 pin over 150 ps at SS (167.1 ps); top 115 pins over at SS (worst 252.6 ps, the fill bus); clock nets over 80 ps at SS: column 4, top 2 | sign-off electrical, own target script (`runs/closure_second_pass.rst`) | 5dd8b18 |
+| DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off, second closure pass | 5dd8b18 |
+| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage, second closure pass, and in CI | 5dd8b18 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants, second closure pass (`runs/bench.rst`) | 5dd8b18 |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` on the second closure pass | 5dd8b18 |
+| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -95.4 ps (column 3's result register to `scan_out[15]`), hold -10.1 ps at SS on `m_axi_rdata` inputs (the top's own sign-off passes them) and -2.9 ps at FF; shift passes; with 10 ps of hold uncertainty 166 endpoints miss at SS and 103 at FF in func | `make flat-timing` on the second closure pass | 5dd8b18 |
+| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN, 26 passed (slack, electrical open); top SIGNOFF OPEN, 25 passed (slack, electrical, levels, goals open; power 257.3 mW, ir, drc and lvs pass) | `runs/signoff.rst`, `runs/closure_second_pass.rst` | 5dd8b18 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: 645 cells changed (2.05%), but the stepping misses setup (-49.2 ps at SS), hold (-7.8 ps at FF with 10 ps) and slew (58 pins over 110 ps) in its sign-off run; top: not run on this base | `make column-eco`, `signoff run signoff/erc_column_eco.toml` (`runs/eco_next_stepping.rst`) | 5dd8b18 |
 
 ## Using the repository
 
