@@ -213,8 +213,10 @@ and outline kept), ``equiv``, ``rtl``, ``drc``, ``lvs`` and ``ir``. ``slack`` fa
 ``electrical`` with 58 pins over 110 ps at SS, 6 at TT and 4 at FF (the last two on input pins
 of leaf clock buffers, up to 116.2 ps), and ``record`` because ``runs/signoff.csv`` had no row
 for the stepping yet. Sign-off's hold at FF (-7.8 ps) is better than the OpenROAD session's
-(-20.6 ps). A second run with ``--record`` in a folder of its own followed, with pending rows
-for ``slack`` and ``electrical``.
+(-20.6 ps). A second run with ``--record`` in a folder of its own (``-j 4``, 33 minutes), with
+pending rows for ``slack`` and ``electrical``, gave the same figures::
+
+   SIGNOFF OPEN erc_column_eco (not signed off): 27 passed; open: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
 
 The top's ECO on this base was not run. Its make target found the column's ECO products out
 of date under the ``-o`` flags that were given by hand to keep the base products, started the

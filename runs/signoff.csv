@@ -15,6 +15,23 @@ erc_column,setup_slack_ns,-0.025058
 erc_column,synth_cells,26216
 erc_column,timed_endpoints,21636
 erc_column,wire_length_um,235177
+erc_column_eco,bench_cycles,2160
+erc_column_eco,bench_hit_rows_per_cycle,1
+erc_column_eco,bench_hit_window_end_ns,2932.7
+erc_column_eco,bench_hit_window_start_ns,894
+erc_column_eco,cell_area_um2,4618.75
+erc_column_eco,changed_cells_pct,2.01437
+erc_column_eco,core_area_um2,13571.6
+erc_column_eco,die_area_um2,13875.8
+erc_column_eco,excepted_endpoints,0
+erc_column_eco,exceptions,2
+erc_column_eco,hold_slack_ns,-0.007834
+erc_column_eco,period_ns,0.943
+erc_column_eco,power_mw,54.6675
+erc_column_eco,setup_slack_ns,-0.049151
+erc_column_eco,synth_cells,26216
+erc_column_eco,timed_endpoints,21636
+erc_column_eco,wire_length_um,234458
 erc_top,bench_cycles,2160
 erc_top,bench_hit_rows_per_cycle,1
 erc_top,bench_hit_window_end_ns,2932.7

@@ -292,4 +292,4 @@ The open items with their figures are in ``signoff/pending`` and ``closure_secon
 The column's ECO database of the next stepping ran whole once (``-j 4``), which ended SIGNOFF
 FAIL on ``slack``, ``electrical`` and on ``record``, since ``runs/signoff.csv`` had no row for
 ``erc_column_eco`` yet; a second run with ``--record`` followed with pending rows for the first
-two (``eco_next_stepping.rst``).
+two and ended SIGNOFF OPEN with 27 checks passing (``eco_next_stepping.rst``).

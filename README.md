@@ -58,7 +58,7 @@ record under `runs/` and the commit whose files produced it.
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` on the second closure pass | 5dd8b18 |
 | Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -95.4 ps (column 3's result register to `scan_out[15]`), hold -10.1 ps at SS on `m_axi_rdata` inputs (the top's own sign-off passes them) and -2.9 ps at FF; shift passes; with 10 ps of hold uncertainty 166 endpoints miss at SS and 103 at FF in func | `make flat-timing` on the second closure pass | 5dd8b18 |
 | Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN, 26 passed (slack, electrical open); top SIGNOFF OPEN, 25 passed (slack, electrical, levels, goals open; power 257.3 mW, ir, drc and lvs pass) | `runs/signoff.rst`, `runs/closure_second_pass.rst` | 5dd8b18 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: 645 cells changed (2.05%), but the stepping misses setup (-49.2 ps at SS), hold (-7.8 ps at FF with 10 ps) and slew (58 pins over 110 ps) in its sign-off run; top: not run on this base | `make column-eco`, `signoff run signoff/erc_column_eco.toml` (`runs/eco_next_stepping.rst`) | 5dd8b18 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: 645 cells changed (2.05%), but the stepping misses setup (-49.2 ps at SS), hold (-7.8 ps at FF with 10 ps) and slew (58 pins over 110 ps) in its sign-off run (SIGNOFF OPEN, 27 passed); top: not run on this base | `make column-eco`, `signoff run signoff/erc_column_eco.toml` (`runs/eco_next_stepping.rst`) | 5dd8b18 |
 
 ## Using the repository
 
