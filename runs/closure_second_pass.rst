@@ -180,7 +180,36 @@ The round added 172 cells, resized 16 and moved 359, routed the 25,955 signal ne
 paths from ``m_axis_tready`` into ``u_bag_control.u_result_stream.beat_select``, and the fill
 bus into ``u_column0`` still came out above the limit (worst 252.6 ps at ``place7516/A``). The
 estimates that the top repairs against are too low for the long nets across the strip, which
-the column does not show to the same degree. That gap is not explained yet.
+the column does not show to the same degree.
+
+A check on the routed top (before the round) timed four of these pins on a fresh global
+route's estimate and on the routed stage's OpenRCX parasitics, in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (slew at SS)
+     - Global-route estimate
+     - Routed, OpenRCX
+     - After the final round, OpenRCX
+   * - ``place7516/A``
+     - 130.5 ps
+     - 148.9 ps
+     - 252.6 ps
+   * - ``u_column0/fill_data[244]``
+     - 110.3 ps
+     - 129.4 ps
+     - 230.3 ps
+   * - ``u_column0/fill_data[113]``
+     - 152.5 ps
+     - 153.7 ps
+     - 192.0 ps
+
+The estimate is 15 to 20 ps low on these nets, but most of the loss comes from the round's own
+detailed route: routing every signal net again made the fill bus's wires slower than the first
+detailed route had. On the top the round therefore costs more on long nets than it repairs,
+and a round that keeps the better of the routed and the repaired database, or routes only the
+nets it touched, is the next step there.
 
 Own checks
 ----------
