@@ -290,3 +290,29 @@ faults``). Its OpenSTA sessions, which read only the hand-off files, give
 The worst setup and hold slacks equal the sign-off runs' at SS and FF. The top's setup TNS
 includes the output paths to ``scan_out``. The next stepping's hand-off was not collected,
 since its products do not all exist.
+
+The same routed top written without the round (a scratch copy with ``final_repair`` at 0 in
+the top's setup) and timed by ``signoff run signoff/erc_top.toml --only slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Routed top, no round
+     - With the final round (committed flow)
+   * - Setup at SS
+     - -43.0 ps, 40 endpoints (``m_axis_tready`` into ``bag_valid``)
+     - -68.8 ps, 10 endpoints
+   * - Output setup at SS (``scan_out[15]``)
+     - -7.3 ps
+     - -48.4 ps
+   * - Hold at FF
+     - -1.5 ps, 3 endpoints (``s_axil_wdata`` inputs)
+     - passes
+   * - Pins over 150 ps, SS / TT / FF
+     - 71 / 13 / 3
+     - 115 / 9 / 5
+
+The round repairs hold, but on the top it costs 26 ps of setup, 41 ps at ``scan_out`` and 44
+slew pins through its detailed route. Neither database signs off, and the committed flow keeps
+the round.
