@@ -2,7 +2,8 @@
 
 .PHONY: signoff handoff handoff-base handoff-next handoff-check-base handoff-check-next
 
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/make
 
@@ -54,31 +55,89 @@ needs_pass = { grep -q -P '^$(1)\tpass\t' $(SIGNOFF_LOGS)/results.tsv || { echo 
 # Build every level, then run both sign-off runs and the project's own checks, first for the
 # base revision and then for the next stepping, whose ECOs start from the base databases and
 # the base runs' parasitics
+# The steps run in two lanes of cores. The builds, the top's sign-off runs and its ECO keep
+# the top's cores, and the column's sign-off runs, its ECO and the own checks take the rest,
+# so that the column's work overlaps the top's builds. A step waits for the steps whose
+# products it reads, and a step whose build failed stops the steps after it.
+SIGNOFF_LANE_TOP ?= $(TOP_CPUS)
+SIGNOFF_LANE_COLUMN ?= 8-14
+SIGNOFF_STEPS := column-final top-final erc_column erc_top column-eco erc_column_eco latency gate-sims \
+	flat-timing targets top-eco erc_top_eco flat-timing-next targets-next
+
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+on_lane = taskset -c $(SIGNOFF_LANE_$(1))
+
+# Top lane
+signoff-step-column-final:
+	$(call signoff_step,column-final,$(call on_lane,TOP) $(FINAL_MAKE) column-final)
+
+signoff-step-top-final: signoff-step-column-final
+	$(call signoff_step,top-final,$(call needs_pass,column-final) && $(call on_lane,TOP) $(FINAL_MAKE) top-final)
+
+signoff-step-erc_top: signoff-step-top-final
+	$(call signoff_step,erc_top,$(call on_lane,TOP) $(SIGNOFF) run signoff/erc_top.toml -j $(SIGNOFF_TOP_JOBS) \
+		$(SIGNOFF_FLAGS),verdict)
+
+signoff-step-top-eco: signoff-step-erc_top signoff-step-column-eco
+	$(call signoff_step,top-eco,$(call needs_pass,column-eco) && $(call needs_pass,top-final) && \
+		$(call on_lane,TOP) $(FINAL_MAKE) $(KEEP_PRODUCTS) top-eco)
+
+signoff-step-erc_top_eco: signoff-step-top-eco
+	$(call signoff_step,erc_top_eco,$(call on_lane,TOP) $(SIGNOFF) run signoff/erc_top_eco.toml -j $(SIGNOFF_TOP_JOBS) \
+		$(SIGNOFF_FLAGS),verdict)
+
+signoff-step-flat-timing-next: signoff-step-erc_top_eco signoff-step-erc_column_eco
+	$(call signoff_step,flat-timing-next,$(call on_lane,TOP) $(FINAL_MAKE) $(KEEP_ECO_PRODUCTS) \
+		CHECK_CPUS=$(SIGNOFF_LANE_TOP) CHECK_REVISION=next flat-timing)
+
+signoff-step-targets-next: signoff-step-flat-timing-next
+	$(call signoff_step,targets-next,$(call on_lane,TOP) $(FINAL_MAKE) $(KEEP_ECO_PRODUCTS) \
+		CHECK_CPUS=$(SIGNOFF_LANE_TOP) CHECK_REVISION=next targets)
+
+# Column lane
+signoff-step-erc_column: signoff-step-column-final
+	$(call signoff_step,erc_column,$(call on_lane,COLUMN) $(SIGNOFF) run signoff/erc_column.toml -j $(SIGNOFF_JOBS) \
+		$(SIGNOFF_FLAGS),verdict)
+
+signoff-step-column-eco: signoff-step-erc_column
+	$(call signoff_step,column-eco,$(call needs_pass,column-final) && \
+		$(call on_lane,COLUMN) $(FINAL_MAKE) $(KEEP_PRODUCTS) column-eco)
+
+signoff-step-erc_column_eco: signoff-step-column-eco
+	$(call signoff_step,erc_column_eco,$(call on_lane,COLUMN) $(SIGNOFF) run signoff/erc_column_eco.toml \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),verdict)
+
+signoff-step-latency: signoff-step-erc_column_eco
+	$(call signoff_step,latency,$(call on_lane,COLUMN) $(MAKE) --no-print-directory latency)
+
+signoff-step-gate-sims: signoff-step-latency signoff-step-erc_top
+	$(call signoff_step,gate-sims,$(call on_lane,COLUMN) $(FINAL_MAKE) $(KEEP_PRODUCTS) gate-sims)
+
+signoff-step-flat-timing: signoff-step-gate-sims
+	$(call signoff_step,flat-timing,$(call on_lane,COLUMN) $(FINAL_MAKE) $(KEEP_PRODUCTS) \
+		CHECK_CPUS=$(SIGNOFF_LANE_COLUMN) flat-timing)
+
+signoff-step-targets: signoff-step-flat-timing
+	$(call signoff_step,targets,$(call on_lane,COLUMN) $(FINAL_MAKE) $(KEEP_PRODUCTS) \
+		CHECK_CPUS=$(SIGNOFF_LANE_COLUMN) targets)
+
+# Run every step, then sum up in the order of the list
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@: > $(SIGNOFF_LOGS)/results.tsv
-	$(call signoff_step,column-final,$(FINAL_MAKE) column-final)
-	$(call signoff_step,top-final,$(call needs_pass,column-final) && $(FINAL_MAKE) top-final)
-	$(call signoff_step,erc_column,$(SIGNOFF) run signoff/erc_column.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),verdict)
-	$(call signoff_step,erc_top,$(SIGNOFF) run signoff/erc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),verdict)
-	$(call signoff_step,gate-sims,$(FINAL_MAKE) $(KEEP_PRODUCTS) gate-sims)
-	$(call signoff_step,flat-timing,$(FINAL_MAKE) $(KEEP_PRODUCTS) flat-timing)
-	$(call signoff_step,targets,$(FINAL_MAKE) $(KEEP_PRODUCTS) targets)
-	$(call signoff_step,latency,$(MAKE) --no-print-directory latency)
-	$(call signoff_step,column-eco,$(call needs_pass,column-final) && $(FINAL_MAKE) $(KEEP_PRODUCTS) column-eco)
-	$(call signoff_step,top-eco,$(call needs_pass,column-eco) && $(call needs_pass,top-final) && \
-		$(FINAL_MAKE) $(KEEP_PRODUCTS) top-eco)
-	$(call signoff_step,erc_column_eco,$(SIGNOFF) run signoff/erc_column_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),verdict)
-	$(call signoff_step,erc_top_eco,$(SIGNOFF) run signoff/erc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),verdict)
-	$(call signoff_step,flat-timing-next,$(FINAL_MAKE) $(KEEP_ECO_PRODUCTS) CHECK_REVISION=next flat-timing)
-	$(call signoff_step,targets-next,$(FINAL_MAKE) $(KEEP_ECO_PRODUCTS) CHECK_REVISION=next targets)
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-step-,targets-next targets); \
+	echo "signoff: every step ended after $$(( (SECONDS - start + 30) / 60 )) min"
 	@echo "signoff: summary"
-	@column -t -s $$'\t' $(SIGNOFF_LOGS)/results.tsv | tee $(SIGNOFF_LOGS)/summary.txt
-	@passed=$$(grep -c -P '^\S+\tpass\t' $(SIGNOFF_LOGS)/results.tsv || true); \
-	total=$$(wc -l < $(SIGNOFF_LOGS)/results.tsv); \
-	echo "signoff: $$passed of $$total steps passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	test $$passed -eq $$total
+	@for step in $(SIGNOFF_STEPS); do \
+	  grep -P "^$$step\t" $(SIGNOFF_LOGS)/results.tsv || printf '%s\tFAIL\t0 min\tnot run\n' $$step; \
+	done > $(SIGNOFF_LOGS)/ordered.tsv
+	@column -t -s $$'\t' $(SIGNOFF_LOGS)/ordered.tsv | tee $(SIGNOFF_LOGS)/summary.txt
+	@passed=$$(grep -c -P '^\S+\tpass\t' $(SIGNOFF_LOGS)/ordered.tsv || true); \
+	echo "signoff: $$passed of $(words $(SIGNOFF_STEPS)) steps passed" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	test $$passed -eq $(words $(SIGNOFF_STEPS))
 
 # Hand-off of both revisions
 # The views are taken from the builds as they stand and never rebuilt here, because each

@@ -120,10 +120,15 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/route.tcl)
 
 # Fill, netlist, DEF, constraints and parasitics
+# The top is written as routed. Its repair round routes every signal net again, which slowed
+# the fill bus across the strip and lost 26 ps of setup against the routed top.
+TOP_FINAL_REPAIR ?= 0
+
 $(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
 		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
-	$(call content_stamp)
+	$(call content_stamp,FINAL_REPAIR=$(TOP_FINAL_REPAIR))
 
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: FINAL_REPAIR = $(TOP_FINAL_REPAIR)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef &: $(TOP)/final.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/final.tcl)
 
