@@ -13,8 +13,8 @@ read only the requirements, the plan and the interface, worked cases by hand and
 nothing. That review found the cases R3-1 to R3-6. In each of them the RTL already behaved
 correctly, and only the plan or the interface was wrong, so only the documents changed.
 
-The case S-1 is an RTL change after the freeze that a sign-off run forced. It changes no
-port and no cycle of the pipeline, so it had no review of its own. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
+The cases S-1 and S-2 are RTL changes after the freeze that sign-off runs forced. They change
+no port and no cycle of the pipeline, so they had no review of their own. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
 it measures.
 
 .. list-table::
@@ -250,3 +250,16 @@ it measures.
        the 32 bits of its own lane. Ports and cycles are unchanged.
      - every run of the column's bench (sign-off bench check on the changed RTL, all runs
        passed), column sign-off of the closure pass
+   * - S-2
+     - The top's sign-off timing without the final repair round (second closure pass) missed
+       setup by 43.0 ps at SS on 40 endpoints, all from ``m_axis_tready`` (380 ps budget)
+       into ``bag_valid`` and ``slot_busy``. The port entered the slot compare of the drain
+       sequencer, so 12 cells and five wire buffers lay between it and the bag records.
+     - serious
+     - The drain sequencer forms the issue decision for both values of ``m_axis_tready``
+       from registered state (the beat on offer, ``beat_offered``), and the port only
+       selects between them. Keep attributes hold the two decisions apart in synthesis.
+       The logic is the same function: Yosys ``equiv_make``, ``equiv_simple`` and
+       ``equiv_induct`` proved the old and new ``erc_bag_control`` equal (3,590 of 3,590
+       cells), and the same proof failed with the two decisions swapped.
+     - every run of the top's bench (sign-off bench check on the changed RTL)

@@ -133,6 +133,7 @@ module erc_bag_control #(
   logic [15:0]                 drain_number;
   logic                        drain_error;
   logic [3:0]                  beat_sent;
+  logic [3:0]                  beat_offered;
 
   // Track the open bag
   assign bag_start = accept_valid & ~bag_open;
@@ -386,6 +387,8 @@ module erc_bag_control #(
     .head_number(bag_number[head_pointer]),
     .head_error(bag_error[head_pointer]),
     .beat_sent,
+    .beat_offered,
+    .m_axis_tready,
     .head_start,
     .drain_valid,
     .drain_bank,
@@ -410,6 +413,7 @@ module erc_bag_control #(
     .drain_error,
     .column_result,
     .beat_sent,
+    .beat_offered,
     .m_axis_tvalid,
     .m_axis_tready,
     .m_axis_tdata,

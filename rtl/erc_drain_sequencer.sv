@@ -11,6 +11,8 @@ module erc_drain_sequencer #(
   input  logic [15:0] head_number,
   input  logic        head_error,
   input  logic [3:0]  beat_sent,
+  input  logic [3:0]  beat_offered,
+  input  logic        m_axis_tready,
   output logic        head_start,
   output logic        drain_valid,
   output logic        drain_bank,
@@ -35,7 +37,10 @@ module erc_drain_sequencer #(
   logic        candidate_ready;
   logic        candidate_bank;
   logic [3:0]  candidate_beats;
+  (* keep *)
   logic        issue_certain;
+  (* keep *)
+  logic        issue_on_send;
   logic        issue;
   logic        last_certain;
   logic        copy_bank;
@@ -53,8 +58,12 @@ module erc_drain_sequencer #(
   // A beat sent in this cycle frees its slot, because the column writes result_data at the end
   // of the second cycle after the request. The registered part alone gives issue_certain,
   // which the hold prediction uses.
+  // m_axis_tready comes in late in its 380 ps budget, so both outcomes are formed from
+  // registered state and the port only selects between them. The keep attribute stops
+  // synthesis from folding the port back into the slot compare.
   assign issue_certain = candidate_ready & ((candidate_beats & slot_busy) == 4'd0);
-  assign issue = candidate_ready & ((candidate_beats & slot_busy & ~beat_sent) == 4'd0);
+  assign issue_on_send = candidate_ready & ((candidate_beats & slot_busy & ~beat_offered) == 4'd0);
+  assign issue = m_axis_tready ? issue_on_send : issue_certain;
   assign head_start = issue & ~in_progress;
 
   always_ff @(posedge clk) begin

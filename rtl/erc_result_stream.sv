@@ -11,6 +11,7 @@ module erc_result_stream #(
   input  logic              drain_error,
   input  logic [3:0][511:0] column_result,
   output logic [3:0]        beat_sent,
+  output logic [3:0]        beat_offered,
   output logic              m_axis_tvalid,
   input  logic              m_axis_tready,
   output logic [511:0]      m_axis_tdata,
@@ -58,7 +59,8 @@ module erc_result_stream #(
 
   // Decode the handshake
   assign handshake = m_axis_tvalid & m_axis_tready;
-  assign beat_sent = handshake ? 4'd1 << beat_index : 4'd0;
+  assign beat_offered = m_axis_tvalid ? 4'd1 << beat_index : 4'd0;
+  assign beat_sent = m_axis_tready ? beat_offered : 4'd0;
   assign following_index = beat_index + 2'd1;
 
   // Keep beat state
