@@ -13,7 +13,7 @@ read only the requirements, the plan and the interface, worked cases by hand and
 nothing. That review found the cases R3-1 to R3-6. In each of them the RTL already behaved
 correctly, and only the plan or the interface was wrong, so only the documents changed.
 
-The cases S-1 and S-2 are RTL changes after the freeze that sign-off runs forced. They change
+The cases S-1 to S-3 are RTL changes after the freeze that sign-off runs forced. They change
 no port and no cycle of the pipeline, so they had no review of their own. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
 it measures.
 
@@ -263,3 +263,17 @@ it measures.
        ``equiv_induct`` proved the old and new ``erc_bag_control`` equal (3,590 of 3,590
        cells), and the same proof failed with the two decisions swapped.
      - every run of the top's bench (sign-off bench check on the changed RTL)
+   * - S-3
+     - The column's sign-off run of the second closure pass missed setup by 25.1 ps at SS on
+       29 endpoints, from ``request_group[0]`` into ``u_normalizer.stage_magnitude``. The
+       bank and group registers chose the read of all 256 drained bits through a decoder
+       (``OR3x4``, 60 ps) and a ``BUFx24`` (57 ps) ahead of the read multiplexers, the wire to
+       the south band and the increment of the negation. The next stage left only 3.8 ps, so
+       delaying the normalizer's clock could not serve.
+     - serious
+     - The bank and group are decoded ahead of the boundary registers, where the drain
+       inputs had 350 ps to spare, into a one-hot select of eight bits for each lane
+       (64 flops), held apart in synthesis by a keep attribute. Each copy drives the read
+       multiplexers of its own 32 bits. Ports and cycles are unchanged.
+     - every run of the column's bench (sign-off bench check on the changed RTL, 15 of 15
+       runs passed)

@@ -10,8 +10,7 @@ module erc_accumulator #(
   input  logic                        aligned_bank,
   input  logic [31:0][1:0]            aligned_keep,
   input  logic [31:0][31:0]           aligned,
-  input  logic                        drain_bank,
-  input  logic [1:0]                  drain_group,
+  input  logic [NORM_LANES-1:0][7:0]  drain_select,
   output logic [NORM_LANES-1:0][31:0] drain_sums
 );
 
@@ -62,12 +61,15 @@ module erc_accumulator #(
   end
 
   // Read group for drain
+  // Select bit 4b + g of each lane picks bank b and group g.
   always_comb begin
     drain_sums = '0;
-    for (int b = 0; b < 2; b++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if ((drain_bank == b[0]) && (drain_group == g[1:0])) begin
-          drain_sums = drain_sums | sums[b][g*NORM_LANES +: NORM_LANES];
+    for (int l = 0; l < NORM_LANES; l++) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          if (drain_select[l][4*b + g]) begin
+            drain_sums[l] = drain_sums[l] | sums[b][g*NORM_LANES + l];
+          end
         end
       end
     end

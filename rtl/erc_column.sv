@@ -40,8 +40,8 @@ module erc_column #(
   logic [31:0][1:0]            aligned_keep;
   logic [31:0][31:0]           aligned;
   logic                        request_valid;
-  logic                        request_bank;
   logic [1:0]                  request_group;
+  logic [NORM_LANES-1:0][7:0]  request_select;
   logic [7:0]                  request_anchor;
   logic [NORM_LANES-1:0][31:0] drain_sums;
   logic                        result_valid;
@@ -126,10 +126,29 @@ module erc_column #(
 
   always_ff @(posedge clk) begin
     if (drain_valid) begin
-      request_bank <= drain_bank;
       request_group <= drain_group;
       request_anchor <= drain_anchor;
     end
+  end
+
+  // Decode the bank and group to read once for each lane
+  // A single bank and group register drove the read multiplexers of all 256 drained bits
+  // through a decoder and a buffer tree ahead of the normalizer. Each lane gets its own
+  // one-hot copy of the select instead, and the keep attribute stops synthesis from merging
+  // the equal copies.
+  for (genvar l = 0; l < NORM_LANES; l++) begin : gen_select
+    (* keep *)
+    logic [7:0] select;
+
+    always_ff @(posedge clk) begin
+      if (drain_valid) begin
+        for (int s = 0; s < 8; s++) begin
+          select[s] <= {drain_bank, drain_group} == 3'(s);
+        end
+      end
+    end
+
+    assign request_select[l] = select;
   end
 
   // Accumulate and read banks
@@ -143,8 +162,7 @@ module erc_column #(
     .aligned_bank  (aligned_bank),
     .aligned_keep  (aligned_keep),
     .aligned       (aligned),
-    .drain_bank    (request_bank),
-    .drain_group   (request_group),
+    .drain_select  (request_select),
     .drain_sums    (drain_sums)
   );
 
