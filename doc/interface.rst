@@ -579,45 +579,60 @@ west.
    * - Positions
      - Pins
      - Under
-   * - 0 to 43
-     - ``scan_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``,
+   * - 0 to 11
+     - ``scan_mode``, ``scan_en``, ``scan_in[19:16]``, ``scan_out[19:16]``,
        ``lite_rst_n``, ``lite_phase``
      - column 0, west end
-   * - 44 to 149
+   * - 12 to 117
      - AXI4-Lite AW (valid, ready, ``awaddr``), W (valid, ready, ``wdata``, ``wstrb``),
        B (valid, ready, ``bresp``), AR (valid, ready, ``araddr``), R (valid, ready,
        ``rdata``, ``rresp``)
      - column 0, west half
-   * - 150 to 151
-     - ``rst_n``, ``clk``
+   * - 118 to 127
+     - ``scan_in[3:0]``, ``scan_out[3:0]``, ``rst_n``, ``clk``
      - column 0, middle
-   * - 152 to 279
+   * - 128 to 255
      - ``m_axis_tdata[127:0]``
      - column 0, east half
-   * - 280 to 407
+   * - 256 to 383
      - ``m_axis_tdata[255:128]``
      - column 1, west half
-   * - 408 to 473
+   * - 384 to 391
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - column 1, middle
+   * - 392 to 457
      - ``lkp_valid``, ``lkp_ready``, ``lkp_data[63:0]``
      - column 1, east half
-   * - 474 to 528
+   * - 458 to 512
      - AR: ``m_axi_arvalid``, ``m_axi_arready``, ``m_axi_araddr[39:0]``,
        ``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``
      - column 1, east end
-   * - 529 to 789
+   * - 513 to 773
      - R: ``m_axi_rvalid``, ``m_axi_rready``, ``m_axi_rdata[255:0]``, ``m_axi_rresp``,
        ``m_axi_rlast``
      - the channel between columns 1 and 2, and the west half of column 2
-   * - 790 to 809
+   * - 774 to 781
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - column 2, middle
+   * - 782 to 801
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[16:0]``
      - column 2, middle
-   * - 810 to 937
+   * - 802 to 929
      - ``m_axis_tdata[383:256]``
      - column 2, east half
-   * - 938 to 1065
-     - ``m_axis_tdata[511:384]``
-     - column 3
+   * - 930 to 993
+     - ``m_axis_tdata[447:384]``
+     - column 3, west half
+   * - 994 to 1001
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - column 3, middle
+   * - 1002 to 1065
+     - ``m_axis_tdata[511:448]``
+     - column 3, east half
 
+The scan pins of column N (``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``) stand at the
+middle of that column's span, below the column's own scan pins, and the top's four chains
+(bits 16 to 19) start and end at the west end.
 Each column's quarter of ``tdata`` lies under that column, so no result bit crosses into
 another column's span. The pin script keeps each group inside the span given here.
 

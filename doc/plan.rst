@@ -972,7 +972,8 @@ value that keeps the hit rate, because the placed total already lies above the p
 The change order (10 ps hold uncertainty, 110 ps on data nets) is designed in now. Hold
 inside a column reads 4 to 6 ps worse in flat timing than in the column alone, and the
 change adds 4 ps, so the column's flow repairs hold to 16 ps and the top's to 12 ps, with
-the HB delay cells allowed. The columns keep placement room for buffers, and each closure
+the HB delay cells allowed. On its global routes the top repairs hold to 18 ps, because its
+routed wires lost up to 7.5 ps of hold against that estimate. The columns keep placement room for buffers, and each closure
 run counts the data nets above 110 ps, so that the ECO stays under 3% of each level's
 instances without moving the clock tree, macros, pins or outlines.
 

@@ -101,12 +101,15 @@ foreach role {replay tag0 tag1} {
 
 # Pin order along the south edge, west to east
 # Buses run from bit 0 in the west. Each group lies within its span, given in column positions.
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
+proc bits {name low high} {
+  set names {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend names "$name\[$i\]"
   }
-  return $bits
+  return $names
+}
+proc bus {name width} {
+  return [bits $name 0 [expr {$width - 1}]]
 }
 set lite_pins [concat s_axil_awvalid s_axil_awready [bus s_axil_awaddr 12] \
   s_axil_wvalid s_axil_wready [bus s_axil_wdata 32] [bus s_axil_wstrb 4] \
@@ -119,19 +122,28 @@ set c1 [dict get $column_x 1]
 set c2 [dict get $column_x 2]
 set c3 [dict get $column_x 3]
 set half [expr {$column_width / 2}]
+# Each column's four chains end at its own scan pins, in the middle of its south edge, so the
+# top's scan pins of that column stand at the middle of its span. With all of them at the
+# west end, scan_out[15] missed its output budget by 7.3 ps from column 3.
+proc column_scan {column} {
+  set low [expr {4 * $column}]
+  return [concat [bits scan_in $low [expr {$low + 3}]] [bits scan_out $low [expr {$low + 3}]]]
+}
 set pin_groups [list \
   [list $c0 [expr {$c0 + $half}] \
-    [concat scan_mode scan_en [bus scan_in 20] [bus scan_out 20] lite_rst_n lite_phase $lite_pins rst_n clk]] \
+    [concat scan_mode scan_en [bits scan_in 16 19] [bits scan_out 16 19] lite_rst_n lite_phase $lite_pins \
+      [column_scan 0] rst_n clk]] \
   [list [expr {$c0 + $half}] [expr {$c0 + $column_width}] [lrange $tdata 0 127]] \
-  [list $c1 [expr {$c1 + $half}] [lrange $tdata 128 255]] \
+  [list $c1 [expr {$c1 + $half}] [concat [lrange $tdata 128 255] [column_scan 1]]] \
   [list [expr {$c1 + $half}] [expr {$c1 + $column_width}] \
     [concat lkp_valid lkp_ready [bus lkp_data 64] \
       m_axi_arvalid m_axi_arready [bus m_axi_araddr 40] [bus m_axi_arlen 8] [bus m_axi_arsize 3] [bus m_axi_arburst 2]]] \
   [list [expr {$c1 + $column_width}] [expr {$c2 + $half}] \
-    [concat m_axi_rvalid m_axi_rready [bus m_axi_rdata 256] [bus m_axi_rresp 2] m_axi_rlast]] \
+    [concat m_axi_rvalid m_axi_rready [bus m_axi_rdata 256] [bus m_axi_rresp 2] m_axi_rlast [column_scan 2]]] \
   [list [expr {$c2 + $half}] [expr {$c2 + $column_width}] \
     [concat m_axis_tvalid m_axis_tready m_axis_tlast [bus m_axis_tuser 17] [lrange $tdata 256 383]]] \
-  [list $c3 [expr {$c3 + $column_width}] [lrange $tdata 384 511]]]
+  [list $c3 [expr {$c3 + $half}] [concat [lrange $tdata 384 447] [column_scan 3]]] \
+  [list [expr {$c3 + $half}] [expr {$c3 + $column_width}] [lrange $tdata 448 511]]]
 
 # Check that the order holds every port once
 set ordered {}

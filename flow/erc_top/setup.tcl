@@ -76,6 +76,10 @@ if {[info exists ::env(TOP_THREADS)]} {
 # Hold is repaired to 12 ps in all, the SDC's 6 ps of uncertainty and this margin, which
 # covers the change order's 10 ps and part of what flat timing loses at the column pins.
 set hold_margin 6
+# On the global routes hold is repaired with 6 ps more, because the routed top lost 7.5 ps
+# of hold against that estimate at FF on the AXI4-Lite inputs (s_axil_wdata into write_data,
+# -1.5 ps at sign-off without the final round).
+set route_hold_margin 12
 
 # Routing
 # Global routing holds back 10% of each layer's tracks, not the kit's 25%, because the strip's

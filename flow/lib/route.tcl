@@ -61,7 +61,10 @@ set_dont_use $delay_cells
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+if {![info exists route_hold_margin]} {
+  set route_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $build/reports/congestion_repaired.rpt -allow_congestion \
