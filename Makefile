@@ -29,6 +29,14 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
+# Swap failing paths of a final layout to the faster flavor, on its extracted wires
+# $(1) block, $(2) build folder, $(3) more settings
+define swap_stage
+	@echo "stage: threshold swap of $(1)"
+	DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap.log \
+		| { grep -E '^(swap|final)[ :]|ERROR' || true; }
+endef
+
 # Run one OpenROAD stage of a block
 # $(1) block, $(2) build folder, $(3) stage script
 define openroad_stage
@@ -121,12 +129,13 @@ FINAL_REPAIR ?= 1
 export FINAL_REPAIR
 
 $(COLUMN)/final.stamp: $(COLUMN)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
-		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+		flow/lib/swap.tcl flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(FINAL_REPAIR))
 
 $(COLUMN)/final.odb $(COLUMN)/final.def $(COLUMN)/final.v $(COLUMN)/final.sdc $(COLUMN)/final.spef &: \
 		$(COLUMN)/final.stamp
 	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/final.tcl)
+	$(call swap_stage,erc_column,$(COLUMN))
 
 # GDS from the final DEF, with the kit's cell layouts
 # The kit ships no layout for fakeram_256x128 or fakeregfile_128x64 (LEF and Liberty only), so

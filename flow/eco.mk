@@ -47,6 +47,7 @@ define eco_stage
 	DESIGN=$(1) BUILD_DIR=$(2) BASE_DIR=$(3) PARASITICS_DIR=$(4) $(OPENROAD) flow/$(1)/eco.tcl 2>&1 \
 		| tee $(2)/logs/eco.log | { grep -E '^(eco|route|supply check|check_setup)[ :]|ERROR' || true; }
 	@test -f $(2)/final.spef
+	$(call swap_stage,$(1),$(2),SWAP_SDC=constraints/$(1)/eco_func.sdc VIEWS_DIR=$(TOP_ECO))
 	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,after)
 	@cat $(2)/reports/hold_before_*.summary $(2)/reports/hold_after_*.summary >> $(2)/reports/eco_summary.txt
 	@seconds=$$(( $$(date +%s) - $$(cat $(2)/logs/eco_start) )); \
@@ -56,8 +57,8 @@ endef
 
 # Column ECO
 $(COLUMN_ECO)/eco.stamp: $(COLUMN)/final.odb $(COLUMN_PARASITICS)/SS.spef $(COLUMN_PARASITICS)/FF.spef \
-		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/erc_column/setup.tcl \
-		flow/erc_column/eco.tcl $(wildcard constraints/erc_column/*.sdc) FORCE
+		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
+		flow/erc_column/setup.tcl flow/erc_column/eco.tcl $(wildcard constraints/erc_column/*.sdc) FORCE
 	$(call content_stamp)
 
 $(addprefix $(COLUMN_ECO)/,$(ECO_PRODUCTS)) &: $(COLUMN_ECO)/eco.stamp
@@ -95,8 +96,8 @@ $(TOP_ECO)/erc_column_typical.lib $(TOP_ECO)/erc_column_fast.lib: $(TOP_ECO)/erc
 
 # Top ECO on the column's ECO views
 $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef $(TOP_ECO_VIEWS) \
-		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/erc_top/setup.tcl \
-		flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) FORCE
+		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
+		flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) FORCE
 	$(call content_stamp)
 
 $(addprefix $(TOP_ECO)/,$(ECO_PRODUCTS)) &: $(TOP_ECO)/eco.stamp

@@ -125,12 +125,13 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 TOP_FINAL_REPAIR ?= 0
 
 $(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
-		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+		flow/lib/swap.tcl flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(TOP_FINAL_REPAIR))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: FINAL_REPAIR = $(TOP_FINAL_REPAIR)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef &: $(TOP)/final.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/final.tcl)
+	$(call swap_stage,erc_top,$(TOP))
 
 # GDS with the kit's cells and the routed column's own GDS
 # The column's GDS is read last, so that it fills the column's cell, which the DEF brings in

@@ -5,6 +5,16 @@ source flow/$::env(DESIGN)/setup.tcl
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 
+# Take the hardened blocks' views from another folder, as an ECO of the top does
+if {[info exists ::env(VIEWS_DIR)]} {
+  foreach key [array names block_lef] {
+    set block_lef($key) $::env(VIEWS_DIR)/[file tail $block_lef($key)]
+  }
+  foreach key [array names block_lib] {
+    set block_lib($key) $::env(VIEWS_DIR)/[file tail $block_lib($key)]
+  }
+}
+
 # Read one mode's constraints, and stop on a name that matches nothing
 proc read_constraints {mode} {
   global sdc_files

@@ -11,16 +11,6 @@ if {[info exists ::env(ECO_THREADS)]} {
   set_thread_count $::env(ECO_THREADS)
 }
 
-# Take the column views from the given folder
-if {[info exists ::env(VIEWS_DIR)]} {
-  foreach key [array names block_lef] {
-    set block_lef($key) $::env(VIEWS_DIR)/[file tail $block_lef($key)]
-  }
-  foreach key [array names block_lib] {
-    set block_lib($key) $::env(VIEWS_DIR)/[file tail $block_lib($key)]
-  }
-}
-
 # Read the level at one corner
 # One corner a session, as sign-off times it: with both loaded, the divided clock of the top
 # took the slow latency at the fast corner and showed hold misses of 120 ps that sign-off does

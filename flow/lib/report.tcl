@@ -109,3 +109,36 @@ proc report_stage_timing {stage} {
   puts [format "%s: WNS %.1f ps, TNS %.1f ps at SS; %d cells (%s)" $stage \
     [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $total [join $shares ", "]]
 }
+
+# Worst slack of one corner, in ps
+# Each path group returns its own worst path, so the least of them is taken.
+proc worst_slack_at {corner side} {
+  set paths [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} {
+    utl::error FLW 50 "no $side path at the $corner corner"
+  }
+  set worst {}
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Write one corner's reports
+proc report_corner {corner kit_corner} {
+  global build
+  set prefix $build/reports/final_[string tolower $kit_corner]
+  report_checks -scenes $corner -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_setup.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_hold.txt
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators \
+    > ${prefix}_electrical.txt
+  report_clock_skew -scenes $corner -digits 1 > ${prefix}_clock.txt
+  report_clock_latency -scenes $corner -digits 1 >> ${prefix}_clock.txt
+  puts [format "final: %s setup WNS %.1f ps, hold worst %.1f ps" $kit_corner \
+    [worst_slack_at $corner max] [worst_slack_at $corner min]]
+}

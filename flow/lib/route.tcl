@@ -15,14 +15,16 @@ file mkdir $build/reports
 # Buffer the scan enable
 # The functional constraints hold it at 0, so no earlier repair has seen its load, which is
 # every scan flop. It is freed for one repair and held again. No fanout limit is set here: with
-# one, repair_design strings the enable into a chain of some 2,000 buffers.
+# one, repair_design strings the enable into a chain of some 2,000 buffers. The slew margin
+# is that of the later repairs: repaired to the limit on placement estimates, 44 SE pins of
+# the top came out at 150 to 155 ps once extracted.
 set scan_enable [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
 set scan_loads [llength [$scan_enable getITerms]]
 if {$scan_loads > $max_fanout} {
   unset_case_analysis [get_ports $scan_enable_port]
   insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_[lindex $place_flavors 0] \
     -buffer_name scan_enable_buffer -net_name scan_enable_net
-  repair_design
+  repair_design -slew_margin $slew_margin
   set_case_analysis 0 [get_ports $scan_enable_port]
   detailed_placement
   check_placement -verbose

@@ -1,0 +1,101 @@
+# Threshold swap on the extracted layout
+
+source flow/lib/common.tcl
+source flow/lib/layout.tcl
+source flow/lib/report.tcl
+source flow/lib/reroute.tcl
+
+# Read the final layout with its extracted wires
+# An ECO passes its own constraints, which the swap must time against.
+set clock_tree_built 1
+if {[info exists ::env(SWAP_SDC)]} {
+  set sdc_files(func) $::env(SWAP_SDC)
+}
+load_stage final $place_flavors {slow fast}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+file mkdir $build/reports
+report_stage_timing "swap, before"
+report_worst_slack -min -digits 1
+
+# Swap cells on failing paths to the faster flavor
+# The flavors of one cell share its layout but for the implant layers, so a swap leaves every
+# wire as routed and the extraction valid, and needs no new route. Resizing and buffering
+# would both need one, and the full route again that this avoids cost the top 26 ps. The
+# global router is started only because the resizer reports each change to it.
+if {![info exists swap_setup_margin]} {
+  set swap_setup_margin 10
+}
+# The hold delay cells stay as they are, since the resizer takes a buffer of the same
+# size for the same footprint.
+set_dont_use $place_dont_use
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+set_dont_use $delay_cells
+set delay_instances {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    lappend delay_instances [$inst getName]
+  }
+}
+set_dont_touch [get_cells $delay_instances]
+set instances_before [instance_snapshot]
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
+  -setup_margin $swap_setup_margin
+
+# Check that every change is a swap within one layout
+# The flavors differ in their implant shapes, which the router does not see, so only pins
+# and obstructions on routing and cut layers are compared.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getType] ni {ROUTING CUT}} {
+      continue
+    }
+    lappend shapes [list obstruction [[$box getTechLayer] getName] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $shapes]
+}
+
+set changes [instance_changes $instances_before]
+foreach kind {added moved removed} {
+  if {[llength [dict get $changes $kind]] > 0} {
+    utl::error FLW 70 "the swap $kind [llength [dict get $changes $kind]] instances"
+  }
+}
+set swapped [dict get $changes resized]
+foreach name $swapped {
+  set inst [[ord::get_db_block] findInst $name]
+  set old [[ord::get_db] findMaster [lindex [dict get $instances_before $name] 0]]
+  set new [$inst getMaster]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] \
+      || [pin_shapes $old] ne [pin_shapes $new]} {
+    utl::error FLW 71 "$name changed layout from [$old getName] to [$new getName]"
+  }
+}
+puts "swap: [llength $swapped] cells swapped to another flavor, layouts unchanged"
+
+# Time the swapped layout on the same wires
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+report_stage_timing "swap, after"
+report_corner slow SS
+report_corner fast FF
+
+# Write the layout views again
+# The wires are those of the final stage, so its parasitics stand.
+save_stage final
+write_def $build/final.def
+write_verilog -remove_cells [physical_only_masters] $build/final.v
+write_sdc -no_timestamp $build/final.sdc
+puts "swap: wrote final.odb, final.def, final.v and final.sdc"
