@@ -137,9 +137,9 @@ module erc_column #(
   // one-hot copy of the select instead, and the keep attribute stops synthesis from merging
   // the equal copies.
   for (genvar l = 0; l < NORM_LANES; l++) begin : gen_select
-    (* keep *)
     logic [7:0] select;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (drain_valid) begin
         for (int s = 0; s < 8; s++) begin
