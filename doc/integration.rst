@@ -105,7 +105,9 @@ drive the logic directly, so the tester controls ``rst_n`` and ``lite_rst_n``. I
 functional mode ``scan_mode`` and ``scan_en`` must be 0.
 
 There are 20 chains. Chains ``4c`` to ``4c + 3`` (``scan_in[4c+3:4c]`` and
-``scan_out[4c+3:4c]``) serve column ``c``, and chains 16 to 19 serve the top. The lengths
+``scan_out[4c+3:4c]``) serve column ``c``, and chains 16 to 19 serve the top. The scan
+pins of column ``c`` stand at the middle of its span on the south edge, and those of the top's
+chains at the west end (see the interface's section "South-edge pin order"). The lengths
 below were counted in the final netlists of the base revision by following each chain from
 its ``scan_in`` port through the SI and QN pins of the scan flops to its ``scan_out`` port.
 Every scan flop of both netlists is on a chain.

@@ -12,25 +12,27 @@ set_dont_use $place_dont_use
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 file mkdir $build/reports
 
-# Buffer the scan enable
-# The functional constraints hold it at 0, so no earlier repair has seen its load, which is
-# every scan flop. It is freed for one repair and held again. No fanout limit is set here: with
-# one, repair_design strings the enable into a chain of some 2,000 buffers. The slew margin
-# is that of the later repairs: repaired to the limit on placement estimates, 44 SE pins of
-# the top came out at 150 to 155 ps once extracted.
+# Repair the scan enable tree
+# The functional constraints hold the enable at 0, so the repairs after placement leave its
+# tree alone, though its slew is checked. It is freed for one repair, with the slew margin of
+# the later repairs, and held again. The column's enable still drives every scan flop from its
+# port and first gets a buffer. No fanout limit is set here: with one, repair_design strings
+# the enable into a chain of some 2,000 buffers. The top's enable had already been buffered
+# by the fanout repair, and so skipped this step, and 72 of its SE pins came out at 150 to
+# 156 ps once routed.
+unset_case_analysis [get_ports $scan_enable_port]
 set scan_enable [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
 set scan_loads [llength [$scan_enable getITerms]]
 if {$scan_loads > $max_fanout} {
-  unset_case_analysis [get_ports $scan_enable_port]
   insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_[lindex $place_flavors 0] \
     -buffer_name scan_enable_buffer -net_name scan_enable_net
-  repair_design -slew_margin $slew_margin
-  set_case_analysis 0 [get_ports $scan_enable_port]
-  detailed_placement
-  check_placement -verbose
-  estimate_parasitics -placement
   puts "route: scan enable buffered, $scan_loads loads"
 }
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 
 # Route globally
 # A quarter of each layer's tracks is held back by default, as the kit's own flow does, so that
