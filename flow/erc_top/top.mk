@@ -128,7 +128,7 @@ $(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/
 		flow/lib/swap.tcl flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(TOP_FINAL_REPAIR))
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: FINAL_REPAIR = $(TOP_FINAL_REPAIR)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: private FINAL_REPAIR = $(TOP_FINAL_REPAIR)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef &: $(TOP)/final.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/final.tcl)
 	$(call swap_stage,erc_top,$(TOP))
