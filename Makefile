@@ -33,7 +33,9 @@ endef
 # $(1) block, $(2) build folder, $(3) more settings
 define swap_stage
 	@echo "stage: threshold swap of $(1)"
-	DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap.log \
+	SWAP_PHASE=choose DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap.log \
+		| { grep -E '^(swap|final)[ :]|ERROR' || true; }
+	SWAP_PHASE=apply DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap_apply.log \
 		| { grep -E '^(swap|final)[ :]|ERROR' || true; }
 endef
 

@@ -6,16 +6,71 @@ source flow/lib/report.tcl
 source flow/lib/reroute.tcl
 
 # Read the final layout with its extracted wires
-# An ECO passes its own constraints, which the swap must time against.
+# An ECO passes its own constraints, which the swap must time against. The swap runs in two
+# sessions: the first chooses the cells with the resizer and lists them, and the second
+# swaps them in the layout as read. The resizer took up the wires of every net on a cell
+# that it swapped (89 nets on the column, found open by sign-off), so no database that it
+# has touched is written.
 set clock_tree_built 1
 if {[info exists ::env(SWAP_SDC)]} {
   set sdc_files(func) $::env(SWAP_SDC)
 }
+set phase $::env(SWAP_PHASE)
+set swap_list $build/reports/swap_list.txt
 load_stage final $place_flavors {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 file mkdir $build/reports
+
+# Count the routed nets that have lost their wires
+proc nets_without_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$phase eq "apply"} {
+  set unwired [nets_without_wires]
+  set handle [open $swap_list]
+  set swaps [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach line $swaps {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master_name
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 72 "cannot swap $name to $master_name"
+    }
+    $inst swapMaster $master
+  }
+  if {[nets_without_wires] != $unwired} {
+    utl::error FLW 73 "[expr {[nets_without_wires] - $unwired}] nets lost their wires in the swap"
+  }
+  puts "swap: [llength $swaps] cells swapped in the layout as routed, every wire kept"
+  report_stage_timing "swap, after"
+  report_corner slow SS
+  report_corner fast FF
+
+  # Write the layout views again
+  # The wires are those of the final stage, so its parasitics stand.
+  save_stage final
+  write_def $build/final.def
+  write_verilog -remove_cells [physical_only_masters] $build/final.v
+  write_sdc -no_timestamp $build/final.sdc
+  puts "swap: wrote final.odb, final.def, final.v and final.sdc"
+  exit
+}
 report_stage_timing "swap, before"
 report_worst_slack -min -digits 1
 
@@ -83,19 +138,11 @@ foreach name $swapped {
     utl::error FLW 71 "$name changed layout from [$old getName] to [$new getName]"
   }
 }
-puts "swap: [llength $swapped] cells swapped to another flavor, layouts unchanged"
+puts "swap: [llength $swapped] cells chosen for another flavor, layouts unchanged"
 
-# Time the swapped layout on the same wires
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
-report_stage_timing "swap, after"
-report_corner slow SS
-report_corner fast FF
-
-# Write the layout views again
-# The wires are those of the final stage, so its parasitics stand.
-save_stage final
-write_def $build/final.def
-write_verilog -remove_cells [physical_only_masters] $build/final.v
-write_sdc -no_timestamp $build/final.sdc
-puts "swap: wrote final.odb, final.def, final.v and final.sdc"
+# List the chosen cells for the second session
+set handle [open $swap_list w]
+foreach name $swapped {
+  puts $handle [list $name [[[[ord::get_db_block] findInst $name] getMaster] getName]]
+}
+close $handle
