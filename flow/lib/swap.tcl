@@ -21,6 +21,14 @@ load_stage final $place_flavors {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
+
+# Read the constraints again on the extracted clock tree
+# The port budgets count from the clock's mean arrival when the constraints are read, which
+# before the parasitics is the estimate's. On the column that left the access inputs 5 ps
+# better than in sign-off.
+read_constraints func
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
 file mkdir $build/reports
 
 # Count the routed nets that have lost their wires
