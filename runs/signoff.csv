@@ -3,18 +3,18 @@ erc_column,bench_cycles,2160
 erc_column,bench_hit_rows_per_cycle,1
 erc_column,bench_hit_window_end_ns,2932.7
 erc_column,bench_hit_window_start_ns,894
-erc_column,cell_area_um2,4573.08
+erc_column,cell_area_um2,4587.61
 erc_column,core_area_um2,13571.6
 erc_column,die_area_um2,13875.8
 erc_column,excepted_endpoints,0
 erc_column,exceptions,2
-erc_column,hold_slack_ns,0.000253
+erc_column,hold_slack_ns,-0.001414
 erc_column,period_ns,0.943
-erc_column,power_mw,54.5887
-erc_column,setup_slack_ns,-0.025058
-erc_column,synth_cells,26216
-erc_column,timed_endpoints,21636
-erc_column,wire_length_um,235177
+erc_column,power_mw,54.7313
+erc_column,setup_slack_ns,0.010508
+erc_column,synth_cells,26183
+erc_column,timed_endpoints,21888
+erc_column,wire_length_um,231768
 erc_column_eco,bench_cycles,2160
 erc_column_eco,bench_hit_rows_per_cycle,1
 erc_column_eco,bench_hit_window_end_ns,2932.7
