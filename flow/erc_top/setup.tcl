@@ -86,7 +86,3 @@ set route_hold_margin 12
 # east-west buses need the room. On the top with its tree, 50 congestion rounds still left an
 # overflow at 15%, and the router asked for 9%.
 set route_adjustment 0.10
-
-# Final stage
-# The routed top gets the repair round on its extracted wires, like the column.
-set final_repair 1
