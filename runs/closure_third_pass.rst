@@ -220,3 +220,69 @@ by ``signoff run signoff/erc_column.toml -j 8 --record`` (18 minutes) with the p
      - 31,358
 
 routing, lvs, parasitics, drc, equiv, rtl, bench, gatesim, coverage and mutants pass.
+
+Top finished by hand
+--------------------
+
+The last run had built the top's synthesis, floorplan, placement and clock tree on views of
+that run's column. The top was continued in the same build folder by ``make top-final``
+(``-o`` on the column's products and views, so the column was not built again). The views
+are those of the column before the final stage was run again: the Liberty written from the
+column's final layout after the fixed swap differs by up to 4.8 ps on the setup and hold
+arcs of the ``access_*`` pins at SS (30 swapped cells against 28), and the top was neither
+built nor timed again on that view. The top's setup file still set ``final_repair 1``, so
+the top ran its final round despite ``TOP_FINAL_REPAIR=0`` (the setting is gone in d5d9def,
+not yet run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow, SS setup)
+     - Setup at SS
+     - Hold at FF
+   * - global route, repaired
+     - -50.6 ps, TNS -1,396 ps
+     -
+   * - detailed route
+     - -59.4 ps, TNS -2,872 ps (tag macro ``g_macro[1]`` read into the miss table's
+       ``waiting_q``; replay queue macro into C2)
+     - +0.6 ps
+   * - final round (151 added, 22 resized, 52 moved)
+     - -26.1 ps (-33.0 ps with the constraints read after the parasitics)
+     - +6.1 ps
+   * - threshold swap (142 cells)
+     - +8.4 ps
+     - +2.5 ps
+
+Sign-off, ``signoff run signoff/erc_top.toml --only slack,electrical,clocks,routing,parasitics,power,ir -j 8 --record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Second pass
+     - Third pass
+   * - Setup at SS
+     - -68.8 ps (``m_axis_tready``), outputs -48.4 ps (``scan_out[15]``)
+     - +7.9 ps (``lkp_data[34]`` into ``c0_base_q``); outputs pass
+   * - Hold at FF
+     - passes
+     - +2.5 ps (``table_base`` into ``c0_base_q``)
+   * - Pins over 150 ps
+     - 115 at SS, 9 at TT, 5 at FF
+     - 84 at SS, 15 at TT, 13 at FF; worst 206.5 ps on the scan enable tree
+   * - routing, parasitics, power
+     - pass
+     - pass
+
+``slack`` reads FAIL in that run only because the pending row ``erc_top:slack`` no longer had
+anything under it; the row is gone. The top's whole run (drc, lvs, levels and the rest) was
+not made in this pass.
+
+Not run in this pass
+--------------------
+
+The change order's ECOs of both levels, their sign-off runs, the gate-level simulations, flat
+timing, the own target checks, the latency run and the hand-off were not run on this pass's
+layouts, so the rows of ``signoff/pending`` that name them keep the second pass's figures.
+

@@ -340,6 +340,26 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - drc passes
      - 3,563.8
      - closure_second_pass.rst, signoff.rst
+   * - column, third closure pass, final, swap and sign-off (080e216 build, final stage at 9f1abe6)
+     - erc_column
+     - final round, threshold swap, whole sign-off
+     - +10.5
+     - 0
+     - -1.4
+     - not read
+     - 0 router violations, drc passes
+     - 4,587.6
+     - closure_third_pass.rst
+   * - top, third closure pass, final, swap and sign-off --only (080e216 build, final stage at 9f1abe6)
+     - erc_top
+     - final round, threshold swap, partial sign-off
+     - +7.9
+     - 0
+     - +2.5
+     - not read
+     - 0 router violations, drc not run
+     - not kept
+     - closure_third_pass.rst
    * - column ECO of the next stepping, on the second pass's column (5dd8b18)
      - erc_column
      - ECO final, whole sign-off
@@ -359,8 +379,10 @@ Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``top_clock_tree.rst`` and ``top_route.rst`` (the clock trees and routing of both levels),
 ``gate_sims.rst``, ``flat_timing.rst`` and ``targets.rst`` (the project's own checks).
 ``closure.rst`` (the closure pass of both levels, by class of open item) and
-``closure_second_pass.rst`` (the second closure pass).
+``closure_second_pass.rst`` (the second closure pass) and ``closure_third_pass.rst`` (the
+third, with the runs of ``make signoff``).
 ``eco_next_stepping.rst`` (the hold and transition ECO of both levels).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
 ``erc_column_final.png`` the routed column and ``erc_top_final.png`` the routed top of the
-second closure pass (``5dd8b18``, ``make column-picture`` and ``make top-final-picture``).
+third closure pass (the build of ``080e216`` with the final stages at ``9f1abe6``, ``make
+column-picture`` and ``make top-final-picture``).

@@ -11,18 +11,21 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the second closure pass the column was rebuilt from its
-power grid on and the top from synthesis on the column's new views, both run whole through
-`signoff` (`runs/closure_second_pass.rst`, `runs/signoff.rst`). The column gives SIGNOFF OPEN
-with 26 checks passing, IR drop and hold now among them; setup (-25.1 ps) and one slew pin stay
-open. The top, on that column's final views, gives setup (-68.8 ps) and slew (115 pins) open,
-the column's verdict not at PASS (`levels`), and the lookup latency goal, which can only be
-measured inside the design where the sign-off bench may not reach (`make latency` stands in for
-it); power, IR drop, hold, drc and lvs pass. The hold and transition ECO of the change order
-ran on the column (645 cells, 2.05%) but the stepping misses setup, hold and slew
-(`runs/eco_next_stepping.rst`). `make signoff` has not been run as one command from a clean
-checkout, and release 1.0 has not been made. Every open item is listed in `signoff/pending`,
-the project's one list of open items.
+The design is **not signed off**. In the third closure pass two RTL changes after the freeze
+(design review S-2 and S-3) took the result stream's handshake and the column's drain select off
+their critical paths, the scan pins moved under their columns, and each final stage now ends
+with a threshold swap on the extracted layout, which needs no new route
+(`runs/closure_third_pass.rst`). `make signoff` was started four times from clean checkouts, and
+each run stopped on a fault, which was fixed; the last run's column and top were finished by
+hand in its build folder. The column gives SIGNOFF OPEN with 25 checks passing and setup met at
+every corner; one scan hold path (-1.4 ps at FF), three slew pins (worst 156.3 ps) and two
+register clock pins at TT (63.6 ps against 60) stay open. The top, finished by hand on views of
+that run's column, meets setup (+7.9 ps) and hold (+2.5 ps) in sign-off's timing; its slew stays
+open (84 pins at SS, worst 206.5 ps on the scan enable tree), its whole run was not made in this
+pass, and `levels` and the lookup latency goal (`make latency` stands in for it) stay open. The
+hold and transition ECO of the change order was not run on this pass's base, and release 1.0 has
+not been made. Every open item is listed in `signoff/pending`, the project's one list of open
+items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -35,10 +38,10 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | -25.1 ps, 29 of 10,302 endpoints (drain group select and the rounding increment into the normalizer) | column sign-off, second closure pass (`runs/closure_second_pass.rst`) | 5dd8b18 |
-| Hold, column | at or above 0 with 6 ps uncertainty | passes in both modes, +0.3 ps at FF | column sign-off, second closure pass | 5dd8b18 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -68.8 ps, 10 of 8,822 endpoints (`m_axis_tready` into the result stream's beat select); -35.9 ps routed, before the final round; outputs -48.4 ps (`scan_out[15]`) | top sign-off, second closure pass (`runs/closure_second_pass.rst`) | 5dd8b18 |
-| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +4.1 ps at FF | top sign-off, second closure pass | 5dd8b18 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.5 ps (passes at SS, TT and FF in both modes) | column sign-off, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
+| Hold, column | at or above 0 with 6 ps uncertainty | -1.4 ps at FF on one scan shift path (`half_sums[347]` into `half_sums[348]`), both modes | column sign-off, third closure pass | 9f1abe6 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | +7.9 ps (`lkp_data[34]` into `c0_base_q`), outputs pass; -59.4 ps routed, -26.1 ps after the final round, +8.4 ps after the threshold swap (flow) | top sign-off `--only`, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
+| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +2.5 ps at FF | top sign-off `--only`, third closure pass | 9f1abe6 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top run of the second closure pass (`runs/signoff.rst`) | 5dd8b18 |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open) | `make latency` (`runs/bench.rst`) | cc4f796 |
 | Placed cells | about 117,000 | 4 x 31,502 + 25,209 = 151,217 standard cells in the final layouts (sign-off's count, with trees, hold and repair buffers); 133,638 at the first placement | sign-off of both levels, second closure pass | 5dd8b18 |
@@ -50,15 +53,15 @@ record under `runs/` and the commit whose files produced it.
 | Hold buffers | under 10% of cell area | column 6.1% (2,724 buffers), top 2.6% (926) | `make targets` on the second closure pass | 5dd8b18 |
 | Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check, second closure pass | 5dd8b18 |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 29.2 ps) | sign-off, second closure pass | 5dd8b18 |
-| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.344% VSS (pass; the core straps now cross the last rail under each macro); top 2.395% VDD, 2.314% VSS (pass) | column and top sign-off, second closure pass (`runs/closure_second_pass.rst`) | 5dd8b18 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column 1 pin over 150 ps at SS (167.1 ps); top 115 pins over at SS (worst 252.6 ps, the fill bus); clock nets over 80 ps at SS: column 4, top 2 | sign-off electrical, own target script (`runs/closure_second_pass.rst`) | 5dd8b18 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.344% VSS (pass, third closure pass); top 2.395% VDD, 2.314% VSS (pass, second closure pass) | column sign-off, third closure pass; top sign-off, second closure pass (`runs/closure_second_pass.rst`) | 9f1abe6, 5dd8b18 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column 3 pins over 150 ps at SS (worst 156.3 ps) and 2 register clock pins over 60 ps at TT in sign-off's clock check; top 84 pins at SS (worst 206.5 ps, scan enable tree), 15 at TT, 13 at FF; the own 80 ps clock net check was not run on this pass (column 4, top 2 in the second pass) | sign-off, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off, second closure pass | 5dd8b18 |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage, second closure pass, and in CI | 5dd8b18 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants, second closure pass (`runs/bench.rst`) | 5dd8b18 |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` on the second closure pass | 5dd8b18 |
 | Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -95.4 ps (column 3's result register to `scan_out[15]`), hold -10.1 ps at SS on `m_axi_rdata` inputs (the top's own sign-off passes them) and -2.9 ps at FF; shift passes; with 10 ps of hold uncertainty 166 endpoints miss at SS and 103 at FF in func | `make flat-timing` on the second closure pass | 5dd8b18 |
-| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN, 26 passed (slack, electrical open); top SIGNOFF OPEN, 25 passed (slack, electrical, levels, goals open; power 257.3 mW, ir, drc and lvs pass) | `runs/signoff.rst`, `runs/closure_second_pass.rst` | 5dd8b18 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: 645 cells changed (2.05%), but the stepping misses setup (-49.2 ps at SS), hold (-7.8 ps at FF with 10 ps) and slew (58 pins over 110 ps) in its sign-off run (SIGNOFF OPEN, 27 passed); top: not run on this base | `make column-eco`, `signoff run signoff/erc_column_eco.toml` (`runs/eco_next_stepping.rst`) | 5dd8b18 |
+| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN, 25 passed (slack: one hold path -1.4 ps; clocks; electrical); top: sign-off `--only` with slack, routing, parasitics and power passing and electrical open, its whole run not made in this pass | `runs/closure_third_pass.rst` | 9f1abe6 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | not run on the third pass's layouts; on the second pass's column: 645 cells changed (2.05%), setup -49.2 ps at SS, hold -7.8 ps at FF with 10 ps, 58 pins over 110 ps (SIGNOFF OPEN, 27 passed); top: not run | `make column-eco`, `signoff run signoff/erc_column_eco.toml` (`runs/eco_next_stepping.rst`) | 5dd8b18 |
 
 ## Using the repository
 
@@ -73,7 +76,7 @@ provides.
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap |
-| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. It takes about six hours |
+| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. No run of it has gone through yet (`runs/closure_third_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
