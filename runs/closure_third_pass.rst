@@ -271,9 +271,12 @@ Sign-off, ``signoff run signoff/erc_top.toml --only slack,electrical,clocks,rout
    * - Pins over 150 ps
      - 115 at SS, 9 at TT, 5 at FF
      - 84 at SS, 15 at TT, 13 at FF; worst 206.5 ps on the scan enable tree
-   * - routing, parasitics, power
+   * - routing, parasitics, clocks
      - pass
      - pass
+   * - Power, IR drop
+     - 257.3 mW; 2.395% VDD, 2.314% VSS
+     - 257.5 mW; 2.402% VDD, 2.327% VSS (pass)
 
 ``slack`` reads FAIL in that run only because the pending row ``erc_top:slack`` no longer had
 anything under it; the row is gone. The top's whole run (drc, lvs, levels and the rest) was

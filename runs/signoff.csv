@@ -41,11 +41,11 @@ erc_top,core_area_um2,80913.2
 erc_top,die_area_um2,81532.2
 erc_top,excepted_endpoints,3390
 erc_top,exceptions,8
-erc_top,hold_slack_ns,0.004084
+erc_top,hold_slack_ns,0.002523
 erc_top,max_delays_ns,3.943
 erc_top,period_ns,0.943
-erc_top,power_mw,257.259
-erc_top,setup_slack_ns,-0.068775
+erc_top,power_mw,257.515
+erc_top,setup_slack_ns,0.007887
 erc_top,synth_cells,21219
 erc_top,timed_endpoints,18895
-erc_top,wire_length_um,298287
+erc_top,wire_length_um,294072

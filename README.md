@@ -53,7 +53,7 @@ record under `runs/` and the commit whose files produced it.
 | Hold buffers | under 10% of cell area | column 6.1% (2,724 buffers), top 2.6% (926) | `make targets` on the second closure pass | 5dd8b18 |
 | Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check, second closure pass | 5dd8b18 |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 29.2 ps) | sign-off, second closure pass | 5dd8b18 |
-| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.344% VSS (pass, third closure pass); top 2.395% VDD, 2.314% VSS (pass, second closure pass) | column sign-off, third closure pass; top sign-off, second closure pass (`runs/closure_second_pass.rst`) | 9f1abe6, 5dd8b18 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.344% VSS; top 2.402% VDD, 2.327% VSS (both pass) | column sign-off and top sign-off `--only`, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
 | Slew | 150 ps on data nets, 80 ps on clock nets | column 3 pins over 150 ps at SS (worst 156.3 ps) and 2 register clock pins over 60 ps at TT in sign-off's clock check; top 84 pins at SS (worst 206.5 ps, scan enable tree), 15 at TT, 13 at FF; the own 80 ps clock net check was not run on this pass (column 4, top 2 in the second pass) | sign-off, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off, second closure pass | 5dd8b18 |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage, second closure pass, and in CI | 5dd8b18 |
