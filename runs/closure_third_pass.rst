@@ -112,6 +112,17 @@ Trials that did not help
   stopped before the detailed route.
 * ``clock_tree_synthesis -distance_between_buffers 40`` on the column: 23 leaf buffer inputs
   over 70 ps at the tree's estimate, worst 86.1 ps, exactly as without it.
+* ``clock_tree_synthesis -distance_between_buffers 40 -branching_point_buffers_distance 40``
+  on the column: the registers' insertion delay rose from about 320 to 390 ps and the worst
+  leaf buffer input from 86.1 to 104.6 ps at the tree's estimate.
+* Clock nets routed on M5 and M6 only (scratch, from the second pass's column clock tree):
+  leaf and macro buffer inputs over 80 ps on the extracted routed column fell from 27 (worst
+  121.9 ps, ``clkbuf_macro_3``) to 14 (worst 125.7 ps, a normalizer leaf buffer). Not in the
+  flow yet.
+* A second slew repair on the second global route, with the incremental router (scratch, on
+  the second pass's top clock tree): it ran without GRT-0228, but the estimated slew misses
+  only fell from 232 to 185, most of them SE pins under the case analysis; after the detailed
+  route 72 of the 80 slew pins were SE pins. Not in the flow.
 * Swapping the driver of each slow net to the SL flavor took the column's one slow pin from
   167.1 to 158.1 ps (flow), not under 150 ps; not in the flow.
 
