@@ -2,8 +2,8 @@ Third closure pass
 ==================
 
 This pass changes the RTL at two places after the freeze (design review cases S-2 and S-3),
-moves the columns' scan pins, writes the top as routed, gives the top's hold repair on global
-routes more room, repairs the scan enable tree with a slew margin, and ends each final stage
+moves the columns' scan pins, turns the top's final round off by default (in effect only
+from d5d9def, see below), gives the top's hold repair on global routes more room, repairs the scan enable tree with a slew margin, and ends each final stage
 and each ECO with a threshold swap on the extracted layout. ``make signoff`` now runs its steps
 in two lanes of cores. It was started from clean checkouts four times in this pass, and each
 run found a fault that stopped it (see "Runs of make signoff" below), so no run of it went
@@ -20,7 +20,7 @@ Without the final round, the second pass's top missed setup only on paths from
 
 The port entered the drain sequencer's slot compare (``beat_sent`` into ``issue``), so twelve
 cells and five wire buffers lay between the pin at x = 187 um and the bag records at
-x = 86 um, 480 ps after the 380 ps budget. The sequencer now forms the issue decision for
+x = 86 um, a path of 480 ps behind the 380 ps input budget. The sequencer now forms the issue decision for
 both values of the port from registered state (``beat_offered``, the beat on offer) and the
 port selects between them, with keep attributes on both decisions. Yosys proved the old and
 new ``erc_bag_control`` equal::
@@ -88,13 +88,20 @@ nets on the column of ``make signoff``, below). The swap now runs in two session
 chooses the cells with the resizer and lists them, and the second reads the final layout
 afresh, swaps the listed cells with odb alone, stops if a routed net has lost its wires, and
 writes the views. On the second pass's column it swapped the same 95 cells, kept every wire
-(0 routed nets without wires, against 89 before) and gave +1.4 ps at SS in the flow.
+(0 routed nets without wires, against 89 before) and gave +1.4 ps at SS in the flow. Sign-off
+on that layout (``--only routing,parasitics,slack,electrical``) passed routing and
+parasitics and read -4.8 ps at SS on the ``access_set`` inputs, whose budgets count from the
+clock's mean arrival: the swap had read its constraints before the extracted parasitics and
+saw those inputs 5 ps better. It now reads them again after the parasitics, and then sees
+-5.0 ps there as sign-off does (9f1abe6).
 
 Smaller changes
 ---------------
 
-* The top's final stage no longer runs the repair round. In the second pass the round took
-  the top from -43.0 to -68.8 ps and from 71 to 115 slew pins (sign-off).
+* The top's final round is off by default (``TOP_FINAL_REPAIR=0``), because in the second
+  pass it took the top from -43.0 to -68.8 ps and from 71 to 115 slew pins (sign-off). The
+  top's setup file still set ``final_repair 1``, which ``final.tcl`` takes first, so every
+  top build of this pass ran the round; the line is gone in d5d9def.
 * The scan pins of each column stand at the middle of its span. ``scan_out[15]`` missed its
   functional output budget by 7.3 ps from column 3 at the west end.
 * The top's hold repair on global routes works to 18 ps in all, after the routed top lost
