@@ -20,6 +20,9 @@ puts "eco: $design from $base/final.odb"
 set sdc_files(func) constraints/erc_column/eco_func.sdc
 read_constraints func
 set_kit_parasitics
+# Every net gets a placement estimate under the extracted wires, so that the nets that the
+# repairs change are estimated again and not timed on their old wires (flow/lib/final.tcl).
+estimate_parasitics -placement
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
 set_propagated_clock [all_clocks]
@@ -29,7 +32,7 @@ eco_report $summary "before, func"
 
 # Open the routed database for repair
 # Fill comes out so that new and resized cells find room in the rows, and goes back after.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_dont_use $place_dont_use
 set instances_before [instance_snapshot]
 remove_fillers

@@ -8,7 +8,7 @@ source flow/lib/reroute.tcl
 # Read the routed stage with its extracted wires and port budgets
 set clock_tree_built 1
 load_stage route $place_flavors {slow fast}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_dont_use $place_dont_use
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 file mkdir $build/reports
@@ -30,6 +30,19 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
   set instances_before [instance_snapshot]
   global_route -start_incremental
 
+  # Estimate the nets that the repair changes
+  # Without an estimate, the resizer timed a changed net on its old extracted wires and a new
+  # net with none: the column's round saw +2.4 ps of setup that came out at -43.2 ps after
+  # extraction, and a scan input whose driver it had unloaded missed hold by 1.4 ps. The
+  # placement estimate is made for every net and then replaced by the extracted wires, so
+  # that only the nets that a change makes invalid are estimated again. On that routed column
+  # the round then came out at -10.5 ps and the threshold swap at +10.2 ps, with hold at FF
+  # 7.4 ps above the margin's base.
+  estimate_parasitics -placement
+  read_spef -corner slow $build/route.spef
+  read_spef -corner fast $build/route.spef
+  report_stage_timing "round start, extracted"
+
   # Repair slew and setup without the delay cells
   # Given the HB cells, repair_design buffered long wires with HB1xp67, whose weak drive left
   # those nets at 360 ps and the column 68 ps further from setup after extraction.
@@ -37,10 +50,15 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
   set_dont_use $delay_cells
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # Setup repair takes out buffers too: on the column it left a BUFx24 driving one pin 150 um
+  # away, at 240 ps once routed. Slew is repaired again after it.
+  repair_design -slew_margin $slew_margin
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
+  puts [format "final: repaired before routing, setup WNS %.1f ps at SS, hold worst %.1f ps at FF, %d slew misses" \
+    [worst_slack_at slow max] [worst_slack_at fast min] [sta::max_slew_violation_count]]
   set changes [instance_changes $instances_before]
   puts [format "final: %d instances added, %d resized, %d moved, %d removed" \
     [llength [dict get $changes added]] [llength [dict get $changes resized]] \
