@@ -37,6 +37,11 @@ set halo 1.08
 set pin_layers {M3 M5}
 set min_routing_layer M2
 set max_routing_layer M6
+# From the routing stage on, clock nets run on M5 and M6. On M4 and up, the long upper nets of
+# the gated u_align and normalizer branches and the macro clock buffers' inputs came out over
+# 80 ps (27 buffer inputs), and two register clock pins of u_align over the 60 ps limit at TT;
+# routed on M5 and M6, whose wires the tree was built for, 14 buffer inputs were over 80 ps.
+set clock_min_routing_layer M5
 
 # Power grid
 set power_pin_layer M6

@@ -52,6 +52,7 @@ set halo 1.08
 set pin_layers {M3 M5}
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_min_routing_layer M4
 
 # Placement
 set place_flavors {L SL}

@@ -7,7 +7,7 @@ source flow/lib/report.tcl
 # Read the clock tree stage with its port budgets
 set clock_tree_built 1
 load_stage cts $place_flavors {slow fast}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set_dont_use $place_dont_use
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 file mkdir $build/reports
@@ -62,7 +62,11 @@ report_worst_slack -min
 # again after the repair.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 set_dont_use $delay_cells
+# The scan enable is freed for this slew repair too: repaired on placement estimates only,
+# the top's enable tree reached 206 ps once routed.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use $delay_cells
 if {![info exists route_hold_margin]} {

@@ -18,7 +18,7 @@ if {[info exists ::env(SWAP_SDC)]} {
 set phase $::env(SWAP_PHASE)
 set swap_list $build/reports/swap_list.txt
 load_stage final $place_flavors {slow fast}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 
