@@ -120,9 +120,11 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/route.tcl)
 
 # Fill, netlist, DEF, constraints and parasitics
-# The top is written as routed. Its repair round routes every signal net again, which slowed
-# the fill bus across the strip and lost 26 ps of setup against the routed top.
-TOP_FINAL_REPAIR ?= 0
+# The top gets the repair round on extracted wires, as the column does. Its round routes every
+# signal net again; it lost 26 ps of setup in the second closure pass and gained 33 ps in the
+# third, while the routed top missed setup by 59 ps, which the threshold swap alone does not
+# recover. The round now estimates the nets that it changes (flow/lib/final.tcl).
+TOP_FINAL_REPAIR ?= 1
 
 $(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
 		flow/lib/swap.tcl flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
