@@ -16,7 +16,18 @@ read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
 set setup_slack [worst_slack_at slow max]
 set hold_slack [worst_slack_at fast min]
-set slew_misses [sta::max_slew_violation_count]
+
+# Slew of the scan enable tree
+# The functional constraints hold the enable at 0, which hides its tree from the slew count and
+# the slew repairs, though sign-off checks it: 44 of the top's 84 slew pins in the third closure
+# pass were SE pins. The enable is freed for the count and for each slew repair.
+proc free_scan_enable {script} {
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
+free_scan_enable {set slew_misses [sta::max_slew_violation_count]}
 puts [format "final: routed setup WNS %.1f ps at SS, hold worst %.1f ps at FF, %d slew misses" \
   $setup_slack $hold_slack $slew_misses]
 
@@ -48,17 +59,18 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
   # those nets at 360 ps and the column 68 ps further from setup after extraction.
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   set_dont_use $delay_cells
-  repair_design -slew_margin $slew_margin
+  free_scan_enable {repair_design -slew_margin $slew_margin}
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   # Setup repair takes out buffers too: on the column it left a BUFx24 driving one pin 150 um
   # away, at 240 ps once routed. Slew is repaired again after it.
-  repair_design -slew_margin $slew_margin
+  free_scan_enable {repair_design -slew_margin $slew_margin}
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
+  free_scan_enable {set slew_misses [sta::max_slew_violation_count]}
   puts [format "final: repaired before routing, setup WNS %.1f ps at SS, hold worst %.1f ps at FF, %d slew misses" \
-    [worst_slack_at slow max] [worst_slack_at fast min] [sta::max_slew_violation_count]]
+    [worst_slack_at slow max] [worst_slack_at fast min] $slew_misses]
   set changes [instance_changes $instances_before]
   puts [format "final: %d instances added, %d resized, %d moved, %d removed" \
     [llength [dict get $changes added]] [llength [dict get $changes resized]] \
