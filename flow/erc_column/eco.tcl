@@ -18,36 +18,29 @@ read_kit $place_flavors {slow fast} $macro_masters
 read_db $base/final.odb
 puts "eco: $design from $base/final.odb"
 set sdc_files(func) constraints/erc_column/eco_func.sdc
-read_constraints func
 set_kit_parasitics
 # Every net gets a placement estimate under the extracted wires, so that the nets that the
 # repairs change are estimated again and not timed on their old wires (flow/lib/final.tcl).
 estimate_parasitics -placement
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
+# The constraints follow the parasitics, since the port budgets' reference register is chosen
+# when they are read (flow/lib/swap.tcl).
+read_constraints func
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 set summary [open $build/reports/eco_summary.txt w]
 eco_report $summary "before, func"
 
-# Open the routed database for repair
-# Fill comes out so that new and resized cells find room in the rows, and goes back after.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
-set_dont_use $place_dont_use
-set instances_before [instance_snapshot]
-remove_fillers
-if {![info exists route_adjustment]} {
-  set route_adjustment 0.25
-}
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -start_incremental
+# Open the routed database for repair (flow/lib/eco.tcl)
+set instances_before [open_for_changes]
 
 # Repair data transitions
 # Slew is repaired to 94 ps, 15% inside the 110 ps limit, because new wires are timed on
 # estimates until the layout is extracted again. Clock nets are not touched. The HB delay
 # cells stay out of use here: with them free, repair_design put HB1xp67 cells on long wires
 # as repeaters, 60 to 77 ps each, and setup at SS fell from -44.5 to -161.7 ps.
-repair_design -slew_margin 15
+free_scan_enable {repair_design -slew_margin 15}
 
 # Delay the hold endpoints of both modes
 # Sessions of their own timed the base in each mode, one corner each, and listed the endpoints
@@ -60,13 +53,7 @@ mend_listed_hold [glob -nocomplain $build/reports/hold_before_*.txt] 6 \
   $build/reports/setup_before_func_slow.txt
 
 # Legalize only new and resized cells
-set locked [lock_unchanged $instances_before]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set changes [instance_changes $instances_before]
+set changes [legalize_changed $instances_before]
 
 # Route the changed nets globally, then every signal net in detail
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
@@ -75,26 +62,8 @@ route_detail $build/reports/eco_drc.rpt
 puts "eco: [route_violations $build/reports/eco_drc.rpt] violations after the detailed route"
 check_antennas -report_file $build/reports/antenna_eco.rpt
 
-# Fill and connect the supplies
-filler_placement [lmap flavor $place_flavors {string cat FILLER*_ASAP7_75t_$flavor}]
-check_placement -verbose
-global_connect
-check_supplies
-
-# Write the stepping's layout views
-save_stage final
-write_def $build/final.def
-write_verilog -remove_cells [physical_only_masters] $build/final.v
-write_sdc -no_timestamp $build/final.sdc
-puts "eco: wrote final.odb, final.def, final.v and final.sdc"
-
-# Extract and time the stepping
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
-puts "eco: wrote final.spef"
+# Write and extract the stepping's layout views
+write_final_views eco
 eco_report $summary "after, func"
 eco_record $summary $changes [expr {[clock seconds] - $start}]
 close $summary

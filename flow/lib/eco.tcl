@@ -16,6 +16,35 @@ proc lock_unchanged {snapshot} {
   return $locked
 }
 
+# Open a routed layout for repairs, and return a snapshot of its instances
+# Fill comes out so that new and resized cells find room in the rows, and goes back when the
+# views are written. The global router starts in incremental mode, so that it follows each
+# change of the repairs.
+proc open_for_changes {} {
+  global min_routing_layer max_routing_layer clock_min_routing_layer place_dont_use route_adjustment
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+  set_dont_use $place_dont_use
+  set snapshot [instance_snapshot]
+  remove_fillers
+  if {![info exists route_adjustment]} {
+    set route_adjustment 0.25
+  }
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  global_route -start_incremental
+  return $snapshot
+}
+
+# Legalize only the cells that a repair added or resized, and return the changes since a snapshot
+proc legalize_changed {snapshot} {
+  set locked [lock_unchanged $snapshot]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return [instance_changes $snapshot]
+}
+
 # Worst slack of a scene, in ps
 proc scene_worst_slack {scene side} {
   set worst {}
@@ -118,6 +147,9 @@ proc mend_listed_hold {lists margin setup_file} {
         utl::error FLW 64 "unparsed line in $list_file: $line"
       }
       set count [expr {int(ceil(($margin - $slack) / $per_cell))}]
+      if {$count < 1} {
+        continue
+      }
       if {![dict exists $cells $name] || [dict get $cells $name] < $count} {
         dict set cells $name $count
       }

@@ -14,19 +14,13 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 file mkdir $build/reports
 read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
+# The constraints are read again on the extracted tree, since the port budgets' reference
+# register is chosen when they are read (flow/lib/swap.tcl).
+read_constraints func
 set setup_slack [worst_slack_at slow max]
 set hold_slack [worst_slack_at fast min]
 
-# Slew of the scan enable tree
-# The functional constraints hold the enable at 0, which hides its tree from the slew count and
-# the slew repairs, though sign-off checks it: 44 of the top's 84 slew pins in the third closure
-# pass were SE pins. The enable is freed for the count and for each slew repair.
-proc free_scan_enable {script} {
-  global scan_enable_port
-  unset_case_analysis [get_ports $scan_enable_port]
-  uplevel 1 $script
-  set_case_analysis 0 [get_ports $scan_enable_port]
-}
+# Count the slew misses with the scan enable free (flow/lib/reroute.tcl)
 free_scan_enable {set slew_misses [sta::max_slew_violation_count]}
 puts [format "final: routed setup WNS %.1f ps at SS, hold worst %.1f ps at FF, %d slew misses" \
   $setup_slack $hold_slack $slew_misses]
@@ -87,32 +81,13 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
   save_stage repaired
 }
 
-# Fill the rows
+# Fill the rows, connect the supplies, and write and extract the layout views
 # Only plain fillers are used: decap cells carry M1 shapes that can break spacing to the
 # wires that are already routed. Every flavor in use needs its own fillers, since the placer
-# fills beside each implant with its own kind.
-filler_placement [lmap flavor $place_flavors {string cat FILLER*_ASAP7_75t_$flavor}]
-check_placement -verbose
-
-# Connect the supplies of every cell added since the grid
-global_connect
-check_supplies
-
-# Write the layout views
-# The database and DEF are written before extraction, which drops the router's patches.
-save_stage final
-write_def $build/final.def
-write_verilog -remove_cells [physical_only_masters] $build/final.v
-write_sdc -no_timestamp $build/final.sdc
-puts "final: wrote final.odb, final.def, final.v and final.sdc"
-
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
-puts "final: wrote final.spef"
+# fills beside each implant with its own kind. The database and DEF are written before
+# extraction, which drops the router's patches. The supplies of every cell added since the
+# grid are connected.
+write_final_views final
 
 # Give M8 and M9 a resistance
 # The kit leaves both at zero, which stops any analysis of a grid that uses them. The values

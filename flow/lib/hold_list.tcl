@@ -33,11 +33,13 @@ if {$mode eq "shift"} {
 }
 puts "hold list: $design from $database, $mode mode at $corner_names($corner), [llength $gates] clock gates opened"
 
-# Read the mode's constraints and the corner's parasitics
+# Read the corner's parasitics and then the mode's constraints
+# The port budgets' reference register is chosen when the constraints are read, so they are
+# read on the extracted wires, as sign-off times them (flow/lib/swap.tcl).
 set sdc_files($mode) constraints/$design/eco_$mode.sdc
-read_constraints $mode
 set_kit_parasitics
 read_spef $::env(SPEF)
+read_constraints $mode
 set_propagated_clock [all_clocks]
 
 # Report the corner

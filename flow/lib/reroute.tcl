@@ -155,3 +155,36 @@ proc physical_only_masters {} {
   }
   return $names
 }
+
+# Free the scan enable around a script
+# The functional constraints hold the enable at 0, which hides its tree from the slew count and
+# the slew repairs, though sign-off checks it: 44 of the top's 84 slew pins in the third closure
+# pass were SE pins. The final round and the ECOs free the enable for their slew counts and
+# slew repairs.
+proc free_scan_enable {script} {
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
+
+# Fill the rows, connect the supplies, and write and extract the layout views as final
+# Only plain fillers are used (flow/lib/final.tcl gives the reasons).
+proc write_final_views {label} {
+  global build place_flavors platform_dir
+  filler_placement [lmap flavor $place_flavors {string cat FILLER*_ASAP7_75t_$flavor}]
+  check_placement -verbose
+  global_connect
+  check_supplies
+  save_stage final
+  write_def $build/final.def
+  write_verilog -remove_cells [physical_only_masters] $build/final.v
+  write_sdc -no_timestamp $build/final.sdc
+  puts "$label: wrote final.odb, final.def, final.v and final.sdc"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/final.spef
+  read_spef -corner slow $build/final.spef
+  read_spef -corner fast $build/final.spef
+  puts "$label: wrote final.spef"
+}

@@ -33,19 +33,12 @@ foreach column $columns {
   puts "flat timing: $column holds $inside instances"
 }
 
-# Read the top's constraints with the tree built
-# Port budgets then count from the mean arrival over every register of the flat design, the
-# columns' included, where the top's own sign-off counts only its own registers.
-set ::clock_tree_built 1
-sta::redirect_string_begin
-read_sdc constraints/erc_top/$mode.sdc
-set messages [sta::redirect_string_end]
-puts -nonewline $messages
-if {[regexp -line {^.*(not found|matches nothing|no matching).*$} $messages line]} {
-  puts "flat timing: constraints name an object that does not exist: $line"
-  exit 1
+# Read parasitics, each column's under its instance
+read_spef $::env(TOP_SPEF)
+foreach column $columns {
+  read_spef -path $column $::env(COLUMN_SPEF)
 }
-set_propagated_clock [all_clocks]
+puts "flat timing: parasitics from $::env(TOP_SPEF) and, for each column, $::env(COLUMN_SPEF)"
 
 # Open the clock gates in shift mode by their SE pins
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which left the registers
@@ -63,12 +56,22 @@ if {$mode eq "shift"} {
   puts "flat timing: [llength $clock_gates] clock gates opened by their enables"
 }
 
-# Read parasitics, each column's under its instance
-read_spef $::env(TOP_SPEF)
-foreach column $columns {
-  read_spef -path $column $::env(COLUMN_SPEF)
+# Read the top's constraints with the tree built, after the parasitics
+# Port budgets then count from the mean arrival over every register of the flat design, the
+# columns' included, where the top's own sign-off counts only its own registers. The budgets'
+# reference register is chosen when the constraints are read, so they are read on the
+# extracted wires and with the clock gates open, as the ECO's timing sessions do; read
+# before the parasitics, the reference was chosen on a tree without wire delay.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+read_sdc constraints/erc_top/$mode.sdc
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {[regexp -line {^.*(not found|matches nothing|no matching).*$} $messages line]} {
+  puts "flat timing: constraints name an object that does not exist: $line"
+  exit 1
 }
-puts "flat timing: parasitics from $::env(TOP_SPEF) and, for each column, $::env(COLUMN_SPEF)"
+set_propagated_clock [all_clocks]
 
 # Derate the mantissa macros as the column's constraints do
 # The top's constraints derate only the macros of the top, since they see a column as one block.
