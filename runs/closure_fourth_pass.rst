@@ -1,0 +1,196 @@
+Fourth closure pass
+===================
+
+This pass changes how the final round and the ECOs time the nets that they change, routes
+the column's clock nets on M5 and M6, frees the scan enable in the repairs on global and
+extracted routes, repairs slew a second time after setup repair, and gives the top its final
+round again. Trials marked *scratch* ran on copies of the third closure pass's databases, in
+build folders that were not kept; their figures are the logs' own lines as read at the time.
+The section "Run of make signoff" gives the whole run from a clean checkout.
+
+Final round on extracted and estimated wires
+--------------------------------------------
+
+In the third pass the final round took the column from -10.6 ps routed to -43.2 ps, and in the
+second pass it had cost the top 26 ps (``closure_third_pass.rst``). The round read the routed SPEF and then repaired: every net that a repair buffered,
+resized or moved kept the parasitics of its old wire, so the resizer judged its changes on
+wires that no longer existed, and the new routes came out longer than it had assumed.
+
+``flow/lib/final.tcl`` now estimates every net from placement first and then reads the
+routed SPEF on top, at both corners, after ``global_route -start_incremental``. Unchanged nets
+keep their extracted wires; a net that a repair touches loses its SPEF entry and is timed on
+its placement estimate. The column's and the top's ECO scripts do the same before they read
+sign-off's parasitics.
+
+Scratch trial on the third pass's routed column (8 threads); both rows start from that route
+(-10.6 ps at SS, hold -4.1 ps at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - Before routing (flow)
+     - After the route (flow, SS setup)
+     - After the threshold swap
+   * - third pass (SPEF only)
+     - 111 added, 23 resized, 463 moved
+     - not recorded
+     - -43.2 ps; hold -4.3 ps at FF
+     - 28 cells swapped: setup +10.5 ps
+   * - estimates under the SPEF
+     - 114 cells added, 23 resized, 404 moved
+     - setup +2.4 ps, hold -4.1 ps, 1 slew pin
+     - -10.5 ps; hold -4.6 ps at FF
+     - 32 cells swapped: setup +10.2 ps, hold +7.4 ps at FF
+
+Sign-off ``--only slack,clocks,electrical`` on the swapped layout of that trial: ``slack``
+passed (setup +10.165 ps, hold +7.85 ps), ``electrical`` failed on one pin and ``clocks`` on
+register clock pins at TT (both below).
+
+Buffer removed by setup repair
+------------------------------
+
+The one electrical miss of that trial, at every corner::
+
+   _22864_/B   242 ps against 150 ps
+
+Setup repair had removed the buffers between ``place4356`` (``BUFx24``) and ``_22864_``, which
+lies 150 um away, and the repair before it had fixed slew only. The round now runs
+``repair_design -slew_margin`` a second time after ``repair_timing -setup``, and prints its
+figures on the line ``final: repaired before routing``.
+
+Clock nets on M5 and M6 in the column
+-------------------------------------
+
+The clocks check of the same trial failed at TT::
+
+   u_align.row_saturate / row_shift[3] CLK   63.74 ps against 60 ps
+
+The leaf buffer ``clkbuf_leaf_26_u_align.row_clk`` (``BUFx8``) drives six registers and 26 fF,
+and 17 ps of the transition is wire delay on M4. The tree is built and estimated on M5
+(``set_wire_rc -clock -layer M5``), but the router was free to take clock nets down to M4. A
+setup variable ``clock_min_routing_layer`` (column M5, top M4) now sets the lowest clock layer
+in the route, the final round, the swap and both ECOs; the stages before routing keep M4.
+This is the first run with it, and the whole run below gives its result.
+
+Scratch ``make targets`` on the same layout with sign-off's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - clock nets above 80 ps
+     - 1 (``clkbuf_0_clk/A``, 81.76 ps)
+     - 0
+   * - data nets above 150 ps
+     - 1
+     - 1
+   * - data nets above 110 ps
+     - 72
+     - 2
+   * - register clock insertion
+     - 294.7 to 342.8 ps, skew 48.1 ps
+     -
+
+SLVT share 9.6%, hold buffers 6.3% of cell area. The one slow clock net is the clock port's
+own net: the port's ``BUFx4`` driver feeds 17 fF to ``clkbuf_0_clk`` and ``delaybuf_8_clk``.
+
+Scan enable in the repairs
+--------------------------
+
+Both constraint files hold ``scan_en`` at 0 by case analysis, so the repairs never saw the
+enable tree's slew, and the top's routed strip outran its placement estimates (third pass:
+worst ``waiting_q[59]`` SE at 206.5 ps). ``flow/lib/route.tcl`` and the final round now remove
+that case analysis around their ``repair_design`` calls and the round's slew counts, and set it
+again after.
+
+Scratch trial on the third pass's top (its tree database and column views, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third pass
+     - This pass
+   * - global route, after repair
+     - not recorded
+     - -61.3 ps, then -54.1 ps (TNS -971 ps)
+   * - routed, setup at SS
+     - -59.4 ps (TNS -2,872 ps)
+     - -67.3 ps (TNS -749 ps)
+   * - routed, slew misses (flow)
+     - not counted
+     - 26 pins, worst ``place6712/A`` 221 ps, then ``u_column1/fill_data[214]`` 203 ps
+
+The final round of that trial was stopped with the session after its routed count (28 slew
+misses, hold -0.7 ps at FF). The top's round is on again by default (``TOP_FINAL_REPAIR ?= 1``).
+
+Constraints read on the extracted tree
+--------------------------------------
+
+The port budgets count from the register nearest the clock's mean arrival, and that register
+is chosen when the constraints are read (``at_mean_arrival``). The final round read them
+with the routed database, before the SPEF, so the reference was chosen on a tree without wire
+delay; the threshold swap read them again on the extracted wires, as the third pass had found
+to agree with sign-off. In the run of ``make signoff`` at b88711e (below) the two sessions
+disagreed by 22 ps on the same routed column, and the round repaired the wrong paths::
+
+   final: routed setup WNS -28.2 ps at SS, hold worst -2.8 ps at FF, 30 slew misses
+   final: SS setup WNS -3.0 ps, hold worst 27.4 ps          (after the round, round's view)
+   swap, before: WNS -25.1 ps, TNS -193.3 ps at SS           (same layout, swap's view)
+   swap, after: WNS -2.5 ps, TNS -2.5 ps at SS
+
+Sign-off's ``slack`` check of that column failed on the path that the swap had left::
+
+   fail setup/func/SS: -0.002605 ns (at least 0), access_write to
+   u_access_register.macro_write$_SDFF_PN0_/D; 1 of 10428 endpoints miss
+
+The final round, both ECOs, the ECOs' timing sessions and flat timing now read the
+constraints after the parasitics (abebc4a). *Scratch*: the final stage of abebc4a on the
+same routed column (a copy of that run's build folder, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b88711e (make signoff)
+     - abebc4a (scratch)
+   * - routed, round's view
+     - -28.2 ps at SS, hold -2.8 ps at FF
+     - -50.9 ps at SS, hold -0.1 ps at FF
+   * - round
+     - 182 added, 27 resized, 632 moved, 1 removed
+     - 160 added, 33 resized, 334 moved, 2 removed
+   * - extracted after the round (flow)
+     - -3.0 ps (round's view), -25.1 ps (swap's view)
+     - +0.5 ps, hold +5.4 ps at FF
+   * - threshold swap
+     - 29 cells, -2.5 ps at SS, hold +5.0 ps at FF
+     - 23 cells, +10.0 ps at SS, hold +4.4 ps at FF
+   * - sign-off ``slack``
+     - fails, -2.6 ps (``access_write``)
+     - passes: setup +10.0 ps at SS, +76.8 at TT, +107.9 at FF; hold +15.6 ps at SS,
+       +10.8 at TT, +4.4 at FF, the same in shift mode
+   * - sign-off ``electrical``
+     - passes
+     - passes
+
+The flow's figures after the swap now equal sign-off's to 0.1 ps.
+
+The whole sign-off run of that scratch column (``signoff run signoff/erc_column.toml -j 3``,
+41 minutes, without ``--record``) gives the column's first SIGNOFF PASS::
+
+   SIGNOFF PASS erc_column: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +10.0 ps at SS and hold +4.4 ps at FF (both modes); clocks pass, with the
+register clock pins at most 39.8 ps at TT (``u_align.row_anchor_q[2]``; 63.7 ps on M4 in the
+third pass's trial above), a mean insertion of 290.0 ps at SS and a port skew of 21.8 ps;
+electrical passes; IR drop 0.351%; power 54.7 mW; 31,275 placed cells.
+
+Run of make signoff
+-------------------
+
+Not yet finished at the time of writing; this section is filled from its summary.
