@@ -36,7 +36,8 @@ define hold_sessions
 endef
 
 # Run one level's ECO on its routed base database and sign-off's parasitics
-# Each mode and corner is timed in a session of its own before and after the ECO session.
+# Each mode and corner is timed in a session of its own before the ECO session, after its
+# threshold swap, and after the mend of what the swapped layout still misses.
 # $(1) level, $(2) ECO folder, $(3) base folder, $(4) parasitics folder
 define eco_stage
 	@echo "stage: eco of $(1)"
@@ -48,8 +49,13 @@ define eco_stage
 		| tee $(2)/logs/eco.log | { grep -E '^(eco|route|supply check|check_setup)[ :]|ERROR' || true; }
 	@test -f $(2)/final.spef
 	$(call swap_stage,$(1),$(2),SWAP_SDC=constraints/$(1)/eco_func.sdc VIEWS_DIR=$(TOP_ECO))
+	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,swapped)
+	MEND_STAGE=swapped DESIGN=$(1) BUILD_DIR=$(2) VIEWS_DIR=$(TOP_ECO) $(OPENROAD) flow/lib/mend.tcl 2>&1 \
+		| tee $(2)/logs/mend.log | { grep -E '^(mend|route|supply check|check_setup)[ :]|ERROR' || true; }
+	@test -f $(2)/reports/mend_cells.txt
 	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,after)
-	@cat $(2)/reports/hold_before_*.summary $(2)/reports/hold_after_*.summary >> $(2)/reports/eco_summary.txt
+	@cat $(2)/reports/hold_before_*.summary $(2)/reports/hold_swapped_*.summary $(2)/reports/mend_summary.txt \
+		$(2)/reports/hold_after_*.summary >> $(2)/reports/eco_summary.txt
 	@seconds=$$(( $$(date +%s) - $$(cat $(2)/logs/eco_start) )); \
 	echo "run time with the timing sessions: $$((seconds / 60)) min $$((seconds % 60)) s" | tee -a $(2)/reports/eco_summary.txt
 	@echo "eco: $(1) summary in $(2)/reports/eco_summary.txt"
@@ -58,7 +64,7 @@ endef
 # Column ECO
 $(COLUMN_ECO)/eco.stamp: $(COLUMN)/final.odb $(COLUMN_PARASITICS)/SS.spef $(COLUMN_PARASITICS)/FF.spef \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
-		flow/erc_column/setup.tcl flow/erc_column/eco.tcl $(wildcard constraints/erc_column/*.sdc) FORCE
+		flow/lib/mend.tcl flow/erc_column/setup.tcl flow/erc_column/eco.tcl $(wildcard constraints/erc_column/*.sdc) FORCE
 	$(call content_stamp)
 
 $(addprefix $(COLUMN_ECO)/,$(ECO_PRODUCTS)) &: $(COLUMN_ECO)/eco.stamp
@@ -97,7 +103,7 @@ $(TOP_ECO)/erc_column_typical.lib $(TOP_ECO)/erc_column_fast.lib: $(TOP_ECO)/erc
 # Top ECO on the column's ECO views
 $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef $(TOP_ECO_VIEWS) \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
-		flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) FORCE
+		flow/lib/mend.tcl flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) FORCE
 	$(call content_stamp)
 
 $(addprefix $(TOP_ECO)/,$(ECO_PRODUCTS)) &: $(TOP_ECO)/eco.stamp

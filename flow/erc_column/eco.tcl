@@ -19,9 +19,6 @@ read_db $base/final.odb
 puts "eco: $design from $base/final.odb"
 set sdc_files(func) constraints/erc_column/eco_func.sdc
 set_kit_parasitics
-# Every net gets a placement estimate under the extracted wires, so that the nets that the
-# repairs change are estimated again and not timed on their old wires (flow/lib/final.tcl).
-estimate_parasitics -placement
 read_spef -corner slow $parasitics/SS.spef
 read_spef -corner fast $parasitics/FF.spef
 # The constraints follow the parasitics, since the port budgets' reference register is chosen
@@ -33,7 +30,7 @@ set summary [open $build/reports/eco_summary.txt w]
 eco_report $summary "before, func"
 
 # Open the routed database for repair (flow/lib/eco.tcl)
-set instances_before [open_for_changes]
+set instances_before [open_for_changes $parasitics/SS.spef $parasitics/FF.spef]
 
 # Repair data transitions
 # Slew is repaired to 94 ps, 15% inside the 110 ps limit, because new wires are timed on
@@ -48,7 +45,7 @@ free_scan_enable {repair_design -slew_margin 15}
 # slack at SS as the bound. repair_timing is not used, because with both corners loaded it
 # read the column's hold at SS 6 ps better than a session with SS alone, whose figure agrees
 # with sign-off.
-unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_L]
+unset_dont_use [get_lib_cells {*/HB4xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_L}]
 mend_listed_hold [glob -nocomplain $build/reports/hold_before_*.txt] 6 \
   $build/reports/setup_before_func_slow.txt
 

@@ -19,8 +19,12 @@ proc lock_unchanged {snapshot} {
 # Open a routed layout for repairs, and return a snapshot of its instances
 # Fill comes out so that new and resized cells find room in the rows, and goes back when the
 # views are written. The global router starts in incremental mode, so that it follows each
-# change of the repairs.
-proc open_for_changes {} {
+# change of the repairs. Every net then gets a placement estimate under its extracted wires,
+# so that a net that a repair changes is estimated again and not timed on its old wires
+# (flow/lib/final.tcl). The estimate comes after the global router has started, as in the
+# final round: made before it, the first repair stopped with EST-0104 (inconsistent
+# parasitics state) in the column's ECO.
+proc open_for_changes {slow_spef fast_spef} {
   global min_routing_layer max_routing_layer clock_min_routing_layer place_dont_use route_adjustment
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
   set_dont_use $place_dont_use
@@ -31,6 +35,9 @@ proc open_for_changes {} {
   }
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
   global_route -start_incremental
+  estimate_parasitics -placement
+  read_spef -corner slow $slow_spef
+  read_spef -corner fast $fast_spef
   return $snapshot
 }
 
@@ -124,7 +131,12 @@ proc eco_record {summary changes seconds} {
 # Each line of a list gives an endpoint, its hold slack and its setup slack in ps, at the
 # list's corner (slow or fast, from its name). An endpoint gets HB4 delay cells for what it
 # lacks of the margin, taken as 15 ps a cell at FF and 30 ps at SS, up to three. The setup
-# slack at SS in the functional mode must leave 60 ps after 45 ps a cell.
+# slack at SS in the functional mode must leave 60 ps after 45 ps a cell. An endpoint whose
+# setup slack allows no HB4 gets one HB1 where that covers it: the kit's tables give an HB1
+# with one small load 11 ps at FF and 20 to 25 ps at SS, so it is taken as 8 ps of hold at FF
+# and 15 ps at SS, and it must leave 30 ps of setup after 25 ps. The ECO's column had such an
+# endpoint after its route (a port input into u_access_register, 0.4 ps short at FF with
+# 66.8 ps of setup).
 proc mend_listed_hold {lists margin setup_file} {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set setup [dict create]
@@ -136,6 +148,7 @@ proc mend_listed_hold {lists margin setup_file} {
   }
   close $handle
   set cells [dict create]
+  set small [dict create]
   foreach list_file $lists {
     set per_cell [expr {[string match *fast* [file tail $list_file]] ? 15.0 : 30.0}]
     set handle [open $list_file]
@@ -153,6 +166,10 @@ proc mend_listed_hold {lists margin setup_file} {
       if {![dict exists $cells $name] || [dict get $cells $name] < $count} {
         dict set cells $name $count
       }
+      set small_share [expr {($margin - $slack) / ($per_cell == 15.0 ? 8.0 : 15.0)}]
+      if {![dict exists $small $name] || [dict get $small $name] < $small_share} {
+        dict set small $name $small_share
+      }
     }
     close $handle
   }
@@ -167,6 +184,11 @@ proc mend_listed_hold {lists margin setup_file} {
     }
     set allowed [expr {int(floor(([dict get $setup $name] - 60) / 45.0))}]
     set count [expr {min(3, $count, $allowed)}]
+    set cell HB4xp67_ASAP7_75t_L
+    if {$count < 1 && [dict get $small $name] <= 1.0 && [dict get $setup $name] - 25 >= 30} {
+      set count 1
+      set cell HB1xp67_ASAP7_75t_L
+    }
     if {$count < 1} {
       lappend left [format "%s (setup slack %.1f ps)" $name [dict get $setup $name]]
       continue
@@ -174,7 +196,7 @@ proc mend_listed_hold {lists margin setup_file} {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $name] \
+      insert_buffer -buffer_cell $cell -load_pins [list $name] \
         -buffer_name hold_eco -net_name hold_eco_net -location $location
     }
     incr mended

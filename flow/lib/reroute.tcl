@@ -188,3 +188,50 @@ proc write_final_views {label} {
   read_spef -corner fast $build/final.spef
   puts "$label: wrote final.spef"
 }
+
+# Buffer the loads that the slew repair leaves above their transition limit
+# repair_design plans its buffers on its own wire estimates, so it can leave a net whose
+# extracted wire is slower: on the routed top of the fourth closure pass the round ended with
+# 6 pins over, and in sign-off a BUFx4 (place5106) drove eight loads 17 to 37 um away at up to
+# 197 ps at SS and 166 ps at FF. Each signal net that still has loads over the limit gets one
+# buffer of the given cell at the centre of those loads, which then drives them alone. Clock
+# nets and the pins of macros are left to the tree.
+proc buffer_slew_misses {cell} {
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set loads [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[[$db_pin getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict set loads [$net getName] $name 1
+  }
+  set inserted 0
+  dict for {net_name pins} $loads {
+    set names [dict keys $pins]
+    set x 0.0
+    set y 0.0
+    foreach name $names {
+      set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    }
+    set count [llength $names]
+    insert_buffer -buffer_cell $cell -load_pins $names -buffer_name slew_fix -net_name slew_fix_net \
+      -location [list [expr {$x / $count}] [expr {$y / $count}]]
+    incr inserted
+  }
+  puts "slew fix: $inserted buffers on [dict size $loads] nets with loads above their limit"
+  return $inserted
+}
