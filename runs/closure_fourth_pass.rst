@@ -193,4 +193,73 @@ electrical passes; IR drop 0.351%; power 54.7 mW; 31,275 placed cells.
 Run of make signoff
 -------------------
 
-Not yet finished at the time of writing; this section is filled from its summary.
+``make signoff SIGNOFF_FLAGS=--record`` ran once as one command in a clean clone of commit
+b88711e with an empty build folder (started 10:38, every step ended after 268 minutes). It is
+the first run of it in which every step ran::
+
+   column-final      pass  105 min
+   top-final         pass  100 min
+   erc_column        FAIL  36 min   27 passed; failed: slack
+   erc_top           FAIL  40 min   25 passed; failed: slack, levels; open: electrical, goals
+   column-eco        FAIL  4 min    EST-0104 in the ECO's first repair
+   erc_column_eco    FAIL  3 min    (no ECO database)
+   latency           pass  2 min
+   gate-sims         pass  13 min
+   flat-timing       FAIL  6 min
+   targets           FAIL  3 min
+   top-eco           FAIL  0 min    not run: column-eco did not pass
+   erc_top_eco       FAIL  8 min    (no ECO database)
+   flat-timing-next  FAIL  0 min
+   targets-next      FAIL  0 min
+   signoff: 4 of 14 steps passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - erc_column
+     - erc_top
+   * - Setup at SS
+     - -2.6 ps, 1 of 10,428 endpoints (``access_write`` into ``macro_write``)
+     - -0.6 ps, 4 of 8,822 endpoints (``lkp_data[33]`` into ``u_bag_control.bag_anchor[9]``)
+   * - Hold at FF (SS)
+     - +5.0 ps (+17.2 ps)
+     - +4.8 ps (+27.9 ps)
+   * - Pins over 150 ps
+     - none
+     - 13 at SS, 11 at TT, 11 at FF (worst ``_30189_/C`` 197.3 ps at SS)
+   * - Clocks, IR drop, power
+     - pass; 0.351%; 54.7 mW
+     - pass; 2.400%; 257.4 mW
+   * - drc, lvs, equiv, rtl, gatesim, mutants, coverage
+     - pass
+     - pass
+   * - Placed cells
+     - 31,298
+     - 25,154 (115,353 logic cells over both levels)
+   * - ``make targets``
+     - pass: 0 clock nets above 80 ps and 0 data nets above 150 ps at SS and FF; 66 data nets
+       above 110 ps at SS, 1 at FF; SLVT 9.6%, hold buffers 6.2%
+     - fail: 3 clock nets above 80 ps at SS, 1 at FF; 4 data nets above 150 ps at SS, 2 at
+       FF; 151 above 110 ps at SS, 11 at FF; SLVT 7.9%, hold buffers 3.0%
+   * - Flat timing
+     - func SS setup -21.1 ps, hold -8.6 ps at SS and -14.4 ps at FF (``flat_timing.rst``)
+     -
+
+The column's miss and the flat hold misses are the constraints read before the parasitics
+(above and ``flat_timing.rst``). The top's slew misses: ``place5106`` (``BUFx4``) drives
+eight loads 17 to 37 um away at 197 ps, which the final round's ``repair_design`` left on its
+extracted wire; the replay queue macro's ``rclk`` and ``wclk`` at 172 ps behind their own
+``BUFx12``; and ``u_column0/fill_data[181]`` at 159 ps. ``levels`` fails because the column's
+own run failed. The top's final round: routed -47.8 ps at SS, hold -4.5 ps at FF, 58 slew
+misses; before routing +1.1 ps and 6 misses; after the route and extraction -7.5 ps; after the
+swap (50 cells) -0.6 ps in the flow, as in sign-off.
+
+Both ECOs stopped in their first ``repair_design`` with ``EST-0104`` (inconsistent parasitics
+state): they made the placement estimate before the incremental global router started, where
+the final round makes it after. c3ff4c6 moves it (``eco_next_stepping.rst``).
+
+Scratch trial: the final round with ``buffer_slew_misses`` (c3ff4c6) on a copy of this run's
+routed top (7 threads) put 4 buffers on 4 nets and ended its repair with 2 slew misses before
+routing (the two macro clock pins, which the procedure leaves to the tree) where the run had
+6. Its routed and extracted result is given in ``index.rst`` if it finished in this pass.

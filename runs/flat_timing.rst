@@ -38,6 +38,11 @@ constraints. In a flat session that mean is taken over every register, the colum
 while the top's own sign-off takes only the top's registers. A port path can therefore read
 differently here than at the top's sign-off.
 
+The register nearest the mean is chosen when the constraints are read. Until the fourth
+closure pass the session read them before the parasitics, on a tree without wire delay, and
+opened the clock gates after them; it now reads the parasitics, opens the gates and then
+reads the constraints (see "Fourth closure pass" below).
+
 Clock-tree databases, estimated parasitics
 ------------------------------------------
 
@@ -325,6 +330,50 @@ the top's sign-off run), and the scan-input miss of the first pass into column 3
 functional mode, all of them in the top and none inside a column, so the change order's hold
 work lies at the top. The data nets above 110 ps (1,127 at SS, counted by driver over both
 levels) are the change order's transition work.
+
+Fourth closure pass
+-------------------
+
+``make signoff`` of commit b88711e ran ``make flat-timing`` on its own sign-off netlists and
+parasitics, with the script that read the constraints first. The same inputs were then timed
+with the script of abebc4a (``flow/sta/flat_timing.sh`` by hand, ``OUT_DIR`` in a scratch
+folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Constraints before the parasitics (b88711e)
+     - Constraints after the parasitics (abebc4a)
+   * - func SS
+     - setup -21.1 ps (TNS -149.2); hold -8.6 ps; 121 top endpoints below 0 with 10 ps
+     - setup -8.4 ps (TNS -45.8, 13 endpoints); hold +18.7 ps, +14.7 ps with 10 ps
+   * - func FF
+     - setup +97.4 ps; hold -14.4 ps; 33 top endpoints below 0 with 10 ps
+     - setup +143.5 ps; hold +4.8 ps, +0.8 ps with 10 ps
+   * - shift SS
+     - setup +2,264.4 ps; hold +18.7 ps, +14.7 ps with 10 ps
+     - the same
+   * - shift FF
+     - setup +2,578.1 ps; hold +4.8 ps, +0.8 ps with 10 ps
+     - the same
+
+Both runs count 4 data nets above 150 ps at SS and 2 at FF, 3 clock nets above 80 ps at SS and
+1 at FF (all in the top), and 427 data nets above 110 ps at SS (162 in the top, 66 or 67 in
+each column). Flat hold now agrees with the levels' own sign-off runs (top +4.8 ps at FF), so
+the hold misses of the earlier flat runs were the reference register chosen on a tree without
+wire delay. The flat setup miss that stays::
+
+   u_lookup_control.u_tag_array.g_macro[1].u_tags.u_macro/rclk (clock network delay 509.2)
+   ... C2 tag compare, five OR cells, three wire buffers
+   u_column0/hold6880/Y (HB4xp67_ASAP7_75t_L)   80.3
+   u_column0/input5891/Y (BUFx2_ASAP7_75t_L)    41.8
+   u_column0/u_access_register.macro_way[1]$_DFF_P_/D   arrival 1306.7, required 1298.2, slack -8.4
+
+The column repairs hold on its ``access_*`` inputs against a minimum input delay of 0, so an
+80 ps delay cell sits inside the column on a path that starts at a macro's read and arrives
+far later than that minimum; its hold slack flat was not read here. The top's sign-off, on the
+column's view, passes this path. Not changed in this pass.
 
 Not run
 -------
