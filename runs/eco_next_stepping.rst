@@ -21,7 +21,10 @@ listed, legalizes only new and resized cells (every other cell is LOCKED around
 then routes every signal net again in detail from its global route, the clock nets keeping
 their wires (``flow/lib/reroute.tcl``). An incremental detailed route did not converge on this
 design (see the runs below). It then fills, connects the supplies, writes the database,
-DEF, netlist and SDC, and extracts the SPEF. ``flow/eco.mk`` writes the GDS with
+DEF, netlist and SDC, and extracts the SPEF. The threshold swap follows, and then a mend pass
+(``flow/lib/mend.tcl``) that repairs what the extracted ECO still misses and routes only the
+nets on the cells that it changes (see the fourth closure pass's run below). ``flow/eco.mk``
+writes the GDS with
 ``flow/lib/gds.py``, the top's with the column's ECO GDS merged in, and the column's views for
 the top from the column's ECO database with ``flow/erc_top/abstract.tcl``.
 
@@ -223,3 +226,73 @@ of date under the ``-o`` flags that were given by hand to keep the base products
 column's ECO again, and was stopped; stopping it removed the column's ECO database from the
 build folder (the sign-off runs keep their own copies). ``make targets`` and ``make
 flat-timing`` with ``CHECK_REVISION=next`` were not run either.
+
+Column run on the fourth closure pass's column (scratch)
+--------------------------------------------------------
+
+In ``make signoff`` of commit b88711e the column's ECO stopped in its first ``repair_design``
+with ``EST-0104`` (inconsistent parasitics state), four minutes in, and the top's ECO did not
+run. The ECO had begun to make the placement estimate under sign-off's SPEF (so that the nets
+that it changes are timed on estimates, as in the final round) before
+``global_route -start_incremental``; the final round makes it after, and so does the ECO now
+(``open_for_changes`` in ``flow/lib/eco.tcl``, c3ff4c6).
+
+The scripts of c3ff4c6 then ran in a scratch copy on the column of abebc4a (the column that
+gives SIGNOFF PASS in ``closure_fourth_pass.rst``), with that column's sign-off parasitics,
+eight threads. After the ECO's full route and threshold swap, the new mend pass
+(``flow/lib/mend.tcl``) reads the routed ECO with its extraction, repairs slew, delays the
+endpoints that the per-corner sessions list below the margin, legalizes only what it changed
+and routes only the nets on the changed cells, keeping every other wire. From the sessions of
+one mode and corner each (``eco_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF, 10 ps
+     - Pins over 110 ps at SS
+     - Cells
+   * - base (abebc4a), stepping's constraints
+     - +10.0 ps
+     - +0.4 ps (33 endpoints below the 6 ps list margin)
+     - 224
+     -
+   * - ECO, full route, extraction
+     - -10.6 ps
+     - -8.8 ps
+     - 4
+     - 424 added, 153 resized, 60 moved
+   * - threshold swap
+     - +8.3 ps
+     - -8.8 ps
+     - 4
+     - 11 swapped
+   * - mend (29 nets routed again, 0 violations)
+     - +8.3 ps
+     - -1.0 ps (one endpoint left)
+     - 0
+     - 12 added, 1 resized, 1 moved
+   * - mend again, with the HB1 rule (2 nets)
+     - +8.3 ps
+     - +3.1 ps
+     - 0
+     - 1 added
+
+The ECO session took 33 min 46 s, the whole ECO stage with its timing sessions and the first
+mend 61 min 29 s, and the second mend 12 minutes. ``repair_design`` inserted 393 buffers in 281
+nets and resized 153 cells; the hold step put 31 HB4 cells on 31 listed endpoints and left one,
+``u_access_register.macro_write`` (a port input with 66.8 ps of setup, too little for an HB4
+by the script's rule), which the full route took to -0.4 ps and the first mend to -1.0 ps. The
+HB1 rule of c3ff4c6 (one HB1 where no HB4 fits and 30 ps of setup stay) gave it its cell in the
+second mend. That second mend was run by hand on the lists of the first; ``make column-eco``
+as committed runs one mend, with the HB1 rule, and has not run end to end.
+
+Sign-off of that ECO database (``signoff run signoff/erc_column_eco.toml -j 4``, 23 minutes):
+27 checks pass, among them ``frozen`` (clock tree, pins, pin order and outline kept, and the
+changed-cell goal at 1.8952% against 3%), ``equiv``, ``rtl``, ``drc``, ``lvs``, ``ir``,
+``gatesim`` and ``clocks``. ``slack`` and ``electrical`` failed only on their pending rows
+("nothing fails under the pending row erc_column_eco:slack: remove the row", the same for
+``electrical``): setup +8.3 ps at SS, hold +3.1 ps at FF with 10 ps, no pin over 110 ps. The
+rows are gone. ``record`` failed on the recorded figures of the second closure pass (changed
+cells 2.0144%, setup -49.2 ps). A second run with ``--record`` is in ``index.rst``.

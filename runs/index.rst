@@ -370,6 +370,46 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 router violations
      - 4,618.8
      - eco_next_stepping.rst
+   * - column, make signoff of b88711e (clean checkout, every step)
+     - erc_column
+     - final round, threshold swap, whole sign-off
+     - -2.6
+     - -2.6
+     - +5.0
+     - 0
+     - 0 router violations, drc passes
+     - 4,583.8
+     - closure_fourth_pass.rst
+   * - top, make signoff of b88711e (clean checkout, every step)
+     - erc_top
+     - final round, threshold swap, whole sign-off
+     - -0.6
+     - -1.3
+     - +4.8
+     - 0
+     - 0 router violations, drc passes
+     - 3,529.1
+     - closure_fourth_pass.rst
+   * - column of abebc4a, final stage on the routed column of b88711e (scratch)
+     - erc_column
+     - final round, threshold swap, whole sign-off (SIGNOFF PASS)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - 0 router violations, drc passes
+     - 4,581.5
+     - closure_fourth_pass.rst
+   * - column ECO of the next stepping, scripts of c3ff4c6 on the column of abebc4a (scratch)
+     - erc_column
+     - ECO, threshold swap, mend twice, whole sign-off
+     - +8.3
+     - 0
+     - +3.1 (10 ps)
+     - 0
+     - 0 router violations, drc passes
+     - 4,629.8
+     - eco_next_stepping.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -382,7 +422,9 @@ Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``closure_second_pass.rst`` (the second closure pass) and ``closure_third_pass.rst`` (the
 third, with the runs of ``make signoff``).
 ``eco_next_stepping.rst`` (the hold and transition ECO of both levels).
+``closure_fourth_pass.rst`` (the fourth, with the first run of ``make signoff`` in which every
+step ran).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_column_final.png`` the routed column and ``erc_top_final.png`` the routed top of the
-third closure pass (the build of ``080e216`` with the final stages at ``9f1abe6``, ``make
-column-picture`` and ``make top-final-picture``).
+``erc_top_final.png`` the routed top of ``make signoff`` at ``b88711e`` and
+``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
+scripts of ``make top-final-picture`` and ``make column-picture``.

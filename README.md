@@ -11,21 +11,19 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the third closure pass two RTL changes after the freeze
-(design review S-2 and S-3) took the result stream's handshake and the column's drain select off
-their critical paths, the scan pins moved under their columns, and each final stage now ends
-with a threshold swap on the extracted layout, which needs no new route
-(`runs/closure_third_pass.rst`). `make signoff` was started four times from clean checkouts, and
-each run stopped on a fault, which was fixed; the last run's column and top were finished by
-hand in its build folder. The column gives SIGNOFF OPEN with 25 checks passing and setup met at
-every corner; one scan hold path (-1.4 ps at FF), three slew pins (worst 156.3 ps) and two
-register clock pins at TT (63.6 ps against 60) stay open. The top, finished by hand on views of
-that run's column, meets setup (+7.9 ps) and hold (+2.5 ps) in sign-off's timing; its slew stays
-open (84 pins at SS, worst 206.5 ps on the scan enable tree), its whole run was not made in this
-pass, and `levels` and the lookup latency goal (`make latency` stands in for it) stay open. The
-hold and transition ECO of the change order was not run on this pass's base, and release 1.0 has
-not been made. Every open item is listed in `signoff/pending`, the project's one list of open
-items.
+The design is **not signed off**. In the fourth closure pass `make signoff` ran as one
+command from a clean checkout (commit `b88711e`) and, for the first time, every step ran, in
+268 minutes (`runs/closure_fourth_pass.rst`): the column missed setup by 2.6 ps and the top by
+0.6 ps, the top kept 13 slew pins over 150 ps, the gate-level simulations and the latency run
+passed, and both ECOs of the next stepping stopped at their first repair. Fixes followed
+that run: the final round, the ECOs and flat timing now read the constraints on
+the extracted wires (`abebc4a`), and the ECOs estimate after the incremental router starts and
+end with a mend pass (`c3ff4c6`). The column of `abebc4a`, finished in a scratch copy of that
+run's routed column, gives **SIGNOFF PASS** (29 checks, setup +10.0 ps, hold +4.4 ps), and its
+ECO of the next stepping meets 10 ps of hold and 110 ps of slew with 1.90% of its cells changed.
+The top of those commits, the top's ECO, and a whole `make signoff` run at them have not been
+made, so `erc_top` stays open (slack, electrical, levels) and release 1.0 has not been made.
+Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
 an RTL change needs a reason from a report, a review or a failing test.
@@ -38,30 +36,49 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.5 ps (passes at SS, TT and FF in both modes) | column sign-off, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
-| Hold, column | at or above 0 with 6 ps uncertainty | -1.4 ps at FF on one scan shift path (`half_sums[347]` into `half_sums[348]`), both modes | column sign-off, third closure pass | 9f1abe6 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | +7.9 ps (`lkp_data[34]` into `c0_base_q`), outputs pass; -59.4 ps routed, -26.1 ps after the final round, +8.4 ps after the threshold swap (flow) | top sign-off `--only`, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
-| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +2.5 ps at FF | top sign-off `--only`, third closure pass | 9f1abe6 |
-| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top run of the second closure pass (`runs/signoff.rst`) | 5dd8b18 |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open) | `make latency` (`runs/bench.rst`) | cc4f796 |
-| Placed cells | about 117,000 | 4 x 31,502 + 25,209 = 151,217 standard cells in the final layouts (sign-off's count, with trees, hold and repair buffers); 133,638 at the first placement | sign-off of both levels, second closure pass | 5dd8b18 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS (+76.8 TT, +107.9 FF), both modes; `make signoff` at `b88711e`: -2.6 ps (`access_write` into `macro_write`) | column of `abebc4a` finished in a scratch copy of that run's routed column, whole sign-off (`runs/closure_fourth_pass.rst`) | abebc4a |
+| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, +15.6 ps at SS, both modes (`b88711e`: +5.0 ps at FF) | same run | abebc4a |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -0.6 ps on 4 of 8,822 endpoints (`lkp_data[33]` into `u_bag_control.bag_anchor[9]`); flow: -47.8 ps routed, -7.5 ps after the final round, -0.6 ps after the threshold swap | top sign-off in `make signoff` (`runs/closure_fourth_pass.rst`) | b88711e |
+| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +4.8 ps at FF, +27.9 ps at SS | same run | b88711e |
+| Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open, tried again with signoff 1.6d in this pass) | latency step of `make signoff` (`runs/bench.rst`) | b88711e |
+| Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
-| Column start utilization | 52% | 52.0% at the floorplan, 60.5% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` on the second closure pass | 5dd8b18 |
-| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals, second closure pass | 5dd8b18 |
+| Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
+| Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals in `make signoff` | b88711e |
 | Pins | south edge only | every column and top pin on the south edge | column and top floorplans | b2124c3 |
-| SLVT share | at most 25% of cells | column 10.3%, top 8.3% | `make targets` on the second closure pass | 5dd8b18 |
-| Hold buffers | under 10% of cell area | column 6.1% (2,724 buffers), top 2.6% (926) | `make targets` on the second closure pass | 5dd8b18 |
-| Routing layers | M6 column, M7 top | column on M2 to M6, top on M2 to M7; no router marker, open or short at either level | sign-off routing check, second closure pass | 5dd8b18 |
-| Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 29.2 ps) | sign-off, second closure pass | 5dd8b18 |
-| Static IR drop | 0.5% column, 2.5% top | column 0.351% VDD, 0.344% VSS; top 2.402% VDD, 2.327% VSS (both pass) | column sign-off and top sign-off `--only`, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column 3 pins over 150 ps at SS (worst 156.3 ps) and 2 register clock pins over 60 ps at TT in sign-off's clock check; top 84 pins at SS (worst 206.5 ps, scan enable tree), 15 at TT, 13 at FF; the own 80 ps clock net check was not run on this pass (column 4, top 2 in the second pass) | sign-off, third closure pass (`runs/closure_third_pass.rst`) | 9f1abe6 |
-| DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off, second closure pass | 5dd8b18 |
-| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage, second closure pass, and in CI | 5dd8b18 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants, second closure pass (`runs/bench.rst`) | 5dd8b18 |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | `make gate-sims` on the second closure pass | 5dd8b18 |
-| Flat timing across the levels | setup and hold met in both modes | fails: func SS setup -95.4 ps (column 3's result register to `scan_out[15]`), hold -10.1 ps at SS on `m_axi_rdata` inputs (the top's own sign-off passes them) and -2.9 ps at FF; shift passes; with 10 ps of hold uncertainty 166 endpoints miss at SS and 103 at FF in func | `make flat-timing` on the second closure pass | 5dd8b18 |
-| Sign-off | SIGNOFF PASS at both levels | column SIGNOFF OPEN, 25 passed (slack: one hold path -1.4 ps; clocks; electrical); top: sign-off `--only` with slack, routing, parasitics and power passing and electrical open, its whole run not made in this pass | `runs/closure_third_pass.rst` | 9f1abe6 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | not run on the third pass's layouts; on the second pass's column: 645 cells changed (2.05%), setup -49.2 ps at SS, hold -7.8 ps at FF with 10 ps, 58 pins over 110 ps (SIGNOFF OPEN, 27 passed); top: not run | `make column-eco`, `signoff run signoff/erc_column_eco.toml` (`runs/eco_next_stepping.rst`) | 5dd8b18 |
+| SLVT share | at most 25% of cells | column 9.6%, top 7.9% | `make targets` in `make signoff` | b88711e |
+| Hold buffers | under 10% of cell area | column 6.2% (2,784 buffers), top 3.0% (1,046) | `make targets` in `make signoff` | b88711e |
+| Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router marker, open or short at either level | sign-off routing check in `make signoff` | b88711e |
+| Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 22.8 ps, top 21.5 ps) | sign-off in `make signoff` | b88711e |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.400% (both pass) | sign-off in `make signoff` | b88711e |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets`; top: 13 pins over 150 ps at SS (worst `_30189_/C` 197.3 ps), 11 at TT, 11 at FF; 3 clock nets over 80 ps at SS and 1 at FF | sign-off and `make targets` in `make signoff` (`runs/closure_fourth_pass.rst`) | b88711e |
+| DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off in `make signoff` | b88711e |
+| Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` | b88711e |
+| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -8.4 ps (13 endpoints; the tag macro's read into `u_column0`'s `access_way` input through an HB4 hold cell inside the column); hold passes at SS and FF in both modes, also with 10 ps (+0.8 ps at FF); the run's own step, with the earlier script, read -21.1 ps and hold -14.4 ps at FF | `flow/sta/flat_timing.sh` of `abebc4a` on the sign-off netlists and parasitics of `make signoff` (`runs/flat_timing.rst`) | b88711e, abebc4a |
+| Sign-off | SIGNOFF PASS at both levels | column: SIGNOFF PASS (29 passed) on the column of `abebc4a` in a scratch copy; in `make signoff` at `b88711e`, column SIGNOFF FAIL (slack) and top SIGNOFF FAIL, 25 passed (failed: slack, levels; open: electrical, goals) | `runs/closure_fourth_pass.rst` | abebc4a, b88711e |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column (scratch, scripts of `c3ff4c6` on the column of `abebc4a`, mend run twice by hand): 1.8952% of cells changed, setup +8.3 ps at SS, hold +3.1 ps at FF with 10 ps, no pin over 110 ps; sign-off 27 passed, `slack` and `electrical` failing only on stale pending rows (removed); top: not run (both ECOs of `make signoff` at `b88711e` stopped on EST-0104) | `runs/eco_next_stepping.rst` | c3ff4c6 |
+
+## Open items
+
+Each has its figure and cause in `signoff/pending`:
+
+- `erc_top:slack`: setup -0.6 ps at SS on 4 endpoints in `make signoff` at `b88711e`; the
+  final round of `abebc4a` has not run at the top.
+- `erc_top:electrical`: 13 pins over 150 ps at SS (a `BUFx4` net that `repair_design` left, the
+  replay queue macro's clock pins, one fill bus pin); `buffer_slew_misses` of `c3ff4c6` has not
+  been routed at the top.
+- `erc_top:levels`: the column's run in the same build failed; the passing column of `abebc4a`
+  has not been through a whole `make signoff`.
+- `erc_top:goals:bench_lookup_latency_cycles`: a `tool:` row. The goal's point lies inside the
+  design, which the sign-off bench may not reach; `make latency` stands in for it (6 cycles
+  against 7).
+- `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing on the top's
+  slew and clock nets and on one flat setup path (-8.4 ps).
+- `next_stepping_top_eco`: the top's ECO of the next stepping has not run on this pass's
+  layouts, so neither revision of the top is signed off.
 
 ## Using the repository
 
@@ -76,7 +93,7 @@ provides.
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap |
-| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. No run of it has gone through yet (`runs/closure_third_pass.rst`) |
+| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
