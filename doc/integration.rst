@@ -21,11 +21,11 @@ chip balances its clock to the arrival at that register.
 Each column has its own clock tree below its ``clk`` pin. The column's timing views carry
 that tree as the insertion arcs of ``clk`` (``min_clock_tree_path`` and
 ``max_clock_tree_path``), so a run that reads the columns through their Liberty views
-includes it. In the base revision's ``erc_column_slow.lib`` (second closure pass) the
-registers' insertion is 341.1 ps for a rising clock (``max_clock_tree_path``) and the macros'
-is 144.4 ps (``min_clock_tree_path``). The top delays its own register tree by 277.3 ps to
-meet the columns' registers, so you balance the chip's clock to ``clk`` of the top and never to
-a column.
+includes it. In the base revision's ``erc_column_slow.lib`` (``make signoff`` of commit
+b88711e, fourth closure pass) the registers' insertion is 304.7 ps for a rising clock
+(``max_clock_tree_path``) and the macros' is 110.1 ps (``min_clock_tree_path``). The top
+delays its own register tree by 251.8 ps to meet the columns' registers, so you balance the
+chip's clock to ``clk`` of the top and never to a column.
 
 The AXI4-Lite port runs on ``lite_clk``, which the block makes by gating ``clk`` on every
 other cycle. The chip's clock controller drives ``lite_phase`` and clocks the AXI4-Lite
