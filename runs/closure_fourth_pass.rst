@@ -188,7 +188,11 @@ The whole sign-off run of that scratch column (``signoff run signoff/erc_column.
 Its figures: setup +10.0 ps at SS and hold +4.4 ps at FF (both modes); clocks pass, with the
 register clock pins at most 39.8 ps at TT (``u_align.row_anchor_q[2]``; 63.7 ps on M4 in the
 third pass's trial above), a mean insertion of 290.0 ps at SS and a port skew of 21.8 ps;
-electrical passes; IR drop 0.351%; power 54.7 mW; 31,275 placed cells.
+electrical passes; IR drop 0.351%; power 54.7 mW; 31,275 placed cells. A second whole run of
+the same column with ``--record`` (``-j 4``, 33 minutes), which wrote the column's rows of
+``runs/signoff.csv``::
+
+   SIGNOFF PASS erc_column: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Run of make signoff
 -------------------
@@ -263,3 +267,7 @@ Scratch trial: the final round with ``buffer_slew_misses`` (c3ff4c6) on a copy o
 routed top (7 threads) put 4 buffers on 4 nets and ended its repair with 2 slew misses before
 routing (the two macro clock pins, which the procedure leaves to the tree) where the run had
 6. Its routed and extracted result is given in ``index.rst`` if it finished in this pass.
+
+``runs/signoff.csv`` holds the figures that ``--record`` wrote: the rows of ``erc_column`` and
+``erc_column_eco`` from the scratch runs above (abebc4a, c3ff4c6), those of ``erc_top`` from
+``make signoff`` at b88711e.

@@ -295,4 +295,12 @@ changed-cell goal at 1.8952% against 3%), ``equiv``, ``rtl``, ``drc``, ``lvs``, 
 ("nothing fails under the pending row erc_column_eco:slack: remove the row", the same for
 ``electrical``): setup +8.3 ps at SS, hold +3.1 ps at FF with 10 ps, no pin over 110 ps. The
 rows are gone. ``record`` failed on the recorded figures of the second closure pass (changed
-cells 2.0144%, setup -49.2 ps). A second run with ``--record`` is in ``index.rst``.
+cells 2.0144%, setup -49.2 ps). A second run with ``--record`` and without those rows (``-j
+4``, 33 minutes), which wrote the stepping's rows of ``runs/signoff.csv``::
+
+   SIGNOFF PASS erc_column_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The column of the next stepping is therefore signed off on a scratch build: its base column was
+made by the final stage of abebc4a on the routed column of ``make signoff`` at b88711e, and its
+ECO by the scripts of c3ff4c6 with a second mend by hand. Neither has come out of one ``make
+signoff`` run.

@@ -402,7 +402,7 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - closure_fourth_pass.rst
    * - column ECO of the next stepping, scripts of c3ff4c6 on the column of abebc4a (scratch)
      - erc_column
-     - ECO, threshold swap, mend twice, whole sign-off
+     - ECO, threshold swap, mend twice, whole sign-off (SIGNOFF PASS)
      - +8.3
      - 0
      - +3.1 (10 ps)

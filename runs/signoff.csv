@@ -3,49 +3,49 @@ erc_column,bench_cycles,2160
 erc_column,bench_hit_rows_per_cycle,1
 erc_column,bench_hit_window_end_ns,2932.7
 erc_column,bench_hit_window_start_ns,894
-erc_column,cell_area_um2,4587.61
+erc_column,cell_area_um2,4581.47
 erc_column,core_area_um2,13571.6
 erc_column,die_area_um2,13875.8
 erc_column,excepted_endpoints,0
 erc_column,exceptions,2
-erc_column,hold_slack_ns,-0.001414
+erc_column,hold_slack_ns,0.004358
 erc_column,period_ns,0.943
-erc_column,power_mw,54.7313
-erc_column,setup_slack_ns,0.010508
+erc_column,power_mw,54.685
+erc_column,setup_slack_ns,0.009987
 erc_column,synth_cells,26183
 erc_column,timed_endpoints,21888
-erc_column,wire_length_um,231768
+erc_column,wire_length_um,230731
 erc_column_eco,bench_cycles,2160
 erc_column_eco,bench_hit_rows_per_cycle,1
 erc_column_eco,bench_hit_window_end_ns,2932.7
 erc_column_eco,bench_hit_window_start_ns,894
-erc_column_eco,cell_area_um2,4618.75
-erc_column_eco,changed_cells_pct,2.01437
+erc_column_eco,cell_area_um2,4629.79
+erc_column_eco,changed_cells_pct,1.89518
 erc_column_eco,core_area_um2,13571.6
 erc_column_eco,die_area_um2,13875.8
 erc_column_eco,excepted_endpoints,0
 erc_column_eco,exceptions,2
-erc_column_eco,hold_slack_ns,-0.007834
+erc_column_eco,hold_slack_ns,0.003138
 erc_column_eco,period_ns,0.943
-erc_column_eco,power_mw,54.6675
-erc_column_eco,setup_slack_ns,-0.049151
-erc_column_eco,synth_cells,26216
-erc_column_eco,timed_endpoints,21636
-erc_column_eco,wire_length_um,234458
+erc_column_eco,power_mw,54.7984
+erc_column_eco,setup_slack_ns,0.008349
+erc_column_eco,synth_cells,26183
+erc_column_eco,timed_endpoints,21888
+erc_column_eco,wire_length_um,230483
 erc_top,bench_cycles,2160
 erc_top,bench_hit_rows_per_cycle,1
 erc_top,bench_hit_window_end_ns,2932.7
 erc_top,bench_hit_window_start_ns,894
-erc_top,cell_area_um2,3563.79
+erc_top,cell_area_um2,3529.12
 erc_top,core_area_um2,80913.2
 erc_top,die_area_um2,81532.2
 erc_top,excepted_endpoints,3390
 erc_top,exceptions,8
-erc_top,hold_slack_ns,0.002523
+erc_top,hold_slack_ns,0.00478
 erc_top,max_delays_ns,3.943
 erc_top,period_ns,0.943
-erc_top,power_mw,257.515
-erc_top,setup_slack_ns,0.007887
-erc_top,synth_cells,21219
+erc_top,power_mw,257.439
+erc_top,setup_slack_ns,-0.000579
+erc_top,synth_cells,21249
 erc_top,timed_endpoints,18895
-erc_top,wire_length_um,294072
+erc_top,wire_length_um,291490

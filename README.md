@@ -20,7 +20,8 @@ that run: the final round, the ECOs and flat timing now read the constraints on
 the extracted wires (`abebc4a`), and the ECOs estimate after the incremental router starts and
 end with a mend pass (`c3ff4c6`). The column of `abebc4a`, finished in a scratch copy of that
 run's routed column, gives **SIGNOFF PASS** (29 checks, setup +10.0 ps, hold +4.4 ps), and its
-ECO of the next stepping meets 10 ps of hold and 110 ps of slew with 1.90% of its cells changed.
+ECO of the next stepping (scripts of `c3ff4c6`, its mend run twice by hand) also gives
+**SIGNOFF PASS**, with 1.90% of its cells changed.
 The top of those commits, the top's ECO, and a whole `make signoff` run at them have not been
 made, so `erc_top` stays open (slack, electrical, levels) and release 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
@@ -58,8 +59,8 @@ record under `runs/` and the commit whose files produced it.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` | b88711e |
 | Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -8.4 ps (13 endpoints; the tag macro's read into `u_column0`'s `access_way` input through an HB4 hold cell inside the column); hold passes at SS and FF in both modes, also with 10 ps (+0.8 ps at FF); the run's own step, with the earlier script, read -21.1 ps and hold -14.4 ps at FF | `flow/sta/flat_timing.sh` of `abebc4a` on the sign-off netlists and parasitics of `make signoff` (`runs/flat_timing.rst`) | b88711e, abebc4a |
-| Sign-off | SIGNOFF PASS at both levels | column: SIGNOFF PASS (29 passed) on the column of `abebc4a` in a scratch copy; in `make signoff` at `b88711e`, column SIGNOFF FAIL (slack) and top SIGNOFF FAIL, 25 passed (failed: slack, levels; open: electrical, goals) | `runs/closure_fourth_pass.rst` | abebc4a, b88711e |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column (scratch, scripts of `c3ff4c6` on the column of `abebc4a`, mend run twice by hand): 1.8952% of cells changed, setup +8.3 ps at SS, hold +3.1 ps at FF with 10 ps, no pin over 110 ps; sign-off 27 passed, `slack` and `electrical` failing only on stale pending rows (removed); top: not run (both ECOs of `make signoff` at `b88711e` stopped on EST-0104) | `runs/eco_next_stepping.rst` | c3ff4c6 |
+| Sign-off | SIGNOFF PASS at both levels | column: SIGNOFF PASS on the column of `abebc4a` in a scratch copy (29 passed; 28 and `record` written in the `--record` run); in `make signoff` at `b88711e`, column SIGNOFF FAIL (slack) and top SIGNOFF FAIL, 25 passed (failed: slack, levels; open: electrical, goals) | `runs/closure_fourth_pass.rst` | abebc4a, b88711e |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column (scratch, scripts of `c3ff4c6` on the column of `abebc4a`, mend run twice by hand): 1.8952% of cells changed, setup +8.3 ps at SS, hold +3.1 ps at FF with 10 ps, no pin over 110 ps; SIGNOFF PASS, 29 checks (`--record`); top: not run (both ECOs of `make signoff` at `b88711e` stopped on EST-0104) | `runs/eco_next_stepping.rst` | c3ff4c6 |
 
 ## Open items
 
