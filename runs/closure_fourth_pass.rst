@@ -263,10 +263,35 @@ Both ECOs stopped in their first ``repair_design`` with ``EST-0104`` (inconsiste
 state): they made the placement estimate before the incremental global router started, where
 the final round makes it after. c3ff4c6 moves it (``eco_next_stepping.rst``).
 
-Scratch trial: the final round with ``buffer_slew_misses`` (c3ff4c6) on a copy of this run's
-routed top (7 threads) put 4 buffers on 4 nets and ended its repair with 2 slew misses before
-routing (the two macro clock pins, which the procedure leaves to the tree) where the run had
-6. Its routed and extracted result is given in ``index.rst`` if it finished in this pass.
+Failed attempt, *scratch*: c3ff4c6 added ``buffer_slew_misses``, which put one ``BUFx4`` at
+the centre of the loads that ``repair_design`` left over the limit. The final round of
+c3ff4c6 ran on a copy of this run's routed top (7 threads, the column views of this run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - make signoff (b88711e)
+     - scratch (c3ff4c6)
+   * - round, before routing
+     - +1.1 ps, 6 slew misses
+     - +0.1 ps, 4 buffers added, 2 slew misses (the macro clock pins)
+   * - after the route and extraction (swap's view)
+     - -7.5 ps
+     - -29.1 ps
+   * - after the threshold swap
+     - -0.6 ps (50 cells)
+     - -2.4 ps (89 cells)
+   * - sign-off ``--only parasitics,slack,electrical``
+     - setup -0.6 ps; 13 pins over 150 ps at SS
+     - setup -3.7 ps (same path); 30 pins over at SS, 26 at TT, 22 at FF, worst
+       ``slew_fix10737/A`` 224.5 ps
+
+The new buffer's input took the slow transition: the time goes in the long wire from the
+weak driver, not in the loads, so a buffer at the far end only moves the miss. The procedure
+was taken out again (the commit after 4cf4a1f); upsizing the driver or a repeater part way
+along the wire are the next things to try. The round's full route again moved setup by 22 ps
+between the two runs, so the top's setup figures of either run carry that spread.
 
 ``runs/signoff.csv`` holds the figures that ``--record`` wrote: the rows of ``erc_column`` and
 ``erc_column_eco`` from the scratch runs above (abebc4a, c3ff4c6), those of ``erc_top`` from

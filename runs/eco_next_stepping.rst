@@ -286,7 +286,9 @@ nets and resized 153 cells; the hold step put 31 HB4 cells on 31 listed endpoint
 by the script's rule), which the full route took to -0.4 ps and the first mend to -1.0 ps. The
 HB1 rule of c3ff4c6 (one HB1 where no HB4 fits and 30 ps of setup stay) gave it its cell in the
 second mend. That second mend was run by hand on the lists of the first; ``make column-eco``
-as committed runs one mend, with the HB1 rule, and has not run end to end.
+as committed runs one mend, with the HB1 rule, and has not run end to end. c3ff4c6 also put
+``buffer_slew_misses`` into the mend; neither mend of this run had it, and it is taken out again
+(``closure_fourth_pass.rst``).
 
 Sign-off of that ECO database (``signoff run signoff/erc_column_eco.toml -j 4``, 23 minutes):
 27 checks pass, among them ``frozen`` (clock tree, pins, pin order and outline kept, and the

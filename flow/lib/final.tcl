@@ -58,7 +58,6 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
   # Setup repair takes out buffers too: on the column it left a BUFx24 driving one pin 150 um
   # away, at 240 ps once routed. Slew is repaired again after it.
   free_scan_enable {repair_design -slew_margin $slew_margin}
-  free_scan_enable {buffer_slew_misses BUFx4_ASAP7_75t_L}
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -46,7 +46,6 @@ if {![info exists mend_slew_margin]} {
   set mend_slew_margin 5
 }
 free_scan_enable {repair_design -slew_margin $mend_slew_margin}
-free_scan_enable {buffer_slew_misses BUFx4_ASAP7_75t_L}
 
 # Delay the endpoints still short of hold
 # The lists hold every endpoint below 6 ps above the 10 ps of uncertainty, in each mode at

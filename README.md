@@ -66,11 +66,11 @@ record under `runs/` and the commit whose files produced it.
 
 Each has its figure and cause in `signoff/pending`:
 
-- `erc_top:slack`: setup -0.6 ps at SS on 4 endpoints in `make signoff` at `b88711e`; the
-  final round of `abebc4a` has not run at the top.
+- `erc_top:slack`: setup -0.6 ps at SS on 4 endpoints in `make signoff` at `b88711e`; a
+  scratch final round of `c3ff4c6` on that run's routed top read -3.7 ps on the same path.
 - `erc_top:electrical`: 13 pins over 150 ps at SS (a `BUFx4` net that `repair_design` left, the
-  replay queue macro's clock pins, one fill bus pin); `buffer_slew_misses` of `c3ff4c6` has not
-  been routed at the top.
+  replay queue macro's clock pins, one fill bus pin); a buffer at the far end of such nets,
+  tried once, made it worse (30 pins) and was taken out.
 - `erc_top:levels`: the column's run in the same build failed; the passing column of `abebc4a`
   has not been through a whole `make signoff`.
 - `erc_top:goals:bench_lookup_latency_cycles`: a `tool:` row. The goal's point lies inside the
