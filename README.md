@@ -22,8 +22,10 @@ end with a mend pass (`c3ff4c6`). The column of `abebc4a`, finished in a scratch
 run's routed column, gives **SIGNOFF PASS** (29 checks, setup +10.0 ps, hold +4.4 ps), and its
 ECO of the next stepping (scripts of `c3ff4c6`, its mend run twice by hand) also gives
 **SIGNOFF PASS**, with 1.90% of its cells changed.
-The top of those commits, the top's ECO, and a whole `make signoff` run at them have not been
-made, so `erc_top` stays open (slack, electrical, levels) and release 1.0 has not been made.
+At the top, one scratch final round of those commits read -3.7 ps and 30 slew pins (with a
+slew fix that made it worse and is taken out again in `8f8995a`); the top's ECO and a whole
+`make signoff` run at these commits have not been made, so `erc_top` stays open (slack,
+electrical, levels) and release 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
