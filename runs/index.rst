@@ -410,6 +410,26 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 router violations, drc passes
      - 4,629.8
      - eco_next_stepping.rst
+   * - column, make signoff of c22a6f6 (clean checkout)
+     - erc_column
+     - final round, threshold swap, whole sign-off (SIGNOFF PASS)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - 0 router violations, drc passes
+     - 4,581.5
+     - closure_fifth_pass.rst
+   * - column ECO of the next stepping, make signoff of c22a6f6
+     - erc_column
+     - ECO, threshold swap, mend, whole sign-off (SIGNOFF PASS)
+     - +6.0
+     - 0
+     - +4.2 (10 ps)
+     - 0
+     - 0 after the ECO's route, 29 in the mend's router report; routing and drc pass
+     - 4,629.9
+     - closure_fifth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -423,7 +443,8 @@ Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 third, with the runs of ``make signoff``).
 ``eco_next_stepping.rst`` (the hold and transition ECO of both levels).
 ``closure_fourth_pass.rst`` (the fourth, with the first run of ``make signoff`` in which every
-step ran).
+step ran) and ``closure_fifth_pass.rst`` (the fifth, whose run of ``make signoff`` signed off the
+column and its ECO).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
 ``erc_top_final.png`` the routed top of ``make signoff`` at ``b88711e`` and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the

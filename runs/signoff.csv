@@ -19,19 +19,19 @@ erc_column_eco,bench_cycles,2160
 erc_column_eco,bench_hit_rows_per_cycle,1
 erc_column_eco,bench_hit_window_end_ns,2932.7
 erc_column_eco,bench_hit_window_start_ns,894
-erc_column_eco,cell_area_um2,4629.79
-erc_column_eco,changed_cells_pct,1.89518
+erc_column_eco,cell_area_um2,4629.89
+erc_column_eco,changed_cells_pct,1.90773
 erc_column_eco,core_area_um2,13571.6
 erc_column_eco,die_area_um2,13875.8
 erc_column_eco,excepted_endpoints,0
 erc_column_eco,exceptions,2
-erc_column_eco,hold_slack_ns,0.003138
+erc_column_eco,hold_slack_ns,0.004243
 erc_column_eco,period_ns,0.943
-erc_column_eco,power_mw,54.7984
-erc_column_eco,setup_slack_ns,0.008349
+erc_column_eco,power_mw,54.8011
+erc_column_eco,setup_slack_ns,0.005963
 erc_column_eco,synth_cells,26183
 erc_column_eco,timed_endpoints,21888
-erc_column_eco,wire_length_um,230483
+erc_column_eco,wire_length_um,230460
 erc_top,bench_cycles,2160
 erc_top,bench_hit_rows_per_cycle,1
 erc_top,bench_hit_window_end_ns,2932.7

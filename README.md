@@ -11,21 +11,19 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the fourth closure pass `make signoff` ran as one
-command from a clean checkout (commit `b88711e`) and, for the first time, every step ran, in
-268 minutes (`runs/closure_fourth_pass.rst`): the column missed setup by 2.6 ps and the top by
-0.6 ps, the top kept 13 slew pins over 150 ps, the gate-level simulations and the latency run
-passed, and both ECOs of the next stepping stopped at their first repair. Fixes followed
-that run: the final round, the ECOs and flat timing now read the constraints on
-the extracted wires (`abebc4a`), and the ECOs estimate after the incremental router starts and
-end with a mend pass (`c3ff4c6`). The column of `abebc4a`, finished in a scratch copy of that
-run's routed column, gives **SIGNOFF PASS** (29 checks, setup +10.0 ps, hold +4.4 ps), and its
-ECO of the next stepping (scripts of `c3ff4c6`, its mend run twice by hand) also gives
-**SIGNOFF PASS**, with 1.90% of its cells changed.
-At the top, one scratch final round of those commits read -3.7 ps and 30 slew pins (with a
-slew fix that made it worse and is taken out again in `8f8995a`); the top's ECO and a whole
-`make signoff` run at these commits have not been made, so `erc_top` stays open (slack,
-electrical, levels) and release 1.0 has not been made.
+The design is **not signed off**. In the fifth closure pass `make signoff` ran as one command
+from a clean checkout of commit `c22a6f6` (`runs/closure_fifth_pass.rst`): the column gives
+**SIGNOFF PASS** (28 checks; setup +10.0 ps, hold +4.4 ps) and its ECO of the next stepping
+gives **SIGNOFF PASS** (29 checks; 1.91% of cells changed, setup +6.0 ps, hold +4.2 ps with
+10 ps), and the latency run passes; the run was stopped while the top's final round was still
+in detailed routing (one short on M4 left from its ninth iteration, about 10 minutes for each
+slow iteration), so the top's sign-off, its ECO, the gate-level simulations, flat timing and
+the target checks did not run in it. The last top sign-off, in `make signoff` at `b88711e`
+(`runs/closure_fourth_pass.rst`), missed setup by 0.6 ps and kept 13 slew pins over 150 ps;
+their causes are in the fifth pass's record (routes two to three times their estimate in the
+strip between the register files and the columns, and the regfiles' clock buffers away from
+their pins), and none of the trials against them is committed. `erc_top` stays open and
+release 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
@@ -39,12 +37,12 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS (+76.8 TT, +107.9 FF), both modes; `make signoff` at `b88711e`: -2.6 ps (`access_write` into `macro_write`) | column of `abebc4a` finished in a scratch copy of that run's routed column, whole sign-off (`runs/closure_fourth_pass.rst`) | abebc4a |
-| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, +15.6 ps at SS, both modes (`b88711e`: +5.0 ps at FF) | same run | abebc4a |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap) | column sign-off in `make signoff` (`runs/closure_fifth_pass.rst`) | c22a6f6 |
+| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | c22a6f6 |
 | Core clock at SS, top | 943 ps, WNS at or above 0 | -0.6 ps on 4 of 8,822 endpoints (`lkp_data[33]` into `u_bag_control.bag_anchor[9]`); flow: -47.8 ps routed, -7.5 ps after the final round, -0.6 ps after the threshold swap | top sign-off in `make signoff` (`runs/closure_fourth_pass.rst`) | b88711e |
 | Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +4.8 ps at FF, +27.9 ps at SS | same run | b88711e |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open, tried again with signoff 1.6d in this pass) | latency step of `make signoff` (`runs/bench.rst`) | b88711e |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth closure pass, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_fifth_pass.rst`) | c22a6f6 |
 | Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
@@ -61,27 +59,33 @@ record under `runs/` and the commit whose files produced it.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` | b88711e |
 | Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -8.4 ps (13 endpoints; the tag macro's read into `u_column0`'s `access_way` input through an HB4 hold cell inside the column); hold passes at SS and FF in both modes, also with 10 ps (+0.8 ps at FF); the run's own step, with the earlier script, read -21.1 ps and hold -14.4 ps at FF | `flow/sta/flat_timing.sh` of `abebc4a` on the sign-off netlists and parasitics of `make signoff` (`runs/flat_timing.rst`) | b88711e, abebc4a |
-| Sign-off | SIGNOFF PASS at both levels | column: SIGNOFF PASS on the column of `abebc4a` in a scratch copy (29 passed; 28 and `record` written in the `--record` run); in `make signoff` at `b88711e`, column SIGNOFF FAIL (slack) and top SIGNOFF FAIL, 25 passed (failed: slack, levels; open: electrical, goals) | `runs/closure_fourth_pass.rst` | abebc4a, b88711e |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column (scratch, scripts of `c3ff4c6` on the column of `abebc4a`, mend run twice by hand): 1.8952% of cells changed, setup +8.3 ps at SS, hold +3.1 ps at FF with 10 ps, no pin over 110 ps; SIGNOFF PASS, 29 checks (`--record`); top: not run (both ECOs of `make signoff` at `b88711e` stopped on EST-0104) | `runs/eco_next_stepping.rst` | c3ff4c6 |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** in `make signoff` at `c22a6f6` (28 passed, figures recorded with `--record`; setup +10.0 ps, hold +4.4 ps, IR 0.351%); top: not run to its end in that run (its final round was still in detailed routing when the run was stopped); last top run, `make signoff` at `b88711e`: SIGNOFF FAIL, 25 passed (failed: slack, levels; open: electrical, goals) | `runs/closure_fifth_pass.rst`, `runs/closure_fourth_pass.rst` | c22a6f6, b88711e |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `c22a6f6` (29 passed): 1.9077% of cells changed (425 added, 153 resized, 60 moved, then 13 added, 1 resized, 1 moved by the mend), setup +6.0 ps at SS, hold +4.2 ps at FF with 10 ps, no pin over 110 ps, 81 min with the timing sessions; top: not run (the base top of that run had not finished) | `runs/closure_fifth_pass.rst` | c22a6f6 |
 
 ## Open items
 
-Each has its figure and cause in `signoff/pending`:
+Each has its figure and cause in `signoff/pending`, but for the last two, which are weaknesses
+of the flow:
 
-- `erc_top:slack`: setup -0.6 ps at SS on 4 endpoints in `make signoff` at `b88711e`; a
-  scratch final round of `c3ff4c6` on that run's routed top read -3.7 ps on the same path.
-- `erc_top:electrical`: 13 pins over 150 ps at SS (a `BUFx4` net that `repair_design` left, the
-  replay queue macro's clock pins, one fill bus pin); a buffer at the far end of such nets,
-  tried once, made it worse (30 pins) and was taken out.
-- `erc_top:levels`: the column's run in the same build failed; the passing column of `abebc4a`
-  has not been through a whole `make signoff`.
+- `erc_top:slack`: setup -0.6 ps at SS on 4 endpoints in `make signoff` at `b88711e`; the
+  top of `c22a6f6` has not reached sign-off.
+- `erc_top:electrical`: 13 pins over 150 ps at SS in that run: data nets routed two to three
+  times their estimate between the register files and the columns, which `repair_design`
+  leaves as they are, and the replay queue macro's clock pins behind a buffer on the far side
+  of the macro.
 - `erc_top:goals:bench_lookup_latency_cycles`: a `tool:` row. The goal's point lies inside the
   design, which the sign-off bench may not reach; `make latency` stands in for it (6 cycles
   against 7).
 - `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing on the top's
-  slew and clock nets and on one flat setup path (-8.4 ps).
-- `next_stepping_top_eco`: the top's ECO of the next stepping has not run on this pass's
-  layouts, so neither revision of the top is signed off.
+  slew and clock nets and on one flat setup path (-8.4 ps), last run at `b88711e`.
+- `next_stepping_top_eco`: the top's ECO of the next stepping has not run to its end, so the
+  next stepping's top is not signed off.
+- The top's final round: in `make signoff` at `c22a6f6` its full detailed route kept one short
+  through more than 40 iterations, so a whole run cannot finish in a working session until the
+  round bounds its route and repairs what is left.
+- The column ECO's mend ends its route with 29 violations in the router's own report (24
+  shorts), which sign-off's routing check (0 shorts) and its deck (36 of 154 windows) did not
+  report; not yet checked in the database.
 
 ## Using the repository
 
@@ -96,7 +100,7 @@ provides.
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap |
-| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`) |
+| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
