@@ -74,9 +74,12 @@ The mend's detailed route ended with 29 violations in its own report
 (``build/erc_column_eco/reports/mend_drc.rpt``): 24 shorts, 3 end-of-line keep-outs and 2
 spacing, for instance ``net5818`` against ``staged_mantissa[16]`` on M5 at x 18.67 um every
 4 um from y 51.8 um. Sign-off's routing check read 0 shorts and 0 rule violations, and its
-deck ran on 36 of the die's 154 windows and passed. Whether these are shorts in the written
-database was not checked in this pass. The mend goes on after a route with violations; it
-should stop there, or route those nets again.
+deck ran on 36 of the die's 154 windows and passed. A probe of the written DEF's wire
+segments (a script run by hand, not part of the flow; vias and patches not counted) found, for
+each of the 24 shorts, a segment of only one of the two nets across the reported box, so the
+report may describe a state before the router's last pass; this is not settled. The mend goes
+on after a route that its router reports with violations; it should stop there, or route those
+nets again.
 
 The top's misses
 ----------------

@@ -85,7 +85,8 @@ of the flow:
   round bounds its route and repairs what is left.
 - The column ECO's mend ends its route with 29 violations in the router's own report (24
   shorts), which sign-off's routing check (0 shorts) and its deck (36 of 154 windows) did not
-  report; not yet checked in the database.
+  report; a probe of the written DEF found a segment of only one of the two nets at each
+  short, which does not settle it.
 
 ## Using the repository
 
