@@ -151,9 +151,12 @@ straps at x = 50, 100, 150, 200 and 250 um and VSS pads on the VSS straps at x =
 points every 2 um along the M9 strap within each pad, not at one point per bump. If the
 chip's bump map differs, the top's IR analysis must be run again with its positions.
 
-The block is estimated at about 2.4 W/mm2, of which the 23 macros draw 94 mW (5 mW per
-``fakeram_256x128`` and 2 mW per ``fakeregfile_128x64``). These figures rest on the kit's
-fake macro models and are estimates.
+Sign-off's power analysis of the workload run gives 257.4 mW for the block, 3.2 W/mm2 over
+the die of 0.0815 mm2 (the top's run in ``make signoff`` at b88711e): 242.3 mW in the blocks
+and macros below the top (the four columns and the seven register files) and 15.1 mW in the
+top's own cells. A column draws 54.7 mW, of which its four SRAM macros draw 39.8 mW (the
+column's run in ``make signoff`` at c22a6f6). These figures rest on the kit's fake macro
+models and are estimates. The plan's earlier estimate was 2.4 W/mm2.
 
 Timing at the boundary
 ======================

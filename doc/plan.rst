@@ -913,8 +913,11 @@ Power
 
 The macros draw 5 mW per ``fakeram_256x128`` and 2 mW per ``fakeregfile_128x64``, which
 makes 94 mW for the 16 mantissa macros and seven register files, about 1.3 W/mm2 over the
-die of 0.072 mm2. The whole block is expected at about 2.4 W/mm2 (an estimate, until the
-workload run gives the activity for a power analysis).
+die of 0.072 mm2. The whole block was expected at about 2.4 W/mm2 (an estimate, until the
+workload run gives the activity for a power analysis). Sign-off's analysis of the workload
+run has since given 257.4 mW, 3.2 W/mm2 over the built die of 0.0815 mm2, of which a column
+draws 54.7 mW and its macros 39.8 mW (``make signoff`` at b88711e for the top, at c22a6f6 for
+the column).
 
 M8 and M9 form the top's mesh. It is fed from bumps on M9 and reaches each column's M6
 straps through M7 vias. The static IR-drop limit of 3% per rail is shared out between the
