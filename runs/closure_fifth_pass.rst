@@ -167,8 +167,24 @@ All scratch, on copies of routed tops; none is committed.
      - routed top of the c22a6f6 run above, 7 threads
      - 575 buffers in 171 nets (the run itself: 166 in 163), 618 added, 108 resized, 899
        moved, 1 removed; before routing +10.0 ps and 2 slew misses (the run: +0.7 ps, 13);
-       its full detailed route still had 219 violations at the eighth iteration, 80 minutes
-       in, when the pass ended
+       its full detailed route still had 219 violations at its eighth iteration, 86 minutes
+       in, when it was stopped to free the cores for CI
+
+Top ECO of the next stepping, first trial
+-----------------------------------------
+
+*Scratch*: the top's ECO script as committed (``flow/erc_top/eco.tcl``, with the estimate after
+the incremental router's start of c3ff4c6), run by hand in the order of ``make top-eco`` on the
+routed top of the b88711e run, that run's sign-off parasitics and views written from the
+scratch column ECO of the fourth pass, 7 threads. The sessions of one mode and corner each
+read, with the stepping's constraints: setup -0.6 ps at SS, hold +0.8 ps at FF with 10 ps,
+444 pins over 110 ps at SS and 18 at FF; 9 endpoints in the functional and 23 in the shift
+mode below the list's margin. The ECO's repairs ran through, with no EST-0104: slew repair
+found 153 nets and inserted 182 buffers and resized 14 cells, and 18 delay cells went on 18
+listed hold endpoints, 5 left for want of setup slack (``u_bag_control.bag_number[10]``,
+``[26]``, ``[42]``, ``[58]`` and ``u_lookup_control.c0_base_q[24]``, 14.0 to 50.5 ps). Its full
+detailed route of 26,740 nets had 8,743 violations at 80% of its first iteration when the
+session ended, so no routed figure exists.
 
 The goal on lookup latency
 --------------------------
