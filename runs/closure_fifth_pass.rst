@@ -61,7 +61,7 @@ target checks) did not run.
        FF, 47 slew misses; final round 214 added, 57 resized, 442 moved, +0.7 ps estimated
        with 13 slew misses left; its full detailed route then kept one short on M4 from
        iteration 9 on, and by iteration 46, more than 90 minutes into the route, each
-       "stubborn tiles" iteration took about 10 minutes
+       "stubborn tiles" iteration took about 10 minutes; stopped by hand in iteration 53
 
 This is the first run of ``make signoff`` in which the column and its ECO give SIGNOFF PASS.
 The column repeats the scratch column of abebc4a exactly (the flow's lines and the recorded
@@ -183,8 +183,9 @@ mode below the list's margin. The ECO's repairs ran through, with no EST-0104: s
 found 153 nets and inserted 182 buffers and resized 14 cells, and 18 delay cells went on 18
 listed hold endpoints, 5 left for want of setup slack (``u_bag_control.bag_number[10]``,
 ``[26]``, ``[42]``, ``[58]`` and ``u_lookup_control.c0_base_q[24]``, 14.0 to 50.5 ps). Its full
-detailed route of 26,740 nets had 8,743 violations at 80% of its first iteration when the
-session ended, so no routed figure exists.
+detailed route of 26,740 nets went from 13,087 violations after its first iteration to 1,429,
+758, 62, 19 and 15 after its seventh, when it was stopped at the end of the pass, so no routed
+figure exists.
 
 The goal on lookup latency
 --------------------------
