@@ -87,3 +87,12 @@ set route_hold_margin 12
 # east-west buses need the room. On the top with its tree, 50 congestion rounds still left an
 # overflow at 15%, and the router asked for 9%.
 set route_adjustment 0.10
+
+# Detailed routing of a routed top, in the final round and the ECO, stops after ten of the
+# router's iterations and routes what is left again (flow/lib/reroute.tcl). Unbounded, the
+# final round's route kept one short on M4 from its ninth iteration through its 53rd.
+set route_iterations 10
+set route_leftover_rounds 3
+# The final round routes the repaired top globally anew instead of in the incremental router
+# (flow/lib/final.tcl).
+set final_full_global_route 1

@@ -33,7 +33,17 @@ if {![info exists final_repair]} {
 }
 if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} {
   set instances_before [instance_snapshot]
-  global_route -start_incremental
+  # The repairs run inside the incremental global router, unless a block's setup sets
+  # final_full_global_route: then the changed block is routed globally anew after them, as
+  # in the routing stage (flow/lib/route.tcl). On the top the incremental router stopped the
+  # round's setup repair with GRT-0703 (a pin that no segment of its global route reaches) on
+  # two different layouts, also with a global route of the changed nets between the repairs.
+  if {![info exists final_full_global_route]} {
+    set final_full_global_route 0
+  }
+  if {!$final_full_global_route} {
+    global_route -start_incremental
+  }
 
   # Estimate the nets that the repair changes
   # Without an estimate, the resizer timed a changed net on its old extracted wires and a new
@@ -69,11 +79,29 @@ if {$final_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0)} 
   puts [format "final: %d instances added, %d resized, %d moved, %d removed" \
     [llength [dict get $changes added]] [llength [dict get $changes resized]] \
     [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/congestion_final.rpt
+  if {$final_full_global_route} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer \
+      [expr {[info exists route_adjustment] ? $route_adjustment : 0.25}]
+    global_route -allow_congestion -congestion_iterations 10 \
+      -congestion_report_file $build/reports/congestion_final.rpt
+  } else {
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $build/reports/congestion_final.rpt
+  }
 
   # Route the signal nets again
-  puts "final: [unroute_signal_nets] signal nets to route again"
+  # After a new global route, the clock nets on the cells that the round added, resized or
+  # moved are routed again too. Their kept wires no longer reach a moved pin, and the detailed
+  # router does not route a net that has wires: on the top, the legalizer moved the buffer in
+  # front of column 1's clock buffer by two rows, and the router stopped on that net's open
+  # pin (DRT-0206). With every clock net routed again, that top came out at -51.2 ps after
+  # extraction, against -45.7 ps with only these.
+  if {$final_full_global_route} {
+    set clock_instances [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+  } else {
+    set clock_instances {}
+  }
+  puts "final: [unroute_signal_nets $clock_instances] nets to route again"
   route_detail $build/reports/final_drc.rpt
   puts "final: [route_violations $build/reports/final_drc.rpt] violations after the detailed route"
   check_antennas -report_file $build/reports/antenna_final.rpt

@@ -78,10 +78,10 @@ proc nets_in_message {message} {
 # On a routed block the router can stop with DRT-1231 on a pin of a net that no change
 # touched, once a new neighbour has taken its access point. The wires of the nets that the
 # message names are taken up and the router runs again.
-proc route_detail {drc_report} {
+proc route_detail_once {options} {
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set failed [catch {detailed_route {*}$options} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -103,6 +103,91 @@ proc route_detail {drc_report} {
   utl::error FLW 62 "detailed routing still fails pin access after four rounds"
 }
 
+# Route in detail
+# A block's setup can bound the router's iterations with route_iterations; what the bounded
+# route leaves is routed again (route_leftovers). Without it the router runs to its own end.
+proc route_detail {drc_report} {
+  global route_iterations
+  set options [list -output_drc $drc_report -verbose 1]
+  if {[info exists route_iterations] && $route_iterations > 0} {
+    lappend options -droute_end_iter $route_iterations
+    route_detail_once $options
+    route_leftovers $drc_report $options
+  } else {
+    route_detail_once $options
+  }
+}
+
+# Violations in the router's report: type, the names of the nets, box and layer
+# A report whose entries cannot all be read stops the stage.
+proc drc_report_entries {drc_report} {
+  set entries {}
+  if {![file exists $drc_report]} {
+    utl::error FLW 64 "the detailed router wrote no report $drc_report"
+  }
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set number {\s*([-0-9.]+)\s*}
+  foreach {-> type sources x0 y0 x1 y1 layer} [regexp -all -inline -line \
+      "^violation type: (.*)\n\\s*srcs:(.*)\n\\s*bbox = \\($number,$number\\) - \\($number,$number\\) on Layer (\\S+)" \
+      $text] {
+    set names {}
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      lappend names [string map {\\ {}} [string range $source 4 end]]
+    }
+    lappend entries [list $type $names $x0 $y0 $x1 $y1 $layer]
+  }
+  if {[llength $entries] != [route_violations $drc_report]} {
+    utl::error FLW 63 "$drc_report: [route_violations $drc_report] violations, [llength $entries] read"
+  }
+  return $entries
+}
+
+# Route again where a bounded detailed route left violations
+# The top's final round routed every signal net again and came down to one short on M4 by the
+# router's ninth iteration, then kept it through 44 more, each of its stubborn-tile
+# iterations taking five to ten minutes. The top therefore bounds the router's iterations and
+# routes what is left again: the wires of the nets that the violations name are taken up and
+# routed, up to route_leftover_rounds times. Taking up the signal nets whose global routes
+# pass through the violations' boxes as well made it worse on that top: one short became 5,
+# 14 and 54 violations over three rounds of 18, 49 and 78 nets. What is left after the last
+# round stays in the report, for sign-off's routing check.
+proc route_leftovers {drc_report options} {
+  global route_leftover_rounds
+  set rounds [expr {[info exists route_leftover_rounds] ? $route_leftover_rounds : 3}]
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set entries [drc_report_entries $drc_report]
+    if {[llength $entries] == 0} {
+      return
+    }
+    set nets [dict create]
+    foreach entry $entries {
+      foreach name [lindex $entry 1] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      }
+    }
+    set taken 0
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+      }
+    }
+    puts "route: [llength $entries] violations left, wires of $taken nets taken up, leftover round $round"
+    if {$taken == 0} {
+      puts "route: no wire to take up for the violations left"
+      return
+    }
+    route_detail_once $options
+  }
+  puts "route: [route_violations $drc_report] violations left after $rounds leftover rounds"
+}
+
 # Violations that the detailed router left in its report
 proc route_violations {drc_report} {
   if {![file exists $drc_report]} {
@@ -121,9 +206,24 @@ proc route_violations {drc_report} {
 # stopped twice with DRT-1231 on pins of unchanged cells. Every signal net is therefore routed
 # again in detail from its global route. The clock nets keep their wires, so that the tree's
 # arrivals stay as routed.
-proc unroute_signal_nets {} {
+# With a list of instances, the wires of the clock nets on those instances are taken up too.
+proc unroute_signal_nets {{clock_instances {}}} {
+  set block [ord::get_db_block]
   set count 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach name $clock_instances {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
       continue
     }
