@@ -88,16 +88,7 @@ foreach inst [find_instances fakeregfile_128x64] {
 }
 set regfile_master [[dict get $regfiles tag0] getMaster]
 set regfile_height [expr {[$regfile_master getHeight] / double($unit)}]
-# The regfiles stand 9 rows lower than one halo below the columns; with their pins put on
-# their tracks, their tops come 3.66 um below the columns. A column's pins
-# alternate between M3 and M5 along its south edge, about 54 of each over every regfile, and
-# a regfile takes M1 to M4 over its whole face, so its M3 pins reach down only into the gap
-# above it and leave it on M2 and M4 to the side. With the gap at 1.50 um (about 31 M4
-# tracks) the top's final route kept a short at the corner of a tag regfile under column 1
-# through 44 iterations, and its slowest data nets ran two to three times their Steiner
-# length along that gap. No cell stands in the gap, which is kept for those wires.
-set regfile_gap [expr {$halo + 9 * $row_height}]
-set regfile_y [expr {$column_y - $regfile_gap - $regfile_height}]
+set regfile_y [expr {$column_y - $halo - $regfile_height}]
 set regfile_pitch 18.0
 set c1 [dict get $column_x 1]
 set regfile_x [dict create \
@@ -105,14 +96,7 @@ set regfile_x [dict create \
   tag0 [expr {$c1 + 10.0 + $regfile_pitch}] \
   tag1 [expr {$c1 + 10.0 + 2 * $regfile_pitch}]]
 foreach role {replay tag0 tag1} {
-  set inst [dict get $regfiles $role]
-  place_macro_at $inst [dict get $regfile_x $role] $regfile_y R0
-  set box [$inst getBBox]
-  set margin [expr {round($halo * $unit)}]
-  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $margin}] [$box yMax] \
-    [expr {[$box xMax] + $margin}] [expr {round($column_y * $unit)}]
-  puts [format "floorplan: no cell between %s and the column above it, %.2f um" [$inst getName] \
-    [expr {$column_y - [$box yMax] / double($unit)}]]
+  place_macro_at [dict get $regfiles $role] [dict get $regfile_x $role] $regfile_y R0
 }
 
 # Pin order along the south edge, west to east
