@@ -430,6 +430,26 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 after the ECO's route, 29 in the mend's router report; routing and drc pass
      - 4,629.9
      - closure_fifth_pass.rst
+   * - top, routed top of make signoff at c22a6f6, final round of 60e8bf8 and swap by hand, 8 threads (scratch)
+     - erc_top
+     - final round, threshold swap, whole sign-off (SIGNOFF OPEN: slack, electrical)
+     - -4.9
+     - -12.8
+     - +3.7
+     - 0
+     - 0 router violations; routing and drc pass
+     - not read
+     - closure_sixth_pass.rst
+   * - top with the regfiles lower (flow of 31613c5), rebuilt from its floorplan, 7 threads (scratch)
+     - erc_top
+     - final round, threshold swap, sign-off stopped in drc (slack passes; clocks and electrical fail)
+     - +10.0
+     - 0
+     - +5.5
+     - 0
+     - 0 router violations; routing passes
+     - not read
+     - closure_sixth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -443,9 +463,10 @@ Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 third, with the runs of ``make signoff``).
 ``eco_next_stepping.rst`` (the hold and transition ECO of both levels).
 ``closure_fourth_pass.rst`` (the fourth, with the first run of ``make signoff`` in which every
-step ran) and ``closure_fifth_pass.rst`` (the fifth, whose run of ``make signoff`` signed off the
-column and its ECO).
+step ran), ``closure_fifth_pass.rst`` (the fifth, whose run of ``make signoff`` signed off the
+column and its ECO) and ``closure_sixth_pass.rst`` (the sixth, which made the top's final round
+end).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of ``make signoff`` at ``b88711e`` and
+``erc_top_final.png`` the routed top of the sixth pass's scratch run A (flow of ``60e8bf8``) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.

@@ -15,15 +15,17 @@ The design is **not signed off**. In the fifth closure pass `make signoff` ran a
 from a clean checkout of commit `c22a6f6` (`runs/closure_fifth_pass.rst`): the column gives
 **SIGNOFF PASS** (28 checks; setup +10.0 ps, hold +4.4 ps) and its ECO of the next stepping
 gives **SIGNOFF PASS** (29 checks; 1.91% of cells changed, setup +6.0 ps, hold +4.2 ps with
-10 ps), and the latency run passes; the run was stopped while the top's final round was still
-in detailed routing (one short on M4 left from its ninth iteration, about 10 minutes for each
-slow iteration), so the top's sign-off, its ECO, the gate-level simulations, flat timing and
-the target checks did not run in it. The last top sign-off, in `make signoff` at `b88711e`
-(`runs/closure_fourth_pass.rst`), missed setup by 0.6 ps and kept 13 slew pins over 150 ps;
-their causes are in the fifth pass's record (routes two to three times their estimate in the
-strip between the register files and the columns, and the regfiles' clock buffers away from
-their pins), and none of the trials against them is committed. `erc_top` stays open and
-release 1.0 has not been made.
+10 ps), and the latency run passes; the top's final round did not end there (its detailed
+route kept one short from its ninth iteration on). The sixth pass (`runs/closure_sixth_pass.rst`)
+made that round end: its route is bounded, the top is routed globally anew after the round's
+repairs, and the clock nets of the cells that the round moves are routed again (commits
+`31613c5` and `60e8bf8`). Run by hand on that run's routed top at 8 threads, the round's route
+ended with no violation, and the top's sign-off run read SIGNOFF OPEN with 26 checks passed:
+setup missed by 4.9 ps on 4 input paths, 38 slew pins over 150 ps (the replay queue regfile's
+clock pins and the fill bus in the strip under the columns), and the lookup latency goal of
+the `tool:` row below. This is a scratch run, not a
+whole `make signoff`; the top's ECO, the gate-level simulations, flat timing and the target
+checks did not run on it. `erc_top` stays open and release 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
@@ -39,8 +41,8 @@ record under `runs/` and the commit whose files produced it.
 |---|---|---|---|---|
 | Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap) | column sign-off in `make signoff` (`runs/closure_fifth_pass.rst`) | c22a6f6 |
 | Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | c22a6f6 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -0.6 ps on 4 of 8,822 endpoints (`lkp_data[33]` into `u_bag_control.bag_anchor[9]`); flow: -47.8 ps routed, -7.5 ps after the final round, -0.6 ps after the threshold swap | top sign-off in `make signoff` (`runs/closure_fourth_pass.rst`) | b88711e |
-| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +4.8 ps at FF, +27.9 ps at SS | same run | b88711e |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -4.9 ps on 4 of 8,822 endpoints (`lkp_data[34]` into `u_lookup_control.c0_base_q[18]`); flow: -65.7 ps routed, +0.7 ps estimated after the final round and -45.7 ps extracted, -5.0 ps after the threshold swap | scratch top sign-off on the routed top of `make signoff` at c22a6f6, final round and swap by hand at 8 threads (`runs/closure_sixth_pass.rst`) | 60e8bf8 |
+| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +3.7 ps at FF, +27.2 ps at SS | same run | 60e8bf8 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth closure pass, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_fifth_pass.rst`) | c22a6f6 |
 | Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
@@ -53,7 +55,7 @@ record under `runs/` and the commit whose files produced it.
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router marker, open or short at either level | sign-off routing check in `make signoff` | b88711e |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 22.8 ps, top 21.5 ps) | sign-off in `make signoff` | b88711e |
 | Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.400% (both pass) | sign-off in `make signoff` | b88711e |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets`; top: 13 pins over 150 ps at SS (worst `_30189_/C` 197.3 ps), 11 at TT, 11 at FF; 3 clock nets over 80 ps at SS and 1 at FF | sign-off and `make targets` in `make signoff` (`runs/closure_fourth_pass.rst`) | b88711e |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets` (`runs/closure_fourth_pass.rst`, b88711e); top: 38 pins over 150 ps at SS (worst the replay queue regfile's `rclk` at 251.5 ps, then `u_column1/fill_data[171]` at 246.5 ps), 26 at TT, 22 at FF; the clock check passes; clock nets over 80 ps last counted by `make targets` at b88711e (3 at SS, 1 at FF) | scratch top sign-off (`runs/closure_sixth_pass.rst`) | 60e8bf8 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off in `make signoff` | b88711e |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
@@ -67,12 +69,12 @@ record under `runs/` and the commit whose files produced it.
 Each has its figure and cause in `signoff/pending`, but for the last two, which are weaknesses
 of the flow:
 
-- `erc_top:slack`: setup -0.6 ps at SS on 4 endpoints in `make signoff` at `b88711e`; the
-  top of `c22a6f6` has not reached sign-off.
-- `erc_top:electrical`: 13 pins over 150 ps at SS in that run: data nets routed two to three
-  times their estimate between the register files and the columns, which `repair_design`
-  leaves as they are, and the replay queue macro's clock pins behind a buffer on the far side
-  of the macro.
+- `erc_top:slack`: setup -4.9 ps at SS on 4 endpoints (`lkp_data[34]` into
+  `u_lookup_control.c0_base_q[18]`) in the sixth pass's scratch sign-off of the top.
+- `erc_top:electrical`: 38 pins over 150 ps at SS in that run: the fill bus, routed two to
+  three times its estimate in the strip between the register files and the columns, which
+  `repair_design` leaves as it is, and the replay queue macro's clock pins behind a buffer on
+  the far side of the macro.
 - `erc_top:goals:bench_lookup_latency_cycles`: a `tool:` row. The goal's point lies inside the
   design, which the sign-off bench may not reach; `make latency` stands in for it (6 cycles
   against 7).
@@ -80,9 +82,9 @@ of the flow:
   slew and clock nets and on one flat setup path (-8.4 ps), last run at `b88711e`.
 - `next_stepping_top_eco`: the top's ECO of the next stepping has not run to its end, so the
   next stepping's top is not signed off.
-- The top's final round: in `make signoff` at `c22a6f6` its full detailed route kept one short
-  through more than 40 iterations, so a whole run cannot finish in a working session until the
-  round bounds its route and repairs what is left.
+- The top's final round now loses 35 to 46 ps of setup between its estimate and the extracted
+  layout, since it routes the whole top globally anew; the threshold swap takes most of it back
+  (`runs/closure_sixth_pass.rst`).
 - The column ECO's mend ends its route with 29 violations in the router's own report (24
   shorts), which sign-off's routing check (0 shorts) and its deck (36 of 154 windows) did not
   report; a probe of the written DEF found a segment of only one of the two nets at each
