@@ -140,7 +140,14 @@ The lower regfiles (C) are not kept (60e8bf8): the new round ends on both floorp
 a check that A passes, and its routing stage came out worse. The two runs differ in thread
 count as well as floorplan, so the comparison does not separate the floorplan's part. With A's
 flow, ``make signoff`` at 8 threads should repeat A's top, since no stage before the final
-round reads what changed; that is not yet shown by a whole run.
+round uses the settings that changed; that is not yet shown by a whole run.
+
+The goal on lookup latency
+--------------------------
+
+The ``tool:`` row was tried once more with signoff 1.6d in a scratch clone whose bench list
+held the latency monitor (``--only design,bench,goals``): the goal read 6 cycles and passed,
+and ``design`` failed on ``bench/inside`` at 15 places, as in the four earlier tries.
 
 Open after this pass
 --------------------

@@ -44,7 +44,7 @@ record under `runs/` and the commit whose files produced it.
 | Core clock at SS, top | 943 ps, WNS at or above 0 | -4.9 ps on 4 of 8,822 endpoints (`lkp_data[34]` into `u_lookup_control.c0_base_q[18]`); flow: -65.7 ps routed, +0.7 ps estimated after the final round and -45.7 ps extracted, -5.0 ps after the threshold swap | scratch top sign-off on the routed top of `make signoff` at c22a6f6, final round and swap by hand at 8 threads (`runs/closure_sixth_pass.rst`) | 60e8bf8 |
 | Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +3.7 ps at FF, +27.2 ps at SS | same run | 60e8bf8 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth closure pass, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_fifth_pass.rst`) | c22a6f6 |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth and sixth closure passes, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_fifth_pass.rst`) | c22a6f6 |
 | Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
