@@ -30,6 +30,12 @@ Each check that the project writes was run once on a bad input, to show that it 
    * - the bench's replacement case
      - the bench's own model with the pseudo-LRU pair bit inverted
      - ``misses`` fails with 161 errors, bench 14 of 15
+   * - the reading of the detailed router's report before leftover rounds
+       (``drc_report_entries`` in ``flow/lib/reroute.tcl``), run by hand in ``tclsh`` with the
+       procedure taken from the file and ``utl::error`` stood in by a plain error
+     - a report cut after the second of three violations; a report path that does not exist
+       (the column ECO mend's report of the fifth pass, 29 violations, read whole as a good input)
+     - ``FLW-63 ... 3 violations, 2 read``; ``FLW-64 the detailed router wrote no report``
 
 The unconstrained-endpoint check also caught a real fault of the scan stitching: at the top, the
 tie net that drives every constant (the fixed AXI4 fields, the AXI4-Lite responses and the
