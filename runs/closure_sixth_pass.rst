@@ -158,3 +158,10 @@ Open after this pass
   global route.
 - The top's ECO of the next stepping, the gate-level simulations, flat timing and target
   checks were not run on this pass's tops; no whole ``make signoff`` ran in this pass.
+
+CI
+--
+
+``.ci/run`` in clean clones with an empty ``HOME``: 31613c5 gave 3 passed, 0 failed (niced
+under the scratch runs), and 3889834 gave 3 passed, 0 failed in about 16 minutes, not pinned;
+the commits after 3889834 change run records only.
