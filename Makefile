@@ -39,6 +39,17 @@ define swap_stage
 		| { grep -E '^(swap|final)[ :]|ERROR' || true; }
 endef
 
+# Size cells up on the paths that still miss after the swap, on the extracted wires, and route
+# the nets of the cells whose width changed again
+# $(1) block, $(2) build folder, $(3) more settings
+define resize_stage
+	@echo "stage: size-up of $(1)"
+	RESIZE_PHASE=choose DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/resize.tcl 2>&1 | tee $(2)/logs/resize.log \
+		| { grep -E '^(resize|final)[ :]|ERROR' || true; }
+	RESIZE_PHASE=apply DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/resize.tcl 2>&1 \
+		| tee $(2)/logs/resize_apply.log | { grep -E '^(resize|final|route)[ :]|ERROR' || true; }
+endef
+
 # Run one OpenROAD stage of a block
 # $(1) block, $(2) build folder, $(3) stage script
 define openroad_stage

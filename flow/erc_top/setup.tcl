@@ -96,3 +96,6 @@ set route_leftover_rounds 3
 # The final round routes the repaired top globally anew instead of in the incremental router
 # (flow/lib/final.tcl).
 set final_full_global_route 1
+# After the swap, two rounds of repeaters on the nets above the transition limit
+# (flow/lib/split.tcl).
+set split_rounds 2

@@ -124,16 +124,24 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # signal net again; it lost 26 ps of setup in the second closure pass and gained 33 ps in the
 # third, while the routed top missed setup by 59 ps, which the threshold swap alone does not
 # recover. The round now estimates the nets that it changes (flow/lib/final.tcl).
+# After the threshold swap, the nets that the full route left above the transition limit get
+# repeaters (flow/lib/split.tcl), and the paths that still miss setup get larger cells
+# (flow/lib/resize.tcl), each on the extracted wires and with only the changed nets routed again.
 TOP_FINAL_REPAIR ?= 1
 
 $(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
-		flow/lib/swap.tcl flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+		flow/lib/swap.tcl flow/lib/split.tcl flow/lib/eco.tcl flow/lib/resize.tcl \
+		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(TOP_FINAL_REPAIR))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: private FINAL_REPAIR = $(TOP_FINAL_REPAIR)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef &: $(TOP)/final.stamp
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/final.tcl)
 	$(call swap_stage,erc_top,$(TOP))
+	@echo "stage: repeaters of erc_top"
+	DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/split.tcl 2>&1 | tee $(TOP)/logs/split.log \
+		| { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
+	$(call resize_stage,erc_top,$(TOP))
 
 # GDS with the kit's cells and the routed column's own GDS
 # The column's GDS is read last, so that it fills the column's cell, which the DEF brings in

@@ -1,0 +1,253 @@
+# Repeaters on the extracted layout
+
+# The final round repairs slew on estimated wires, and repair_design judges each net on its
+# Steiner estimate. On the top, some long nets come out of the full route two to three times
+# that length, across the register files under column 1 (one fill bus net: 64 um between its
+# pins, about 165 um of wire, 5.0 kohm and 31 fF extracted, 192 ps at its load), so
+# repair_design on the extracted layout changes nothing. This pass reads the routed layout
+# with its extraction and, on each data net above the transition limit at SS, puts a repeater
+# halfway between the driver and its far loads (those at least half as far from the driver as
+# the farthest), which then drives them alone. A clock net above the limit whose loads all
+# sit on one macro gets a clock buffer beside the macro's pins, outside the macro's edge
+# nearest them: the replay queue regfile's buffer stands where it leaves the tree, east of
+# the macro, and its 50 fF of pins on the west edge read 251 ps at SS. Moving that buffer
+# instead meant routing its tree net again, which moved the arrivals of the registers on
+# that net and cost 5.7 ps of hold at FF on a scan path. Only the new cells are legalized
+# and only their nets are routed again; every other wire stays as routed. A round ends with
+# extraction, and the next round, up to split_rounds, takes the nets still above the limit.
+
+source flow/lib/common.tcl
+source flow/lib/layout.tcl
+source flow/lib/report.tcl
+source flow/lib/reroute.tcl
+source flow/lib/eco.tcl
+set start [clock seconds]
+
+# Read the routed layout with its extraction
+# An ECO passes its own constraints in SPLIT_SDC, and its frozen clock tree gets no buffer
+# (SPLIT_CLOCKS=0).
+set clock_tree_built 1
+if {[info exists ::env(SPLIT_SDC)]} {
+  set sdc_files(func) $::env(SPLIT_SDC)
+}
+set split_clocks [expr {[info exists ::env(SPLIT_CLOCKS)] ? $::env(SPLIT_CLOCKS) : 1}]
+load_stage final $place_flavors {slow fast}
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+read_constraints func
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+set summary [open $build/reports/split_summary.txt w]
+eco_report $summary "split, before"
+set block [ord::get_db_block]
+set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L split_clock_buffer BUFx12_ASAP7_75t_L} {
+  if {![info exists $setting]} {
+    set $setting $value
+  }
+}
+
+# Nets with a pin above its transition limit at SS, the scan enable free (flow/lib/reroute.tcl)
+# Returns the data nets and the clock nets.
+proc nets_above_limit {} {
+  sta::redirect_string_begin
+  free_scan_enable {report_check_types -scenes slow -max_slew -violators -no_line_splits}
+  set report [sta::redirect_string_end]
+  set data_nets {}
+  set clock_nets {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] != 1} {
+      # A port above the limit has no driver inside the block to split from
+      puts "split: [lindex $line 0] is not an instance pin, left as it is"
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL"} {
+      utl::error FLW 81 "no net found for [lindex $line 0]"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      if {$net ni $clock_nets} {
+        lappend clock_nets $net
+      }
+    } elseif {$net ni $data_nets} {
+      lappend data_nets $net
+    }
+  }
+  return [list $data_nets $clock_nets]
+}
+
+# Location of an instance pin, in um
+proc pin_xy {iterm} {
+  global unit
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    utl::error FLW 82 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no location"
+  }
+  return [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+}
+
+# Split a data net between its driver and its far loads; returns 1 if a repeater went in
+proc split_data_net {net buffer_cell name} {
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [pin_xy $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_xy $iterm]]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+    puts "split: [$net getName] has a port or no driver, left as it is"
+    return 0
+  }
+  lassign $driver dx dy
+  set farthest 0.0
+  foreach load $loads {
+    lassign $load - x y
+    set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load iterm x y
+    if {abs($x - $dx) + abs($y - $dy) >= $farthest / 2} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set x [expr {($dx + $sum_x / [llength $far]) / 2}]
+  set y [expr {($dy + $sum_y / [llength $far]) / 2}]
+  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $far \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  puts [format "split: %s, %d of %d loads up to %.1f um away, repeater at (%.1f, %.1f)" \
+    [$net getName] [llength $far] [llength $loads] $farthest $x $y]
+  return 1
+}
+
+# Put a clock buffer beside the pins of a clock net whose loads sit on one macro; returns 1
+# if it went in
+proc split_clock_net {net buffer_cell name} {
+  global unit
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set macros [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
+  if {[llength $macros] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    puts "split: clock net [$net getName] does not end on one macro, left as it is"
+    return 0
+  }
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach iterm $loads {
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set px [expr {$sum_x / [llength $loads]}]
+  set py [expr {$sum_y / [llength $loads]}]
+  set x0 [expr {[$box xMin] / double($unit)}]
+  set y0 [expr {[$box yMin] / double($unit)}]
+  set x1 [expr {[$box xMax] / double($unit)}]
+  set y1 [expr {[$box yMax] / double($unit)}]
+  set sides [list [list [expr {$px - $x0}] [expr {$x0 - 1.0}] $py] [list [expr {$x1 - $px}] [expr {$x1 + 1.0}] $py] \
+    [list [expr {$py - $y0}] $px [expr {$y0 - 1.0}]] [list [expr {$y1 - $py}] $px [expr {$y1 + 1.0}]]]
+  lassign [lindex [lsort -real -index 0 $sides] 0] - x y
+  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  # The resizer appends a number to the names that it is given, so the new net is found
+  # from a load pin
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  puts [format "split: clock net %s, a clock buffer beside %s's pins at (%.1f, %.1f)" [$net getName] \
+    [lindex $macros 0] $x $y]
+  return 1
+}
+
+# One round: repeaters on the nets above the limit, the new cells legalized, their nets routed
+# and the layout written and extracted; returns the number of repeaters
+proc split_round {round} {
+  global build block split_buffer split_clock_buffer split_clocks summary
+  lassign [nets_above_limit] data_nets clock_nets
+  if {!$split_clocks} {
+    foreach net $clock_nets {
+      puts "split: clock net [$net getName] is above the limit and stays, since the clock tree is frozen"
+    }
+    set clock_nets {}
+  }
+  puts "split: round $round, [llength $data_nets] data nets and [llength $clock_nets] clock nets above the limit"
+  if {[llength $data_nets] + [llength $clock_nets] == 0} {
+    return 0
+  }
+  set instances_before [open_for_changes $build/final.spef $build/final.spef]
+  set count 0
+  foreach net $data_nets {
+    incr count [split_data_net $net [lindex [get_lib_cells */$split_buffer] 0] split_${round}_$count]
+  }
+  foreach net $clock_nets {
+    incr count [split_clock_net $net [lindex [get_lib_cells */$split_clock_buffer] 0] split_${round}_$count]
+  }
+  if {$count == 0} {
+    global_route -end_incremental
+    return 0
+  }
+  eco_report $summary "split, round $round, estimated"
+
+  # Legalize only the new cells (flow/lib/eco.tcl)
+  set changes [legalize_changed $instances_before]
+  foreach kind {resized moved removed} {
+    if {[llength [dict get $changes $kind]] > 0} {
+      utl::error FLW 83 "the split $kind [llength [dict get $changes $kind]] instances"
+    }
+  }
+
+  # Take up the wires of every net on a new cell and route those nets again
+  set nets [dict create]
+  foreach name [dict get $changes added] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "split: round $round, [llength [dict get $changes added]] repeaters added, [dict size $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_split_$round.rpt
+  route_detail $build/reports/split_drc_$round.rpt
+  puts "split: round $round, [route_violations $build/reports/split_drc_$round.rpt] violations after the detailed route"
+  check_antennas -report_file $build/reports/antenna_split_$round.rpt
+
+  # Write and extract the layout views, and report on the constraints read again
+  write_final_views split
+  read_constraints func
+  read_spef -corner slow $build/final.spef
+  read_spef -corner fast $build/final.spef
+  eco_report $summary "split, round $round, after"
+  return $count
+}
+
+for {set round 1} {$round <= $split_rounds} {incr round} {
+  if {[split_round $round] == 0} {
+    break
+  }
+}
+puts [format "split: run time %d min" [expr {([clock seconds] - $start) / 60}]]
+close $summary
