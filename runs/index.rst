@@ -450,6 +450,46 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 router violations; routing passes
      - not read
      - closure_sixth_pass.rst
+   * - column, make signoff of 324b138 (clean clone; the run did not reach its end)
+     - erc_column
+     - final round, threshold swap, whole sign-off (SIGNOFF PASS, 28 passed)
+     - +10.0
+     - not read
+     - not read
+     - 0
+     - drc passes
+     - not read
+     - closure_seventh_pass.rst
+   * - top, make signoff of 324b138 (same run)
+     - erc_top
+     - final round, threshold swap, whole sign-off (SIGNOFF OPEN, 26 passed: slack, electrical, goals)
+     - -4.9
+     - not read
+     - +3.7
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_seventh_pass.rst
+   * - column ECO of the next stepping, make signoff of 324b138 (same run)
+     - erc_column
+     - ECO, threshold swap, mend, whole sign-off (SIGNOFF PASS, 29 passed)
+     - +6.0
+     - not read
+     - +4.2 (10 ps)
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_seventh_pass.rst
+   * - top of make signoff at 324b138, repeaters and size-up of 519a981 by hand, 4 threads (scratch, flow's own timing, no sign-off)
+     - erc_top
+     - repeaters, size-up, extraction
+     - -1.8
+     - -3.0
+     - +3.5
+     - 0
+     - 0 router violations after each pass
+     - not read
+     - closure_seventh_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -464,8 +504,9 @@ third, with the runs of ``make signoff``).
 ``eco_next_stepping.rst`` (the hold and transition ECO of both levels).
 ``closure_fourth_pass.rst`` (the fourth, with the first run of ``make signoff`` in which every
 step ran), ``closure_fifth_pass.rst`` (the fifth, whose run of ``make signoff`` signed off the
-column and its ECO) and ``closure_sixth_pass.rst`` (the sixth, which made the top's final round
-end).
+column and its ECO) ``closure_sixth_pass.rst`` (the sixth, which made the top's final round
+end) and ``closure_seventh_pass.rst`` (the seventh, with the run of ``make signoff`` at ``324b138``
+and the repeater and size-up passes of the top's final stage).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
 ``erc_top_final.png`` the routed top of the sixth pass's scratch run A (flow of ``60e8bf8``) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the

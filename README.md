@@ -11,21 +11,20 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the fifth closure pass `make signoff` ran as one command
-from a clean checkout of commit `c22a6f6` (`runs/closure_fifth_pass.rst`): the column gives
-**SIGNOFF PASS** (28 checks; setup +10.0 ps, hold +4.4 ps) and its ECO of the next stepping
-gives **SIGNOFF PASS** (29 checks; 1.91% of cells changed, setup +6.0 ps, hold +4.2 ps with
-10 ps), and the latency run passes; the top's final round did not end there (its detailed
-route kept one short from its ninth iteration on). The sixth pass (`runs/closure_sixth_pass.rst`)
-made that round end: its route is bounded, the top is routed globally anew after the round's
-repairs, and the clock nets of the cells that the round moves are routed again (commits
-`31613c5` and `60e8bf8`). Run by hand on that run's routed top at 8 threads, the round's route
-ended with no violation, and the top's sign-off run read SIGNOFF OPEN with 26 checks passed:
-setup missed by 4.9 ps on 4 input paths, 38 slew pins over 150 ps (the replay queue regfile's
-clock pins and the fill bus in the strip under the columns), and the lookup latency goal of
-the `tool:` row below. This is a scratch run, not a
-whole `make signoff`; the top's ECO, the gate-level simulations, flat timing and the target
-checks did not run on it. `erc_top` stays open and release 1.0 has not been made.
+The design is **not signed off**. In the seventh closure pass `make signoff` ran as one command
+from a clean clone of commit `324b138` (`runs/closure_seventh_pass.rst`), the first such run in
+which the top's final round ended. The column gives **SIGNOFF PASS** (28 checks; setup +10.0 ps)
+and its ECO of the next stepping **SIGNOFF PASS** (29 checks; setup +6.0 ps, hold +4.2 ps with
+10 ps); the latency run and the gate-level simulations pass. The top reads **SIGNOFF OPEN** with
+26 checks passed: setup missed by 4.9 ps on 4 input paths, 38 slew pins over 150 ps at SS (the
+replay queue regfile's clock pins and the fill bus in the strip under the columns), and the
+lookup latency goal of the `tool:` row below. The machine was stopped while the top's ECO ran,
+so the top's ECO, its sign-off run, flat timing and the target checks have no figure from that
+run, and its logs were lost with the build folder. Commit `519a981` adds two passes to the top's
+final stage, repeaters on the nets above the slew limit and a size-up round on the extracted
+layout; run by hand at 4 threads on that run's top they left no pin above 150 ps at SS or FF
+and setup at -1.8 ps in the flow's own timing, but they have not yet run in `make signoff` or
+been signed off. `erc_top` stays open and release 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
@@ -39,12 +38,12 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap) | column sign-off in `make signoff` (`runs/closure_fifth_pass.rst`) | c22a6f6 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap); `make signoff` at 324b138 repeated these flow figures and signed off the column | column sign-off in `make signoff` (`runs/closure_fifth_pass.rst`, `runs/closure_seventh_pass.rst`) | c22a6f6, 324b138 |
 | Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | c22a6f6 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -4.9 ps on 4 of 8,822 endpoints (`lkp_data[34]` into `u_lookup_control.c0_base_q[18]`); flow: -65.7 ps routed, +0.7 ps estimated after the final round and -45.7 ps extracted, -5.0 ps after the threshold swap | scratch top sign-off on the routed top of `make signoff` at c22a6f6, final round and swap by hand at 8 threads (`runs/closure_sixth_pass.rst`) | 60e8bf8 |
-| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +3.7 ps at FF, +27.2 ps at SS | same run | 60e8bf8 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -4.9 ps on 4 of 8,822 endpoints (`lkp_data[34]` into `u_lookup_control.c0_base_q[18]`); flow: -65.7 ps routed, +0.7 ps estimated after the final round and -45.7 ps extracted, -5.0 ps after the threshold swap. The repeater and size-up passes of 519a981, by hand at 4 threads on that top: -1.8 ps in the flow's own timing, not signed off | top sign-off in `make signoff` (`runs/closure_seventh_pass.rst`) | 324b138 (519a981 by hand) |
+| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +3.7 ps at FF (the layout is bit-identical to the sixth pass's scratch run, which read +27.2 ps at SS) | same run | 324b138 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth and sixth closure passes, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_fifth_pass.rst`) | c22a6f6 |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth and sixth closure passes and in `make signoff` at 324b138, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_seventh_pass.rst`) | 324b138 |
 | Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
@@ -55,14 +54,14 @@ record under `runs/` and the commit whose files produced it.
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router marker, open or short at either level | sign-off routing check in `make signoff` | b88711e |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 22.8 ps, top 21.5 ps) | sign-off in `make signoff` | b88711e |
 | Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.400% (both pass) | sign-off in `make signoff` | b88711e |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets` (`runs/closure_fourth_pass.rst`, b88711e); top: 38 pins over 150 ps at SS (worst the replay queue regfile's `rclk` at 251.5 ps, then `u_column1/fill_data[171]` at 246.5 ps), 26 at TT, 22 at FF; the clock check passes; clock nets over 80 ps last counted by `make targets` at b88711e (3 at SS, 1 at FF) | scratch top sign-off (`runs/closure_sixth_pass.rst`) | 60e8bf8 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets` (`runs/closure_fourth_pass.rst`, b88711e); top: 38 pins over 150 ps at SS (worst the replay queue regfile's `rclk` at 251.5 ps, then `u_column1/fill_data[171]` at 246.5 ps), 26 at TT, 22 at FF; the clock check passes; clock nets over 80 ps last counted by `make targets` at b88711e (3 at SS, 1 at FF); the repeater pass of 519a981, by hand on that top, left 0 pins over 150 ps at SS and FF (flow's own timing, not signed off) | top sign-off in `make signoff` (`runs/closure_seventh_pass.rst`) | 324b138 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off in `make signoff` | b88711e |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` | b88711e |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_seventh_pass.rst`) | 324b138 |
 | Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -8.4 ps (13 endpoints; the tag macro's read into `u_column0`'s `access_way` input through an HB4 hold cell inside the column); hold passes at SS and FF in both modes, also with 10 ps (+0.8 ps at FF); the run's own step, with the earlier script, read -21.1 ps and hold -14.4 ps at FF | `flow/sta/flat_timing.sh` of `abebc4a` on the sign-off netlists and parasitics of `make signoff` (`runs/flat_timing.rst`) | b88711e, abebc4a |
-| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** in `make signoff` at `c22a6f6` (28 passed, figures recorded with `--record`; setup +10.0 ps, hold +4.4 ps, IR 0.351%); top: not run to its end in that run (its final round was still in detailed routing when the run was stopped); last top run, `make signoff` at `b88711e`: SIGNOFF FAIL, 25 passed (failed: slack, levels; open: electrical, goals) | `runs/closure_fifth_pass.rst`, `runs/closure_fourth_pass.rst` | c22a6f6, b88711e |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `c22a6f6` (29 passed): 1.9077% of cells changed (425 added, 153 resized, 60 moved, then 13 added, 1 resized, 1 moved by the mend), setup +6.0 ps at SS, hold +4.2 ps at FF with 10 ps, no pin over 110 ps, 81 min with the timing sessions; top: not run (the base top of that run had not finished) | `runs/closure_fifth_pass.rst` | c22a6f6 |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** in `make signoff` at `324b138` (28 passed), as at `c22a6f6` (setup +10.0 ps, hold +4.4 ps, IR 0.351%); top: **SIGNOFF OPEN** in the same run, 26 passed (open: slack -4.9 ps, electrical 38 pins over 150 ps at SS, goals: the `tool:` row); that run's `--record` rows were lost with its build folder | `runs/closure_seventh_pass.rst`, `runs/closure_fifth_pass.rst` | 324b138, c22a6f6 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `324b138` (29 passed; mend 13 added, 1 resized, 1 moved; setup +6.0 ps, hold +4.2 ps at FF with 10 ps), as at `c22a6f6` (1.9077% of cells changed, no pin over 110 ps, 81 min with the timing sessions); top: started on the base top in that run for the first time, and did not end before the machine was stopped | `runs/closure_seventh_pass.rst`, `runs/closure_fifth_pass.rst` | 324b138, c22a6f6 |
 
 ## Open items
 
@@ -70,8 +69,10 @@ Each has its figure and cause in `signoff/pending`, but for the last two, which 
 of the flow:
 
 - `erc_top:slack`: setup -4.9 ps at SS on 4 endpoints (`lkp_data[34]` into
-  `u_lookup_control.c0_base_q[18]`) in the sixth pass's scratch sign-off of the top.
-- `erc_top:electrical`: 38 pins over 150 ps at SS in that run: the fill bus, routed two to
+  `u_lookup_control.c0_base_q[18]`) in `make signoff` at `324b138`; -1.8 ps by hand with the
+  final stage of `519a981`, not signed off.
+- `erc_top:electrical`: 38 pins over 150 ps at SS in that run (none by hand with the
+  repeaters of `519a981`, not signed off): the fill bus, routed two to
   three times its estimate in the strip between the register files and the columns, which
   `repair_design` leaves as it is, and the replay queue macro's clock pins behind a buffer on
   the far side of the macro.
@@ -80,8 +81,9 @@ of the flow:
   against 7).
 - `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing on the top's
   slew and clock nets and on one flat setup path (-8.4 ps), last run at `b88711e`.
-- `next_stepping_top_eco`: the top's ECO of the next stepping has not run to its end, so the
-  next stepping's top is not signed off.
+- `next_stepping_top_eco`: the top's ECO of the next stepping has not run to its end (it was
+  running in `make signoff` at `324b138` when the machine was stopped), so the next stepping's
+  top is not signed off.
 - The top's final round now loses 35 to 46 ps of setup between its estimate and the extracted
   layout, since it routes the whole top globally anew; the threshold swap takes most of it back
   (`runs/closure_sixth_pass.rst`).
@@ -102,8 +104,8 @@ provides.
 |---|---|
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
-| `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap |
-| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`) |
+| `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then repeaters on the nets above the slew limit and a size-up round on the extracted layout |
+| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
