@@ -68,6 +68,9 @@ set setup_margin 0
 # Slew is repaired to 120 ps, a fifth inside the 150 ps limit, because the extracted wires of
 # the final layout come out slower than the estimates that each repair works from.
 set slew_margin 20
+# After the size-up on the extracted layout, clock leaves of registers that still miss setup
+# may take a weaker buffer (flow/lib/resize.tcl)
+set resize_leaf_skew 1
 set threads 4
 if {[info exists ::env(TOP_THREADS)]} {
   set threads $::env(TOP_THREADS)

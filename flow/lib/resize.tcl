@@ -30,6 +30,134 @@ read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 file mkdir $build/reports
 
+# Worst slack in ps of one scene and side, over the paths that the options select, or {}
+proc scene_worst {scene side args} {
+  set worst {}
+  foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The least of a list of slacks, with {} for a side that has no path
+proc least {values} {
+  set result {}
+  foreach value $values {
+    if {$value ne {} && ($result eq {} || $value < $result)} {
+      set result $value
+    }
+  }
+  return $result
+}
+
+# The clock leaf buffer of the register at an endpoint, if the leaf drives only register clock
+# pins and the tree's load cells, or {}
+proc register_leaf {endpoint} {
+  set cell [get_cells -of_objects $endpoint]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {[llength $clock_pin] != 1} {
+    return {}
+  }
+  set net [get_nets -of_objects $clock_pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return {}
+  }
+  set leaf [get_cells -of_objects $driver]
+  if {![string match {BUFx*_ASAP7_75t_L} [get_property $leaf ref_name]]} {
+    return {}
+  }
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set name [get_full_name [get_cells -of_objects $load]]
+    if {[get_property $load lib_pin_name] ne "CLK" && ![string match clkload* $name]} {
+      return {}
+    }
+  }
+  return $leaf
+}
+
+# Late clock leaves for the paths that still miss
+# The port budgets count from the mean arrival of the register tree, and a register on an
+# early leaf loses the difference on every path from an input port. On the top, the last
+# misses after the size-up were of that kind: lkp_data[34] into c0_base_q, whose leaf arrived
+# 62 ps before the mean from which the input delay counts (runs/closure_eighth_pass.rst). For
+# each endpoint below the margin, the leaf that clocks its register tries the other LVT
+# buffers in turn, with the extracted wires, and keeps the one that gives the best setup slack
+# over the paths into and out of its registers, provided that hold at those registers stays at
+# or above the lesser of its figure before and the planned hold margin at SS and FF, the
+# leaf's transition stays under the clock limit less the slew margin, and the worst setup
+# slack of the whole design does not fall. The clock tree is otherwise left as built.
+proc slow_early_leaves {margin hold_floor slew_limit} {
+  set candidates {}
+  foreach cell [get_lib_cells -quiet */BUFx*_ASAP7_75t_L] {
+    if {![get_property $cell dont_use]} {
+      lappend candidates [get_name $cell]
+    }
+  }
+  set candidates [lsort -unique $candidates]
+  set tried {}
+  set changed 0
+  while {$changed < 8} {
+    set leaf {}
+    foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 50 \
+        -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+      set candidate [register_leaf [get_property $path endpoint]]
+      if {$candidate ne {} && [get_full_name $candidate] ni $tried} {
+        set leaf $candidate
+        break
+      }
+    }
+    if {$leaf eq {}} {
+      break
+    }
+    set name [get_full_name $leaf]
+    lappend tried $name
+    set net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == output"]]
+    set registers [get_cells -of_objects [get_pins -of_objects $net -filter "direction == input"]]
+    set inputs [get_pins -of_objects $registers -filter "direction == input"]
+    set outputs [get_pins -of_objects $registers -filter "direction == output"]
+    set output_pin [get_full_name [get_pins -of_objects $leaf -filter "direction == output"]]
+    set original [get_property $leaf ref_name]
+    set design_before [scene_worst slow max]
+    set setup_before [least [list [scene_worst slow max -to $inputs] [scene_worst slow max -from $outputs]]]
+    set hold_ss [scene_worst slow min -to $inputs]
+    set hold_ff [scene_worst fast min -to $inputs]
+    set floor_ss [least [list $hold_ss $hold_floor]]
+    set floor_ff [least [list $hold_ff $hold_floor]]
+    set best $original
+    set best_setup $setup_before
+    foreach master $candidates {
+      if {$master eq $original} {
+        continue
+      }
+      replace_cell $name $master
+      set setup [least [list [scene_worst slow max -to $inputs] [scene_worst slow max -from $outputs]]]
+      set new_ss [scene_worst slow min -to $inputs]
+      set new_ff [scene_worst fast min -to $inputs]
+      set slew [get_property [get_pins $output_pin] slew_max]
+      if {$setup > $best_setup + 0.5 && [scene_worst slow max] >= $design_before \
+          && ($new_ss eq {} || $new_ss >= $floor_ss) && ($new_ff eq {} || $new_ff >= $floor_ff) \
+          && $slew <= $slew_limit} {
+        set best $master
+        set best_setup $setup
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $original} {
+      incr changed
+      puts [format "resize: clock leaf %s %s to %s for %d registers, setup %.1f to %.1f ps, hold at SS %.1f to %.1f ps, at FF %.1f to %.1f ps" \
+        $name $original $best [llength $registers] $setup_before $best_setup \
+        $hold_ss [scene_worst slow min -to $inputs] $hold_ff [scene_worst fast min -to $inputs]]
+    } else {
+      puts [format "resize: clock leaf %s kept as %s, no other buffer gained setup within the hold floor" $name $original]
+    }
+  }
+  return $changed
+}
+
 if {$phase eq "choose"} {
   report_stage_timing "resize, before"
   if {![info exists resize_setup_margin]} {
@@ -52,6 +180,17 @@ if {$phase eq "choose"} {
   global_route -start_incremental
   if {[worst_slack_at slow max] < $resize_setup_margin} {
     repair_timing -setup -sequence sizeup -skip_last_gasp -setup_margin $resize_setup_margin
+  }
+  # The ECO of the next stepping keeps the clock tree as built, and passes RESIZE_SDC.
+  if {[info exists resize_leaf_skew] && $resize_leaf_skew && ![info exists ::env(RESIZE_SDC)]} {
+    # Only the leaves of endpoints that miss are tried: a later leaf also moves the mean
+    # arrival from which the port budgets count, and on the top a trial that changed the
+    # leaves of every endpoint within the 10 ps margin (eight leaves) lost 1.5 ps of its
+    # estimate that way. The leaf's transition stays inside the SDC's 80 ps clock limit by
+    # the slew margin.
+    if {[worst_slack_at slow max] < 0} {
+      slow_early_leaves 0.0 $hold_margin [expr {80.0 * (1.0 - $slew_margin / 100.0)}]
+    }
   }
   report_stage_timing "resize, chosen"
   set changes [instance_changes $instances_before]
