@@ -490,6 +490,56 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 router violations after each pass
      - not read
      - closure_seventh_pass.rst
+   * - column, make signoff of 6a88a22 (clean clone, every step ended)
+     - erc_column
+     - final round, threshold swap, whole sign-off (SIGNOFF PASS, 28 passed)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - routing and drc pass
+     - 4,581.5 (sign-off's cell area)
+     - closure_eighth_pass.rst
+   * - top, make signoff of 6a88a22 (same run)
+     - erc_top
+     - final round, swap, repeaters, size-up, whole sign-off (SIGNOFF FAIL, 26 passed: electrical only on a stale pending row; open: slack, goals)
+     - -2.1
+     - -3.8
+     - +3.5
+     - 0
+     - routing and drc pass
+     - 3,533.6
+     - closure_eighth_pass.rst
+   * - column ECO of the next stepping, make signoff of 6a88a22 (same run)
+     - erc_column
+     - ECO, swap, mend, whole sign-off (SIGNOFF PASS, 29 passed)
+     - +6.0
+     - 0
+     - +4.2 (10 ps)
+     - 0
+     - routing and drc pass
+     - 4,629.9
+     - closure_eighth_pass.rst
+   * - top ECO of the next stepping, make signoff of 6a88a22 (same run)
+     - erc_top
+     - ECO, swap, mend, whole sign-off (SIGNOFF FAIL, 26 passed: electrical, slack, macros, goals)
+     - -3.0
+     - -5.7
+     - -18.3 (10 ps)
+     - 0
+     - routing and drc pass
+     - 3,580.2
+     - closure_eighth_pass.rst
+   * - top of make signoff at 6a88a22, clock leaves of the endpoints that miss (flow of e7bb332) by hand, 4 threads (scratch, flow's own timing, no sign-off)
+     - erc_top
+     - leaf step, route of 4 nets, extraction
+     - -1.2
+     - -1.2
+     - +4.8
+     - 0
+     - 0 router violations
+     - not read
+     - closure_eighth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -506,7 +556,8 @@ third, with the runs of ``make signoff``).
 step ran), ``closure_fifth_pass.rst`` (the fifth, whose run of ``make signoff`` signed off the
 column and its ECO) ``closure_sixth_pass.rst`` (the sixth, which made the top's final round
 end) and ``closure_seventh_pass.rst`` (the seventh, with the run of ``make signoff`` at ``324b138``
-and the repeater and size-up passes of the top's final stage).
+and the repeater and size-up passes of the top's final stage) and ``closure_eighth_pass.rst`` (the
+eighth, with the first run of ``make signoff`` at ``6a88a22`` in which every step ended).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
 ``erc_top_final.png`` the routed top of the sixth pass's scratch run A (flow of ``60e8bf8``) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the

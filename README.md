@@ -11,20 +11,21 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the seventh closure pass `make signoff` ran as one command
-from a clean clone of commit `324b138` (`runs/closure_seventh_pass.rst`), the first such run in
-which the top's final round ended. The column gives **SIGNOFF PASS** (28 checks; setup +10.0 ps)
-and its ECO of the next stepping **SIGNOFF PASS** (29 checks; setup +6.0 ps, hold +4.2 ps with
-10 ps); the latency run and the gate-level simulations pass. The top reads **SIGNOFF OPEN** with
-26 checks passed: setup missed by 4.9 ps on 4 input paths, 38 slew pins over 150 ps at SS (the
-replay queue regfile's clock pins and the fill bus in the strip under the columns), and the
-lookup latency goal of the `tool:` row below. The machine was stopped while the top's ECO ran,
-so the top's ECO, its sign-off run, flat timing and the target checks have no figure from that
-run, and its logs were lost with the build folder. Commit `519a981` adds two passes to the top's
-final stage, repeaters on the nets above the slew limit and a size-up round on the extracted
-layout; run by hand at 4 threads on that run's top they left no pin above 150 ps at SS or FF
-and setup at -1.8 ps in the flow's own timing, but they have not yet run in `make signoff` or
-been signed off. `erc_top` stays open and release 1.0 has not been made.
+The design is **not signed off**. In the eighth closure pass `make signoff` ran as one command
+from a clean clone of commit `6a88a22` and every step ended, in 181 minutes
+(`runs/closure_eighth_pass.rst`). The column gives **SIGNOFF PASS** (28 checks; setup +10.0 ps,
+hold +4.4 ps) and its ECO of the next stepping **SIGNOFF PASS** (29 checks; setup +6.0 ps, hold
++4.2 ps with 10 ps); the latency run and the gate-level simulations pass. The top passes 26
+checks and misses setup by 2.1 ps on 3 input paths (`lkp_data[34]` into the table-base
+register); its slew is clean at every corner, and it read SIGNOFF FAIL only because
+`signoff/pending` still listed slew as open, a row since removed. The lookup latency goal stays
+a `tool:` row. Flat timing fails on one setup path (-17.3 ps, through a delay cell at the
+column's access pins) and the top's target check on one clock net over 80 ps. The top's ECO of
+the next stepping ran for the first time to its end and does not sign off (hold -18.3 ps at FF,
+108 pins over 110 ps, setup -3.0 ps). Commit `e7bb332` fixes the causes of the flat path and of
+the clock net, and gives the top's last misses a later clock leaf (-1.2 ps by hand, not signed
+off); a run of `make signoff` at `1f8046f` started after it. `erc_top` stays open and release
+1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
@@ -38,52 +39,49 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap); `make signoff` at 324b138 repeated these flow figures and signed off the column | column sign-off in `make signoff` (`runs/closure_fifth_pass.rst`, `runs/closure_seventh_pass.rst`) | c22a6f6, 324b138 |
-| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | c22a6f6 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -4.9 ps on 4 of 8,822 endpoints (`lkp_data[34]` into `u_lookup_control.c0_base_q[18]`); flow: -65.7 ps routed, +0.7 ps estimated after the final round and -45.7 ps extracted, -5.0 ps after the threshold swap. The repeater and size-up passes of 519a981, by hand at 4 threads on that top: -1.8 ps in the flow's own timing, not signed off | top sign-off in `make signoff` (`runs/closure_seventh_pass.rst`) | 324b138 (519a981 by hand) |
-| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +3.7 ps at FF (the layout is bit-identical to the sixth pass's scratch run, which read +27.2 ps at SS) | same run | 324b138 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap) | column sign-off in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
+| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | 6a88a22 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | -2.1 ps on 3 of 8,822 endpoints (`lkp_data[34]` into `u_lookup_control.c0_base_q[23]`, 3.8 ps in all); flow: -65.7 ps routed, -45.7 ps extracted after the final round, -5.0 ps after the threshold swap, -1.8 ps after the repeaters and size-up. The clock leaf step of e7bb332, by hand at 4 threads on that top: -1.2 ps in the flow's own timing, not signed off | top sign-off in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 (e7bb332 by hand) |
+| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +3.5 ps at FF | same run | 6a88a22 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth and sixth closure passes and in `make signoff` at 324b138, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_seventh_pass.rst`) | 324b138 |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth and sixth closure passes and in `make signoff` at 324b138 and 6a88a22, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_eighth_pass.rst`) | 6a88a22 |
 | Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
 | Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals in `make signoff` | b88711e |
 | Pins | south edge only | every column and top pin on the south edge | column and top floorplans | b2124c3 |
-| SLVT share | at most 25% of cells | column 9.6%, top 7.9% | `make targets` in `make signoff` | b88711e |
-| Hold buffers | under 10% of cell area | column 6.2% (2,784 buffers), top 3.0% (1,046) | `make targets` in `make signoff` | b88711e |
+| SLVT share | at most 25% of cells | column 9.6% (b88711e), top 8.6% | `make targets` in `make signoff` (`runs/closure_eighth_pass.rst`) | b88711e, 6a88a22 |
+| Hold buffers | under 10% of cell area | column 6.2% (2,784 buffers, b88711e), top 2.9% (1,005) | `make targets` in `make signoff` | b88711e, 6a88a22 |
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router marker, open or short at either level | sign-off routing check in `make signoff` | b88711e |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 22.8 ps, top 21.5 ps) | sign-off in `make signoff` | b88711e |
 | Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.400% (both pass) | sign-off in `make signoff` | b88711e |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets` (`runs/closure_fourth_pass.rst`, b88711e); top: 38 pins over 150 ps at SS (worst the replay queue regfile's `rclk` at 251.5 ps, then `u_column1/fill_data[171]` at 246.5 ps), 26 at TT, 22 at FF; the clock check passes; clock nets over 80 ps last counted by `make targets` at b88711e (3 at SS, 1 at FF); the repeater pass of 519a981, by hand on that top, left 0 pins over 150 ps at SS and FF (flow's own timing, not signed off) | top sign-off in `make signoff` (`runs/closure_seventh_pass.rst`) | 324b138 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets`; top: sign-off's electrical check finds no pin over its limit at SS, TT or FF, and `make targets` 0 data nets over 150 ps at SS and FF, but 1 clock net over 80 ps at SS (tag regfile 1's clock pins at 90.6 ps, which the violator report does not hold to the clock limit; fixed in e7bb332, not yet measured) | top sign-off and `make targets` in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off in `make signoff` | b88711e |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_seventh_pass.rst`) | 324b138 |
-| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -8.4 ps (13 endpoints; the tag macro's read into `u_column0`'s `access_way` input through an HB4 hold cell inside the column); hold passes at SS and FF in both modes, also with 10 ps (+0.8 ps at FF); the run's own step, with the earlier script, read -21.1 ps and hold -14.4 ps at FF | `flow/sta/flat_timing.sh` of `abebc4a` on the sign-off netlists and parasitics of `make signoff` (`runs/flat_timing.rst`) | b88711e, abebc4a |
-| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** in `make signoff` at `324b138` (28 passed), as at `c22a6f6` (setup +10.0 ps, hold +4.4 ps, IR 0.351%); top: **SIGNOFF OPEN** in the same run, 26 passed (open: slack -4.9 ps, electrical 38 pins over 150 ps at SS, goals: the `tool:` row); that run's `--record` rows were lost with its build folder | `runs/closure_seventh_pass.rst`, `runs/closure_fifth_pass.rst` | 324b138, c22a6f6 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `324b138` (29 passed; mend 13 added, 1 resized, 1 moved; setup +6.0 ps, hold +4.2 ps at FF with 10 ps), as at `c22a6f6` (1.9077% of cells changed, no pin over 110 ps, 81 min with the timing sessions); top: started on the base top in that run for the first time, and did not end before the machine was stopped | `runs/closure_seventh_pass.rst`, `runs/closure_fifth_pass.rst` | 324b138, c22a6f6 |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
+| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -17.3 ps (TNS -45.1 ps; the tag macro's read into `u_column3`'s access register through a 131.9 ps delay cell at the column's input, put there because the column's SDC gave the access pins a minimum delay of 0; 20 ps from e7bb332, not yet measured); hold passes at SS and FF in both modes (+3.5 ps at FF; -0.5 ps with 10 ps); 1 data net over 150 ps at SS (150.9 ps) and 1 clock net over 80 ps | flat-timing step of `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** in `make signoff` at `6a88a22` (28 passed; setup +10.0 ps, hold +4.4 ps); top: SIGNOFF FAIL in the same run, 26 passed (failed: electrical, only on a stale pending row; open: slack -2.1 ps, goals: the `tool:` row) | `runs/closure_eighth_pass.rst` | 6a88a22 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `6a88a22` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 30 min); top: `erc_top_eco` SIGNOFF FAIL in the same run, 26 passed (1.7707% changed; hold -18.3 ps at FF, 108 pins over 110 ps at SS, setup -3.0 ps, and the column LEF in its layout differs from the column ECO's; 27 min). Flat timing and targets of the next stepping fail (setup -13.2 ps, hold -14.3 ps at FF, 89 data nets over 110 ps at SS) | `runs/closure_eighth_pass.rst` | 6a88a22 |
 
 ## Open items
 
 Each has its figure and cause in `signoff/pending`, but for the last two, which are weaknesses
 of the flow:
 
-- `erc_top:slack`: setup -4.9 ps at SS on 4 endpoints (`lkp_data[34]` into
-  `u_lookup_control.c0_base_q[18]`) in `make signoff` at `324b138`; -1.8 ps by hand with the
-  final stage of `519a981`, not signed off.
-- `erc_top:electrical`: 38 pins over 150 ps at SS in that run (none by hand with the
-  repeaters of `519a981`, not signed off): the fill bus, routed two to
-  three times its estimate in the strip between the register files and the columns, which
-  `repair_design` leaves as it is, and the replay queue macro's clock pins behind a buffer on
-  the far side of the macro.
+- `erc_top:slack`: setup -2.1 ps at SS on 3 endpoints (`lkp_data[34]` into
+  `u_lookup_control.c0_base_q[23]`) in `make signoff` at `6a88a22`; -1.2 ps by hand with the
+  clock leaf step of `e7bb332`, not signed off. The input path spends 227 ps in buffers and
+  wire before the table-base multiplexer.
 - `erc_top:goals:bench_lookup_latency_cycles`: a `tool:` row. The goal's point lies inside the
   design, which the sign-off bench may not reach; `make latency` stands in for it (6 cycles
   against 7).
-- `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing on the top's
-  slew and clock nets and on one flat setup path (-8.4 ps), last run at `b88711e`.
-- `next_stepping_top_eco`: the top's ECO of the next stepping has not run to its end (it was
-  running in `make signoff` at `324b138` when the machine was stopped), so the next stepping's
-  top is not signed off.
+- `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing in
+  `make signoff` at `6a88a22` on one clock net over 80 ps and one flat setup path (-17.3 ps);
+  both causes are changed in `e7bb332`, not yet measured.
+- `next_stepping_top_eco`: the top's ECO of the next stepping ran to its end at `6a88a22` and
+  does not sign off: it routes every signal net again, which cost 16 ps of hold at FF, and
+  108 pins stay over 110 ps; its layout also keeps the base column's abstract.
 - The top's final round now loses 35 to 46 ps of setup between its estimate and the extracted
   layout, since it routes the whole top globally anew; the threshold swap takes most of it back
   (`runs/closure_sixth_pass.rst`).
@@ -105,7 +103,7 @@ provides.
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then repeaters on the nets above the slew limit and a size-up round on the extracted layout |
-| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`) |
+| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`); the run at `6a88a22` ran every step in 181 minutes (`runs/closure_eighth_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
