@@ -559,6 +559,6 @@ end) and ``closure_seventh_pass.rst`` (the seventh, with the run of ``make signo
 and the repeater and size-up passes of the top's final stage) and ``closure_eighth_pass.rst`` (the
 eighth, with the first run of ``make signoff`` at ``6a88a22`` in which every step ended).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of the sixth pass's scratch run A (flow of ``60e8bf8``) and
+``erc_top_final.png`` the routed top of ``make signoff`` at ``6a88a22`` (the eighth pass) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.

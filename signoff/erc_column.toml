@@ -18,7 +18,8 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "access_*"
-input_ns = [0.0, 0.700]
+# The earliest arrival is 20 ps after the mean, as the plan's column port budgets give it.
+input_ns = [0.020, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

@@ -57,11 +57,25 @@ mend_listed_hold [glob -nocomplain $build/reports/hold_before_*.txt] 6 \
 # Legalize only new and resized cells
 set changes [legalize_changed $instances_before]
 
-# Route the changed nets globally, then every signal net in detail
+# Route only the nets of the changed cells, globally and in detail
+# Until the eighth closure pass the top's ECO routed every signal net again in detail, as the
+# column's does since its incremental route of about 1,000 nets did not converge
+# (flow/lib/reroute.tcl). On the top that undid the base's wires: in make signoff at 6a88a22
+# hold at FF fell from -0.5 to -16.8 ps and 191 pins stayed over 110 ps, which the mend, routing
+# only its own 414 nets with no violation left, could not recover. Every other wire now stays
+# as routed, as in the mend and the final stage's passes. Should the detailed route leave
+# violations, every signal net is routed again as before.
+lassign [take_up_changed_nets $changes] net_count unrouted
+puts "eco: $net_count nets on changed cells, $unrouted wires taken up"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-puts "eco: [unroute_signal_nets] signal nets to route again"
 route_detail $build/reports/eco_drc.rpt
-puts "eco: [route_violations $build/reports/eco_drc.rpt] violations after the detailed route"
+set violations [route_violations $build/reports/eco_drc.rpt]
+puts "eco: $violations violations after the detailed route of the changed nets"
+if {$violations > 0} {
+  puts "eco: [unroute_signal_nets] signal nets to route again"
+  route_detail $build/reports/eco_drc.rpt
+  puts "eco: [route_violations $build/reports/eco_drc.rpt] violations after the detailed route"
+}
 check_antennas -report_file $build/reports/antenna_eco.rpt
 
 # Write and extract the stepping's layout views

@@ -52,6 +52,31 @@ proc legalize_changed {snapshot} {
   return [instance_changes $snapshot]
 }
 
+# Take up the wires of every net on a cell that was added, resized or moved, so that the next
+# route lays only those nets again; returns the number of nets and of wires taken up
+proc take_up_changed_nets {changes} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach kind {added resized moved} {
+    foreach name [dict get $changes $kind] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set unrouted 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  return [list [dict size $nets] $unrouted]
+}
+
 # Worst slack of a scene, in ps
 proc scene_worst_slack {scene side} {
   set worst {}

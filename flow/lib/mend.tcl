@@ -63,27 +63,9 @@ if {[llength [dict get $changes removed]] > 0} {
   utl::error FLW 80 "the mend removed [llength [dict get $changes removed]] instances, whose nets it cannot route again"
 }
 
-# Take up the wires of every net on a changed cell
-set block [ord::get_db_block]
-set nets [dict create]
-foreach kind {added resized moved} {
-  foreach name [dict get $changes $kind] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-}
-set unrouted 0
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "mend: [dict size $nets] nets on changed cells, $unrouted wires taken up"
+# Take up the wires of every net on a changed cell (flow/lib/eco.tcl)
+lassign [take_up_changed_nets $changes] net_count unrouted
+puts "mend: $net_count nets on changed cells, $unrouted wires taken up"
 
 # Route those nets
 global_route -end_incremental -congestion_report_file $build/reports/congestion_mend.rpt
@@ -96,7 +78,7 @@ write_final_views mend
 eco_report $summary "mend, after, func"
 set lines [list [format "mend cells: %d added, %d resized, %d moved; %d nets routed again; run time %d min" \
   [llength [dict get $changes added]] [llength [dict get $changes resized]] \
-  [llength [dict get $changes moved]] [dict size $nets] [expr {([clock seconds] - $start) / 60}]]]
+  [llength [dict get $changes moved]] $net_count [expr {([clock seconds] - $start) / 60}]]]
 foreach line $lines {
   puts "mend: $line"
   puts $summary $line
