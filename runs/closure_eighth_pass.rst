@@ -154,7 +154,13 @@ through one of 131.9 ps. On this run's routed top the shortest paths to the acce
 the lookup control's slot registers, and the earliest arrival at any access pin is 338.1 ps at
 FF and 574.8 ps at SS, 31.4 and 58.5 ps after the mean register arrival (306.7 and 516.3 ps,
 ``make targets``). Commit ``e7bb332`` gives those pins a minimum of 20 ps in both modes. This
-changes the column's build, so it has no figure before the next ``make signoff``.
+changes the column's build, so it has no figure before the next ``make signoff``. CI on
+``45989ee`` then failed in the column's early sign-off, on ``sdc``: the column's own sign-off
+configuration still gave the access pins an input budget of ``[0.0, 0.700]`` ns ("min at most
+0"). A run of ``make signoff`` at ``1f8046f``, started before that was known, was stopped after
+28 minutes, in the column's final round, since its column would have failed the same item.
+Commit ``63cad19`` gives the access pins ``[0.020, 0.700]`` ns in ``signoff/erc_column.toml``,
+and the column's early sign-off then passes ``sdc`` (22 of 22).
 
 **Clock net over 80 ps.** The tag regfile 1's clock pins read 90.6 ps at SS in the flow's own
 timing as well, yet ``report_check_types -max_slew -violators`` lists no violation there: the
@@ -167,8 +173,39 @@ clock net and put a clock buffer beside the macro's pins.
 **The top's ECO.** The top's ECO routes every signal net again after its repairs, like the
 column's, and on the top that undoes the base's wires: hold at FF fell from -0.5 to -16.8 ps and
 191 pins stay over 110 ps. The mend pass, which routes only the nets of the cells that it
-changes, could not recover it. An ECO that routes only the nets of its own cells, as the split
-and size-up passes do, has not been written yet. The LEF difference of the ``macros`` check
+changes, could not recover it. Commit ``63cad19`` makes the top's ECO take up only the wires of the nets on the
+cells that it adds, resizes or moves and route those (every signal net again only if
+violations stay), as the mend and the final stage's passes do. By hand at 4 threads on this
+run's base top and the column ECO's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route after the ECO's repairs
+     - Nets routed
+     - Setup at SS
+     - Hold at FF (10 ps)
+     - Pins over 110 ps at SS
+   * - every signal net (``make signoff`` at 6a88a22)
+     - 26,735
+     - -1.1 ps
+     - -16.8 ps
+     - 191
+   * - the nets of the changed cells (by hand, flow of 63cad19)
+     - 408, 0 violations, 12 min
+     - -1.9 ps
+     - -20.0 ps
+     - 134
+
+The route is not the cause of the hold misses. In the run at 6a88a22 the session after the
+threshold swap listed ``u_lookup_control.c2_key_q[21]/SI`` at -16.84 ps and
+``u_lookup_control.u_miss_table.key_q[45]/SI`` at -14.09 ps at FF, scan hops from the control
+registers (``table_base``, on ``lite_clk``) with over 820 ps of setup slack, which were at
+-0.5 ps or better before the ECO: the ECO's slew repair at 110 ps buffers the long scan hops
+and makes them faster, after the hold lists were taken. The mend then delays the listed
+endpoints, but its own slew repair buffers further hops (``c2_key_q[11]/SI`` at -18.3 ps after
+it), again after its lists were taken. A hold list taken after each slew repair, in sessions of
+one corner as now, is the next change; not made in this pass. The LEF difference of the ``macros`` check
 comes from the top's ECO reading the column's ECO views for timing while its layout keeps the
 base column's abstract; not changed in this pass.
 
