@@ -61,6 +61,23 @@ define eco_stage
 	@echo "eco: $(1) summary in $(2)/reports/eco_summary.txt"
 endef
 
+# Second mend on the top's ECO
+# Each slew repair of the top's ECO buffers long scan hops after its hold lists were taken:
+# in make signoff at 6a88a22 the session after the threshold swap listed scan inputs of
+# c2_key_q and key_q at -16.8 ps at FF, and after the mend c2_key_q[11]/SI stood at -18.3 ps
+# (runs/closure_eighth_pass.rst). A second mend on lists timed after the first delays those.
+# By hand on that run's ECO it added 33 cells and brought hold at FF to -0.6 ps.
+# $(1) level, $(2) ECO folder
+define eco_second_mend
+	@echo "stage: second mend of the $(1) ECO"
+	MEND_STAGE=after DESIGN=$(1) BUILD_DIR=$(2) VIEWS_DIR=$(TOP_ECO) $(OPENROAD) flow/lib/mend.tcl 2>&1 \
+		| tee $(2)/logs/mend_after.log | { grep -E '^(mend|route|supply check|check_setup)[ :]|ERROR' || true; }
+	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,final)
+	@cat $(2)/reports/mend_summary.txt $(2)/reports/hold_final_*.summary >> $(2)/reports/eco_summary.txt
+	@seconds=$$(( $$(date +%s) - $$(cat $(2)/logs/eco_start) )); \
+	echo "run time with the second mend: $$((seconds / 60)) min $$((seconds % 60)) s" | tee -a $(2)/reports/eco_summary.txt
+endef
+
 # Column ECO
 $(COLUMN_ECO)/eco.stamp: $(COLUMN)/final.odb $(COLUMN_PARASITICS)/SS.spef $(COLUMN_PARASITICS)/FF.spef \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
@@ -108,6 +125,7 @@ $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITIC
 
 $(addprefix $(TOP_ECO)/,$(ECO_PRODUCTS)) &: $(TOP_ECO)/eco.stamp
 	$(call eco_stage,erc_top,$(TOP_ECO),$(TOP),$(TOP_PARASITICS))
+	$(call eco_second_mend,erc_top,$(TOP_ECO))
 
 # GDS of the top with the column's ECO GDS read last, as for the base top
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TOP_ECO)/erc_column.lef $(COLUMN_ECO)/final.gds flow/lib/gds.py

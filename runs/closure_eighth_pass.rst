@@ -204,8 +204,24 @@ registers (``table_base``, on ``lite_clk``) with over 820 ps of setup slack, whi
 -0.5 ps or better before the ECO: the ECO's slew repair at 110 ps buffers the long scan hops
 and makes them faster, after the hold lists were taken. The mend then delays the listed
 endpoints, but its own slew repair buffers further hops (``c2_key_q[11]/SI`` at -18.3 ps after
-it), again after its lists were taken. A hold list taken after each slew repair, in sessions of
-one corner as now, is the next change; not made in this pass. The LEF difference of the ``macros`` check
+it), again after its lists were taken. Two trials by hand at 4 threads on that run's ECO'd top (after its mend):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - A second mend on the lists of the sessions after the first (``MEND_STAGE=after``)
+     - 33 added, 1 resized, 1 moved; 60 nets routed, 0 violations, 12 min; hold at FF
+       **-18.3 to -0.6 ps** with 10 ps, at SS +8.8 ps; setup -3.4 ps; 110 pins over 110 ps at
+       SS (108 before): the mend's slew repair does not change the long nets
+   * - The final stage's repeater pass on that result, with the stepping's constraints and the
+       clock tree left as it is (``SPLIT_SDC``, ``SPLIT_CLOCKS=0``)
+     - 86 data nets, 86 repeaters, 172 nets; the detailed route stopped with DRT-1231 (no
+       access point on ``u_control_regs.table_base[351]/SI``), so the pass has no figure
+
+Commit ``63cad19``'s successor adds the second mend to the top's ECO in ``flow/eco.mk``; it has
+not run in ``make signoff``. The repeaters were not added. The LEF difference of the ``macros`` check
 comes from the top's ECO reading the column's ECO views for timing while its layout keeps the
 base column's abstract; not changed in this pass.
 
