@@ -595,11 +595,7 @@ and the column. Times count from the mean clock arrival at the registers. An inp
 is the latest arrival at the column pin, and the column meets setup in the rest of the
 cycle less 28 ps of uncertainty. An output budget is the time that the top needs after the
 column pin, before the next edge. Every input of the column except ``hold`` ends in a
-register at the boundary or in the staging registers. The earliest arrival of every input is
-the mean clock arrival itself (a minimum delay of 0), except on the access pins, which take
-20 ps: with 0 the column's hold repair put delay cells at those pins that the setup path from
-the tag macro then crossed, and the routed top's earliest arrival there was 31.4 ps after the
-mean at FF (``runs/closure_eighth_pass.rst``).
+register at the boundary or in the staging registers.
 
 .. list-table::
    :header-rows: 1

@@ -162,6 +162,16 @@ configuration still gave the access pins an input budget of ``[0.0, 0.700]`` ns 
 Commit ``63cad19`` gives the access pins ``[0.020, 0.700]`` ns in ``signoff/erc_column.toml``,
 and the column's early sign-off then passes ``sdc`` (22 of 22).
 
+The run of ``make signoff`` at ``63cad19`` (started 20:03) built the column to +11.2 ps at SS
+after the swap, hold +7.1 ps at FF, but the top, timed on the new column's views, came out of
+global routing at -183.6 ps (TNS -121,318.5 ps) with hold at -74.8 ps, against -87.7 ps and
+-11.0 ps on the old views, and its slew repair stopped there with GRT-0183 ("heap underflow
+during 3D maze routing" on net5977), so ``top-final`` failed after 9 minutes and the run was
+stopped. Without the delay cells inside the column, its views ask the top for a later arrival
+at the access pins than the top's paths give, so the delay moves into the top's hold repair
+instead of going away. The change is taken back (commit after ``9890dfe``): the access pins
+have a minimum delay of 0 again, and the flat path stays open.
+
 **Clock net over 80 ps.** The tag regfile 1's clock pins read 90.6 ps at SS in the flow's own
 timing as well, yet ``report_check_types -max_slew -violators`` lists no violation there: the
 violator report does not hold the register files' clock pins to the SDC's clock limit, while
@@ -220,7 +230,7 @@ it), again after its lists were taken. Two trials by hand at 4 threads on that r
      - 86 data nets, 86 repeaters, 172 nets; the detailed route stopped with DRT-1231 (no
        access point on ``u_control_regs.table_base[351]/SI``), so the pass has no figure
 
-Commit ``63cad19``'s successor adds the second mend to the top's ECO in ``flow/eco.mk``; it has
+Commit ``9890dfe`` adds the second mend to the top's ECO in ``flow/eco.mk``; it has
 not run in ``make signoff``. The repeaters were not added. The LEF difference of the ``macros`` check
 comes from the top's ECO reading the column's ECO views for timing while its layout keeps the
 base column's abstract; not changed in this pass.
@@ -229,6 +239,6 @@ Left open
 ---------
 
 - ``erc_top`` slack (-2.1 ps signed off at 6a88a22) and the goals ``tool:`` row.
-- Flat timing (-17.3 ps) and the top's clock net over 80 ps, until a run of ``make signoff``
-  at ``e7bb332`` or later.
+- Flat timing (-17.3 ps): the access pins' minimum delay was tried and taken back, as above.
+- The top's clock net over 80 ps, until a run of ``make signoff`` at ``e7bb332`` or later.
 - The next stepping of the top: hold, slew, setup and the column LEF, as above.

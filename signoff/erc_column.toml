@@ -18,8 +18,7 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "access_*"
-# The earliest arrival is 20 ps after the mean, as the plan's column port budgets give it.
-input_ns = [0.020, 0.700]
+input_ns = [0.0, 0.700]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

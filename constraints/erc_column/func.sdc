@@ -36,14 +36,7 @@ set outside [at_mean_arrival clk]
 # Row access at C2, after the top's tag compare and way select, into the access register
 set access_ports [get_ports {access_read access_write access_set[*] access_way[*]}]
 set_input_delay {*}$outside -max 700 $access_ports
-# The earliest arrival is 20 ps. On the routed top the shortest paths to these pins start at
-# the lookup control's slot registers, and the earliest arrival at any access pin was 31.4 ps
-# after the mean register arrival at FF and 58.5 ps at SS (runs/closure_eighth_pass.rst). With
-# a minimum of 0 the column's hold repair put delay cells of up to 132 ps at SS at these pins,
-# which flat timing then found on the setup path from the tag macro to the access register.
-# The column's views carry the hold checks that follow from this budget, so the top's hold
-# repair keeps its paths to them, and flat timing checks hold across the boundary.
-set_input_delay {*}$outside -min 20 $access_ports
+set_input_delay {*}$outside -min 0 $access_ports
 
 # Row attributes, fill bus and drain control, into the column's boundary registers
 set register_ports [get_ports {row_bank row_first row_anchor[*] fill_valid fill_beat[*] fill_data[*] drain_valid drain_bank drain_group[*] drain_anchor[*]}]

@@ -39,13 +39,8 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports, held by the top during shift
-set functional_inputs [get_ports {rst_n column_index[*] row_* hold fill_* drain_*}]
+set functional_inputs [get_ports {rst_n column_index[*] access_* row_* hold fill_* drain_*}]
 set_input_delay {*}$outside -max 3000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
-# The access pins arrive no earlier than 20 ps after the mean, as in the functional mode
-# (constraints/erc_column/func.sdc).
-set access_ports [get_ports {access_read access_write access_set[*] access_way[*]}]
-set_input_delay {*}$outside -max 3000 $access_ports
-set_input_delay {*}$outside -min 20 $access_ports
 set_output_delay {*}$outside -max 3000 [get_ports {result_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {result_data[*]}]

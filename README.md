@@ -22,11 +22,13 @@ register); its slew is clean at every corner, and it read SIGNOFF FAIL only beca
 a `tool:` row. Flat timing fails on one setup path (-17.3 ps, through a delay cell at the
 column's access pins) and the top's target check on one clock net over 80 ps. The top's ECO of
 the next stepping ran for the first time to its end and does not sign off (hold -18.3 ps at FF,
-108 pins over 110 ps, setup -3.0 ps). Commit `e7bb332` fixes the causes of the flat path and of
-the clock net, and gives the top's last misses a later clock leaf (-1.2 ps by hand, not signed
-off). Commit `63cad19` adds the access pins' budget to the column's sign-off configuration
-and routes only the changed nets in the top's ECO; a run of `make signoff` at `63cad19`
-started after it. `erc_top` stays open and release
+108 pins over 110 ps, setup -3.0 ps). Commit `e7bb332` fixes the cause of the clock net
+and gives the top's last misses a later clock leaf (-1.2 ps by hand, not signed off); its
+minimum delay of 20 ps on the column's access pins, meant for the flat path, made the top's
+global route 96 ps worse in a run of `make signoff` at `63cad19`, which stopped in the top's
+route, and is taken back. Commits `63cad19` and `9890dfe` route only the changed nets in the
+top's ECO and add a second mend to it (by hand: hold at FF -18.3 to -0.6 ps); neither has run
+in `make signoff`. `erc_top` stays open and release
 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
@@ -62,7 +64,7 @@ record under `runs/` and the commit whose files produced it.
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
-| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -17.3 ps (TNS -45.1 ps; the tag macro's read into `u_column3`'s access register through a 131.9 ps delay cell at the column's input, put there because the column's SDC gave the access pins a minimum delay of 0; 20 ps from e7bb332, not yet measured); hold passes at SS and FF in both modes (+3.5 ps at FF; -0.5 ps with 10 ps); 1 data net over 150 ps at SS (150.9 ps) and 1 clock net over 80 ps | flat-timing step of `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
+| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -17.3 ps (TNS -45.1 ps; the tag macro's read into `u_column3`'s access register through a 131.9 ps delay cell at the column's input, put there because the column's SDC gives the access pins a minimum delay of 0; a minimum of 20 ps was tried and taken back, `runs/closure_eighth_pass.rst`); hold passes at SS and FF in both modes (+3.5 ps at FF; -0.5 ps with 10 ps); 1 data net over 150 ps at SS (150.9 ps) and 1 clock net over 80 ps | flat-timing step of `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
 | Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** in `make signoff` at `6a88a22` (28 passed; setup +10.0 ps, hold +4.4 ps); top: SIGNOFF FAIL in the same run, 26 passed (failed: electrical, only on a stale pending row; open: slack -2.1 ps, goals: the `tool:` row) | `runs/closure_eighth_pass.rst` | 6a88a22 |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `6a88a22` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 30 min); top: `erc_top_eco` SIGNOFF FAIL in the same run, 26 passed (1.7707% changed; hold -18.3 ps at FF, 108 pins over 110 ps at SS, setup -3.0 ps, and the column LEF in its layout differs from the column ECO's; 27 min). Flat timing and targets of the next stepping fail (setup -13.2 ps, hold -14.3 ps at FF, 89 data nets over 110 ps at SS) | `runs/closure_eighth_pass.rst` | 6a88a22 |
 
@@ -80,7 +82,8 @@ of the flow:
   against 7).
 - `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing in
   `make signoff` at `6a88a22` on one clock net over 80 ps and one flat setup path (-17.3 ps);
-  both causes are changed in `e7bb332`, not yet measured.
+  the clock net's cause is changed in `e7bb332`, not yet measured; the flat path's fix by a
+  minimum delay at the column's access pins was tried and taken back.
 - `next_stepping_top_eco`: the top's ECO of the next stepping ran to its end at `6a88a22` and
   does not sign off: it routes every signal net again, which cost 16 ps of hold at FF, and
   108 pins stay over 110 ps; its layout also keeps the base column's abstract.
