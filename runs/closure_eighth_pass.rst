@@ -235,6 +235,42 @@ not run in ``make signoff``. The repeaters were not added. The LEF difference of
 comes from the top's ECO reading the column's ECO views for timing while its layout keeps the
 base column's abstract; not changed in this pass.
 
+The run of ``make signoff`` at 1cb0de5 on the column of 6a88a22
+-----------------------------------------------------------------
+
+After the revert, ``make signoff`` ran again in the clone of the run at 6a88a22, at commit
+``1cb0de5`` and on its build folder (started 20:55 UTC): the column's inputs were unchanged, so
+its final database stood and was signed off again, and the top was rebuilt from synthesis. This
+is not a run from a clean checkout. Its figures so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - erc_column
+     - **SIGNOFF PASS**, 28 passed (15 min)
+     -
+   * - column-eco, erc_column_eco
+     - pass (27 min), **SIGNOFF PASS**, 29 passed (12 min)
+     - the ECO's mend shares ``take_up_changed_nets`` since ``63cad19``
+   * - top-final
+     - pass (63 min)
+     - the same layout as at 6a88a22 to the threshold swap (-5.0 ps). Repeaters: besides the
+       24 data nets and the replay regfile's clock net, the pin-by-pin check of ``e7bb332``
+       found the tag regfile 1's clock net and put a clock buffer beside its pins; that buffer
+       made the macro's clock later, and setup fell to **-35.9 ps** at SS (paths out of the
+       macro) and hold to **-15.1 ps** at FF (``commit_error_q`` into the macro's ``wen_in``).
+       Size-up: 231 cells (90 wider), and the leaf step moved 3 leaves to BUFx2
+       (``clkbuf_leaf_262``, ``_21`` and ``_288``); extracted **-0.7 ps** at SS, hold
+       -15.2 ps at FF
+
+A clock buffer in series on a macro's clock net moves that macro's arrival, which the
+replay regfile's paths absorbed and the tag regfile's do not. Commit after ``1cb0de5`` takes the
+pin-by-pin clock check out of the repeater pass again, so the tag regfile's clock net over
+80 ps stays open; the leaf step stays.
+
 Left open
 ---------
 

@@ -43,9 +43,7 @@ set summary [open $build/reports/split_summary.txt w]
 eco_report $summary "split, before"
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-# split_clock_limit is the SDC's limit on clock nets, in ps.
-foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L split_clock_buffer BUFx12_ASAP7_75t_L \
-    split_clock_limit 80} {
+foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L split_clock_buffer BUFx12_ASAP7_75t_L} {
   if {![info exists $setting]} {
     set $setting $value
   }
@@ -79,28 +77,6 @@ proc nets_above_limit {} {
       }
     } elseif {$net ni $data_nets} {
       lappend data_nets $net
-    }
-  }
-  # The SDC's clock limit (set_max_transition -clock_path) is not applied by the violator
-  # report to the register files' clock pins: on the top of the eighth closure pass the
-  # tag regfile's rclk read 90.6 ps at SS with no violation listed, while the target check,
-  # which holds every clock pin to 80 ps, counted it. Every clock net is therefore also read
-  # pin by pin against split_clock_limit.
-  global block split_clock_limit
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net in $clock_nets} {
-      continue
-    }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {[llength $sta_net] != 1} {
-      utl::error FLW 84 "no timing net found for clock net [$net getName]"
-    }
-    foreach pin [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
-      set slew [get_property $pin slew_max]
-      if {$slew ne {} && $slew > $split_clock_limit} {
-        lappend clock_nets $net
-        break
-      }
     }
   }
   return [list $data_nets $clock_nets]

@@ -22,8 +22,10 @@ register); its slew is clean at every corner, and it read SIGNOFF FAIL only beca
 a `tool:` row. Flat timing fails on one setup path (-17.3 ps, through a delay cell at the
 column's access pins) and the top's target check on one clock net over 80 ps. The top's ECO of
 the next stepping ran for the first time to its end and does not sign off (hold -18.3 ps at FF,
-108 pins over 110 ps, setup -3.0 ps). Commit `e7bb332` fixes the cause of the clock net
-and gives the top's last misses a later clock leaf (-1.2 ps by hand, not signed off); its
+108 pins over 110 ps, setup -3.0 ps). Commit `e7bb332` gives the top's last misses a later
+clock leaf (-1.2 ps by hand, not signed off). Its repeater for the clock net over 80 ps made
+that macro's clock later (setup -35.9 ps, hold -15.1 ps at FF, in `make signoff` at `1cb0de5`
+on the column of `6a88a22`) and is taken out again; its
 minimum delay of 20 ps on the column's access pins, meant for the flat path, made the top's
 global route 96 ps worse in a run of `make signoff` at `63cad19`, which stopped in the top's
 route, and is taken back. Commits `63cad19` and `9890dfe` route only the changed nets in the
@@ -59,7 +61,7 @@ record under `runs/` and the commit whose files produced it.
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router marker, open or short at either level | sign-off routing check in `make signoff` | b88711e |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 22.8 ps, top 21.5 ps) | sign-off in `make signoff` | b88711e |
 | Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.400% (both pass) | sign-off in `make signoff` | b88711e |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets`; top: sign-off's electrical check finds no pin over its limit at SS, TT or FF, and `make targets` 0 data nets over 150 ps at SS and FF, but 1 clock net over 80 ps at SS (tag regfile 1's clock pins at 90.6 ps, which the violator report does not hold to the clock limit; fixed in e7bb332, not yet measured) | top sign-off and `make targets` in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets`; top: sign-off's electrical check finds no pin over its limit at SS, TT or FF, and `make targets` 0 data nets over 150 ps at SS and FF, but 1 clock net over 80 ps at SS (tag regfile 1's clock pins at 90.6 ps, which the violator report does not hold to the clock limit; a clock buffer beside the macro, tried in e7bb332, cost 36 ps of setup and 15 ps of hold and is taken out) | top sign-off and `make targets` in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off in `make signoff` | b88711e |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
@@ -82,11 +84,12 @@ of the flow:
   against 7).
 - `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing in
   `make signoff` at `6a88a22` on one clock net over 80 ps and one flat setup path (-17.3 ps);
-  the clock net's cause is changed in `e7bb332`, not yet measured; the flat path's fix by a
-  minimum delay at the column's access pins was tried and taken back.
+  the clock net's repeater (`e7bb332`) and the flat path's fix by a
+  minimum delay at the column's access pins were tried and taken back.
 - `next_stepping_top_eco`: the top's ECO of the next stepping ran to its end at `6a88a22` and
-  does not sign off: it routes every signal net again, which cost 16 ps of hold at FF, and
-  108 pins stay over 110 ps; its layout also keeps the base column's abstract.
+  does not sign off: its slew repairs buffer long scan hops after its hold lists were taken
+  (hold -18.3 ps at FF), the long nets in the strip stay over 110 ps (108 pins), setup is the
+  base's -3.0 ps, and its layout keeps the base column's abstract.
 - The top's final round now loses 35 to 46 ps of setup between its estimate and the extracted
   layout, since it routes the whole top globally anew; the threshold swap takes most of it back
   (`runs/closure_sixth_pass.rst`).
