@@ -265,6 +265,15 @@ is not a run from a clean checkout. Its figures so far:
        Size-up: 231 cells (90 wider), and the leaf step moved 3 leaves to BUFx2
        (``clkbuf_leaf_262``, ``_21`` and ``_288``); extracted **-0.7 ps** at SS, hold
        -15.2 ps at FF
+   * - erc_top
+     - **SIGNOFF OPEN**, 27 passed (17 min)
+     - electrical passes; open: slack and goals (the ``tool:`` row). Setup -0.7 ps at SS on
+       2 endpoints (1.0 ps in all), the tag regfile 1's ``rdata_out[34]`` into
+       ``u_lookup_control.hold_base_q[9]``; hold -15.2 ps at FF in both modes on 4 endpoints
+       (25.7 ps in all), ``commit_error_q`` into that macro's ``wen_in``. No ``lkp_data``
+       input path misses any more: the leaf step closed them
+
+The run was stopped in the top's ECO when the session ended, so the later steps have no figure.
 
 A clock buffer in series on a macro's clock net moves that macro's arrival, which the
 replay regfile's paths absorbed and the tag regfile's do not. Commit after ``1cb0de5`` takes the

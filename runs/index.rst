@@ -540,6 +540,16 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 0 router violations
      - not read
      - closure_eighth_pass.rst
+   * - top, make signoff of 1cb0de5 on the column of 6a88a22 (its build folder; not a clean run)
+     - erc_top
+     - final round, swap, repeaters with the tag regfile's clock buffer, size-up and leaf step, whole sign-off (SIGNOFF OPEN, 27 passed: slack, goals)
+     - -0.7
+     - -1.0
+     - -15.2
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_eighth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),

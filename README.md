@@ -25,7 +25,8 @@ the next stepping ran for the first time to its end and does not sign off (hold 
 108 pins over 110 ps, setup -3.0 ps). Commit `e7bb332` gives the top's last misses a later
 clock leaf (-1.2 ps by hand, not signed off). Its repeater for the clock net over 80 ps made
 that macro's clock later (setup -35.9 ps, hold -15.1 ps at FF, in `make signoff` at `1cb0de5`
-on the column of `6a88a22`) and is taken out again; its
+on the column of `6a88a22`, where sign-off read SIGNOFF OPEN with 27 passed, setup -0.7 ps
+out of that macro and hold -15.2 ps into it, and no input path missing) and is taken out again; its
 minimum delay of 20 ps on the column's access pins, meant for the flat path, made the top's
 global route 96 ps worse in a run of `make signoff` at `63cad19`, which stopped in the top's
 route, and is taken back. Commits `63cad19` and `9890dfe` route only the changed nets in the
