@@ -64,11 +64,78 @@ if {$clock_tree_built} {
   puts "abstract: clock ideal"
 }
 
-# Write the timing view
+# Write the timing view at several input transitions
+# write_timing_model gives each input's setup and hold check as one number, taken at the
+# transition that the port sees in this session. The top drives the column's inputs over long
+# nets, at 40 to 150 ps at the slow corner, and a check taken at an ideal edge then misses the
+# first cell's extra delay: about 24 ps at 80 ps and 40 ps at 150 ps on the column of the
+# 6a88a22 sign-off run. The flat timing of that run found the top 30 ps optimistic on a path
+# into an access pin. So the view is written once per transition, and the checks are merged
+# into tables over the constrained pin's transition, which the top's timing reads at the slew
+# that its own net gives.
+set view_slews {0 40 80 150}
+set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
 set lib $out/erc_column_$corner.lib
-write_timing_model -library_name erc_column_$corner -cell_name erc_column $lib.tmp
+set parts {}
+foreach slew $view_slews {
+  set_input_transition $slew $data_inputs
+  write_timing_model -library_name erc_column_$corner -cell_name erc_column $lib.$slew.tmp
+  lappend parts $lib.$slew.tmp
+}
+set_input_transition 0 $data_inputs
+
+# Merge the checks into tables
+# The views differ only in the checks' numbers; anything else is an error.
+set check_pattern {(rise|fall)_constraint\(scalar\) \{\s*values\("([-+0-9.e]+)"\);\s*\}}
+set texts {}
+foreach part $parts {
+  set handle [open $part]
+  lappend texts [read $handle]
+  close $handle
+}
+set base [lindex $texts 0]
+set skeleton [regsub -all $check_pattern $base {\1_constraint}]
+set columns {}
+foreach text $texts slew $view_slews {
+  if {[regsub -all $check_pattern $text {\1_constraint}] ne $skeleton} {
+    utl::error FLW 41 "the view at $slew ps differs from the view at 0 ps in more than its checks"
+  }
+  lappend columns [lmap {whole edge value} [regexp -all -inline $check_pattern $text] {set value}]
+}
+set count [llength [lindex $columns 0]]
+if {$count == 0} {
+  utl::error FLW 42 "the view has no setup or hold check to merge"
+}
+set template "  lu_table_template(constraint_slew) {\n"
+append template "    variable_1 : constrained_pin_transition;\n"
+append template "    index_1(\"[join $view_slews {, }]\");\n  }\n"
+if {![regsub {(  lu_table_template\(template_1\) \{[^\}]*\}\n)} $base "\\1$template" merged]} {
+  utl::error FLW 43 "the view has no template_1 to put the check template after"
+}
+set number 0
+set result ""
+set start 0
+foreach {whole edge value} [regexp -all -inline -indices $check_pattern $merged] {
+  lassign $whole first last
+  set values [lmap column $columns {lindex $column $number}]
+  append result [string range $merged $start [expr {$first - 1}]]
+  append result "[string range $merged {*}$edge]_constraint(constraint_slew) {\n"
+  append result "          values(\"[join $values {, }]\");\n        }"
+  set start [expr {$last + 1}]
+  incr number
+}
+append result [string range $merged $start end]
+if {$number != $count} {
+  utl::error FLW 44 "merged $number checks of $count"
+}
+set handle [open $lib.tmp w]
+puts -nonewline $handle $result
+close $handle
+foreach part $parts {
+  file delete $part
+}
 file rename -force $lib.tmp $lib
-puts "abstract: wrote $lib"
+puts "abstract: wrote $lib, $count checks over input transitions of [join $view_slews {, }] ps"
 
 # Write the abstract once, from the slow session
 # Every layer that the column uses is blocked whole, so the top crosses it only above M6.

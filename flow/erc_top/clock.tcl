@@ -234,7 +234,9 @@ proc nearest_load {net x y} {
 # stay on the best. With a buffer, the pins get a net of their own, driven by a buffer that
 # sits where it branches off the tree, so that the tree's own loads see no long wire. Where
 # every net near the pins is early, buffers are added in front until they reach the target.
-proc hang_clock_pin {iterms target tree_nets buffer_master} {
+# With an output reach, the buffer stands no further than that from the pins, so that a heavy
+# pin load is not driven over a long wire; the tree net then carries the rest of the way.
+proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0}} {
   global block unit touched
   set iterm [lindex $iterms 0]
   set name [iterm_name $iterm]
@@ -290,7 +292,7 @@ proc hang_clock_pin {iterms target tree_nets buffer_master} {
     lassign [lindex [lsort -real -index 0 $ranked] 0] score net estimate x y
     set estimates [lsearch -all -inline -not -index 0 $estimates $net]
     if {$buffer ne ""} {
-      move_clock_buffer $buffer $x $y
+      move_clock_buffer $buffer {*}[buffer_spot $x $y $pin_x $pin_y $out_reach]
     }
     connect_pin $load $net
     refresh_timing
@@ -304,6 +306,7 @@ proc hang_clock_pin {iterms target tree_nets buffer_master} {
   }
   lassign $best net arrival score x y
   if {$buffer ne ""} {
+    lassign [buffer_spot $x $y $pin_x $pin_y $out_reach] x y
     move_clock_buffer $buffer $x $y
   } else {
     set x $pin_x
@@ -315,6 +318,17 @@ proc hang_clock_pin {iterms target tree_nets buffer_master} {
   lassign [delay_clock_pin $load $name $x $y $tag $target $arrival] arrival load
   puts [format "clock: %s at %.1f ps, target %.1f ps" $name $arrival $target]
   return [list $arrival $load]
+}
+
+# Where a buffer between a tree load point and the pins stands: at the load point, or no
+# further than the output reach from the pins on the line between them
+proc buffer_spot {x y pin_x pin_y out_reach} {
+  set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+  if {$out_reach <= 0.0 || $distance <= $out_reach} {
+    return [list $x $y]
+  }
+  set share [expr {$out_reach / $distance}]
+  return [list [expr {$pin_x + ($x - $pin_x) * $share}] [expr {$pin_y + ($y - $pin_y) * $share}]]
 }
 
 proc move_clock_buffer {buffer x y} {
@@ -561,7 +575,12 @@ foreach gate $gates {
 
 # Hang the regfile macros on the register tree
 # Both clock pins of a macro share a buffer, fed from the net that clocks them with the
-# registers that they talk to.
+# registers that they talk to. The two pins load the buffer with about 50 fF; at the slow
+# corner a BUFx16f gives 44.5 ps into 46 fF (LVT table, 20 ps input), where a BUFx12 gives
+# 55.8 ps, and a buffer within 10 um of the pins leaves the wire the rest of the 80 ps clock
+# limit. On the placed top of 1cb0de5 the tag regfile 1's BUFx12 stood 24 um from its pins,
+# which read 97.6 ps (90.6 ps routed, in the sign-off run at 6a88a22).
+set regfile_clock_reach 10.0
 foreach inst [find_instances fakeregfile_128x64] {
   set pins {}
   foreach iterm $held {
@@ -569,6 +588,7 @@ foreach inst [find_instances fakeregfile_128x64] {
       lappend pins $iterm
     }
   }
-  hang_clock_pin $pins [mean_arrival [neighbour_registers $inst]] $tree_nets BUFx12_ASAP7_75t_L
+  hang_clock_pin $pins [mean_arrival [neighbour_registers $inst]] $tree_nets BUFx16f_ASAP7_75t_L \
+    $regfile_clock_reach
 }
 global_connect

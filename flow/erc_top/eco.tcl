@@ -22,6 +22,37 @@ set clock_tree_built 1
 read_kit $place_flavors {slow fast} $macro_masters
 read_db $base/final.odb
 puts "eco: $design from $base/final.odb"
+
+# Give the columns the abstract of the column's ECO
+# The base database holds the base column's abstract, whose obstructions end where the base
+# column's cells end; the column's ECO adds cells, so its abstract differs, and the macro check
+# of the signed-off layout compares the columns with the ECO's abstract. The ECO's abstract is
+# read as a library of its own name, since the base's library is called erc_column too, the
+# columns are moved onto it (the pins are the same), and the base's library is dropped.
+set db [ord::get_db]
+set base_master [$db findMaster erc_column]
+set base_library [$base_master getLib]
+set stepping_lef $build/erc_column_stepping.lef
+file copy -force $block_lef(erc_column) $stepping_lef
+read_lef $stepping_lef
+set stepping_library [$db findLib erc_column_stepping]
+if {$stepping_library eq "NULL" || [set stepping_master [$stepping_library findMaster erc_column]] eq "NULL"} {
+  utl::error FLW 60 "$stepping_lef gives no erc_column"
+}
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $base_master} {
+    if {![$inst swapMaster $stepping_master]} {
+      utl::error FLW 61 "[$inst getName] does not take the abstract of the column's ECO"
+    }
+    incr swapped
+  }
+}
+if {[llength [$base_library getMasters]] != 1} {
+  utl::error FLW 62 "the base column's library holds more than the column"
+}
+odb::dbLib_destroy $base_library
+puts "eco: $swapped columns on the abstract of the column's ECO"
 set sdc_files(func) constraints/erc_top/eco_func.sdc
 set_kit_parasitics
 read_spef -corner slow $parasitics/SS.spef
