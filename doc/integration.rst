@@ -273,7 +273,11 @@ driver. ``timing/summary.txt`` gives one line for each session.
 The PDK has no layout for its SRAM macros, so ``fakeram_256x128`` and
 ``fakeregfile_128x64`` are empty cells in the GDS, and their LEF is the only physical view.
 The timing views of the column contain paths through its SRAMs, whose models are
-typical-only, so the slow and fast figures of those paths are estimates. For timing across
+typical-only, so the slow and fast figures of those paths are estimates. Each input's setup
+and hold checks in the views are tables over the input's own transition, written at 0, 40,
+80 and 150 ps (one view of OpenSTA's ``write_timing_model`` per transition, merged by
+``flow/erc_top/abstract.tcl``), so a run that drives a column input slowly sees the first
+cell's extra delay; a transition above 150 ps is extrapolated. For timing across
 both levels you link ``erc_top.v`` with ``erc_column.v`` and read the column's SPEF of the
 corner once for each column instance (``u_column0`` to ``u_column3``).
 

@@ -94,7 +94,9 @@ design,bench,goals``). The bench passed its 15 items and the goal read
            fail bench/inside: 15 places where the bench reaches inside the design: tb/erc_latency_monitor.sv:142 bind erc_tb, ...
 
 So the goal stays open in the sign-off run with a pending row whose reason starts with
-``tool:``.
+``tool:``. It was tried once more at commit b918c0f, again with ``signoff`` 1.6d and the same
+scratch copy and command: the bench passed 15 of 15, the goal read 6 cycles, and ``design``
+failed on ``bench/inside`` at the same 15 places (24 s).
 
 Mutants
 -------
