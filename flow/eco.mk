@@ -61,12 +61,15 @@ define eco_stage
 	@echo "eco: $(1) summary in $(2)/reports/eco_summary.txt"
 endef
 
-# Second mend on the top's ECO
+# Second mend on each level's ECO
 # Each slew repair of the top's ECO buffers long scan hops after its hold lists were taken:
 # in make signoff at 6a88a22 the session after the threshold swap listed scan inputs of
 # c2_key_q and key_q at -16.8 ps at FF, and after the mend c2_key_q[11]/SI stood at -18.3 ps
 # (runs/closure_eighth_pass.rst). A second mend on lists timed after the first delays those.
-# By hand on that run's ECO it added 33 cells and brought hold at FF to -0.6 ps.
+# By hand on that run's ECO it added 33 cells and brought hold at FF to -0.6 ps. The column's
+# ECO in make signoff at f47e6af ended at -2.2 ps at FF after its mend; by hand, a second mend
+# with the mend's rule of the ninth closure pass (flow/lib/eco.tcl) added 4 cells and brought
+# it to +2.2 ps.
 # $(1) level, $(2) ECO folder
 define eco_second_mend
 	@echo "stage: second mend of the $(1) ECO"
@@ -86,6 +89,7 @@ $(COLUMN_ECO)/eco.stamp: $(COLUMN)/final.odb $(COLUMN_PARASITICS)/SS.spef $(COLU
 
 $(addprefix $(COLUMN_ECO)/,$(ECO_PRODUCTS)) &: $(COLUMN_ECO)/eco.stamp
 	$(call eco_stage,erc_column,$(COLUMN_ECO),$(COLUMN),$(COLUMN_PARASITICS))
+	$(call eco_second_mend,erc_column,$(COLUMN_ECO))
 
 $(COLUMN_ECO)/final.gds: $(COLUMN_ECO)/final.def flow/lib/gds.py
 	@echo "stage: gds of the erc_column ECO"

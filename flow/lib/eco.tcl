@@ -158,10 +158,14 @@ proc eco_record {summary changes seconds} {
 # lacks of the margin, taken as 15 ps a cell at FF and 30 ps at SS, up to three. The setup
 # slack at SS in the functional mode must leave 60 ps after 45 ps a cell. An endpoint whose
 # setup slack allows no HB4 gets one HB1 where that covers it: the kit's tables give an HB1
-# with one small load 11 ps at FF and 20 to 25 ps at SS, so it is taken as 8 ps of hold at FF
-# and 15 ps at SS, and it must leave 30 ps of setup after 25 ps. The ECO's column had such an
-# endpoint after its route (a port input into u_access_register, 0.4 ps short at FF with
-# 66.8 ps of setup).
+# with one small load 12.5 to 14 ps at FF and 22 to 25 ps at SS (LVT, 20 ps input, 0.36 to
+# 0.72 fF), so it is taken as 10 ps of hold at FF and 15 ps at SS, and it must leave 20 ps of
+# setup after 25 ps, which covers the table's 31 ps at 1.44 fF with room for its wire. The
+# ECO's column had such an endpoint after its route (a port input into u_access_register,
+# 0.4 ps short at FF with 66.8 ps of setup). Until the ninth closure pass an HB1 was taken as
+# 8 ps at FF and had to leave 30 ps of setup, and in make signoff at f47e6af the column's mend
+# then left three access register inputs 0.7 to 2.0 ps short at FF, with 49.4 to 52.1 ps of
+# setup.
 proc mend_listed_hold {lists margin setup_file} {
   set unit [[ord::get_db_tech] getDbUnitsPerMicron]
   set setup [dict create]
@@ -191,7 +195,7 @@ proc mend_listed_hold {lists margin setup_file} {
       if {![dict exists $cells $name] || [dict get $cells $name] < $count} {
         dict set cells $name $count
       }
-      set small_share [expr {($margin - $slack) / ($per_cell == 15.0 ? 8.0 : 15.0)}]
+      set small_share [expr {($margin - $slack) / ($per_cell == 15.0 ? 10.0 : 15.0)}]
       if {![dict exists $small $name] || [dict get $small $name] < $small_share} {
         dict set small $name $small_share
       }
@@ -210,7 +214,7 @@ proc mend_listed_hold {lists margin setup_file} {
     set allowed [expr {int(floor(([dict get $setup $name] - 60) / 45.0))}]
     set count [expr {min(3, $count, $allowed)}]
     set cell HB4xp67_ASAP7_75t_L
-    if {$count < 1 && [dict get $small $name] <= 1.0 && [dict get $setup $name] - 25 >= 30} {
+    if {$count < 1 && [dict get $small $name] <= 1.0 && [dict get $setup $name] - 25 >= 20} {
       set count 1
       set cell HB1xp67_ASAP7_75t_L
     }
