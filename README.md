@@ -46,29 +46,29 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap) | column sign-off in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
-| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | 6a88a22 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | -2.1 ps on 3 of 8,822 endpoints (`lkp_data[34]` into `u_lookup_control.c0_base_q[23]`, 3.8 ps in all); flow: -65.7 ps routed, -45.7 ps extracted after the final round, -5.0 ps after the threshold swap, -1.8 ps after the repeaters and size-up. The clock leaf step of e7bb332, by hand at 4 threads on that top: -1.2 ps in the flow's own timing, not signed off | top sign-off in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 (e7bb332 by hand) |
-| Hold, top | at or above 0 with 6 ps uncertainty | passes in both modes, +3.5 ps at FF | same run | 6a88a22 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap) | column sign-off in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | 3093f99 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | +11.2 ps at SS (`lkp_data[32]` into `u_lookup_control.c0_base_q[17]`); flow: global route -106.9 ps, routed -54.5 ps, extracted after the final round -55.6 ps, +10.1 ps after the threshold swap, +11.6 ps after the repeaters; on column views whose input checks are tables over the input transition (`b918c0f`) | top sign-off in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| Hold, top | at or above 0 with 6 ps uncertainty | +4.8 ps, both modes | same run | 3093f99 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open; tried again with signoff 1.6d in the fifth and sixth closure passes and in `make signoff` at 324b138 and 6a88a22, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_eighth_pass.rst`) | 6a88a22 |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open as a `tool:` row; tried again with signoff 1.6d at `b918c0f`, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_ninth_pass.rst`) | 3093f99 |
 | Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
 | Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals in `make signoff` | b88711e |
 | Pins | south edge only | every column and top pin on the south edge | column and top floorplans | b2124c3 |
-| SLVT share | at most 25% of cells | column 9.6% (b88711e), top 8.6% | `make targets` in `make signoff` (`runs/closure_eighth_pass.rst`) | b88711e, 6a88a22 |
-| Hold buffers | under 10% of cell area | column 6.2% (2,784 buffers, b88711e), top 2.9% (1,005) | `make targets` in `make signoff` | b88711e, 6a88a22 |
+| SLVT share | at most 25% of cells | column 9.7%, top 7.9% | `make targets` in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| Hold buffers | under 10% of cell area | column 6.1% (2,760 buffers), top 3.0% (1,050) | `make targets` in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router marker, open or short at either level | sign-off routing check in `make signoff` | b88711e |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 22.8 ps, top 21.5 ps) | sign-off in `make signoff` | b88711e |
-| Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.400% (both pass) | sign-off in `make signoff` | b88711e |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, and 0 clock nets over 80 ps in `make targets`; top: sign-off's electrical check finds no pin over its limit at SS, TT or FF, and `make targets` 0 data nets over 150 ps at SS and FF, but 1 clock net over 80 ps at SS (tag regfile 1's clock pins at 90.6 ps, which the violator report does not hold to the clock limit; a clock buffer beside the macro, tried in e7bb332, cost 36 ps of setup and 15 ps of hold and is taken out) | top sign-off and `make targets` in `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.433% (both pass) | sign-off in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, 0 clock nets over 80 ps; top: sign-off's electrical check finds no pin over its limit at SS, TT or FF (worst 146.8 ps at SS), and `make targets` 0 data nets over 150 ps, but 1 clock net over 80 ps at SS and FF (the column clock trunk between `clkbuf_trunk_u_column0` and `clkbuf_trunk_u_column1`, 132.7 ps at SS; the regfiles' clock pins read 52.0 to 58.6 ps with the buffers of `b918c0f`) | top sign-off and `make targets` in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off in `make signoff` | b88711e |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
-| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -17.3 ps (TNS -45.1 ps; the tag macro's read into `u_column3`'s access register through a 131.9 ps delay cell at the column's input, put there because the column's SDC gives the access pins a minimum delay of 0; a minimum of 20 ps was tried and taken back, `runs/closure_eighth_pass.rst`); hold passes at SS and FF in both modes (+3.5 ps at FF; -0.5 ps with 10 ps); 1 data net over 150 ps at SS (150.9 ps) and 1 clock net over 80 ps | flat-timing step of `make signoff` (`runs/closure_eighth_pass.rst`) | 6a88a22 |
-| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** in `make signoff` at `6a88a22` (28 passed; setup +10.0 ps, hold +4.4 ps); top: SIGNOFF FAIL in the same run, 26 passed (failed: electrical, only on a stale pending row; open: slack -2.1 ps, goals: the `tool:` row) | `runs/closure_eighth_pass.rst` | 6a88a22 |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -22.2 ps (TNS -130.3 ps, 12 endpoints, worst `drain_valid` into `u_column0`), since OpenSTA's `write_timing_model` leaves the derating out of the column's views, about 37 ps on that path (found, not fixed); hold passes at SS and FF in both modes (+3.7 ps at FF; -0.3 ps with 10 ps); 1 data net over 150 ps at SS and 1 clock net over 80 ps. The input transition tables of `b918c0f` took the run at that commit from -17.3 to -10.7 ps | flat-timing step of `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (28 passed; setup +10.0 ps, hold +4.4 ps); top: **SIGNOFF OPEN**, 28 passed, open only on the latency goal's `tool:` row (setup +11.2 ps, hold +4.8 ps) | `runs/closure_ninth_pass.rst` | 3093f99 |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `6a88a22` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 30 min); top: `erc_top_eco` SIGNOFF FAIL in the same run, 26 passed (1.7707% changed; hold -18.3 ps at FF, 108 pins over 110 ps at SS, setup -3.0 ps, and the column LEF in its layout differs from the column ECO's; 27 min). Flat timing and targets of the next stepping fail (setup -13.2 ps, hold -14.3 ps at FF, 89 data nets over 110 ps at SS) | `runs/closure_eighth_pass.rst` | 6a88a22 |
 
 ## Open items
@@ -111,7 +111,7 @@ provides.
 |---|---|
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
-| `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then repeaters on the nets above the slew limit (clock nets judged pin by pin against 80 ps) and a size-up round on the extracted layout, in which the clock leaves of registers that still miss setup may take a weaker buffer where hold allows |
+| `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session, each input's checks as a table over its transition), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then repeaters on the nets above the slew limit and a size-up round on the extracted layout, in which the clock leaves of registers that still miss setup may take a weaker buffer where hold allows |
 | `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`); the run at `6a88a22` ran every step in 181 minutes (`runs/closure_eighth_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
