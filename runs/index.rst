@@ -550,6 +550,56 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - routing and drc pass
      - not read
      - closure_eighth_pass.rst
+   * - column, make signoff of 3093f99 (clean clone)
+     - erc_column
+     - whole sign-off (SIGNOFF PASS, 28 passed)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_ninth_pass.rst
+   * - top, make signoff of b918c0f (clean clone), column views with input transition tables
+     - erc_top
+     - whole sign-off (SIGNOFF FAIL only on the stale slack row, 27 passed)
+     - +9.5
+     - 0
+     - +1.9
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_ninth_pass.rst
+   * - top, make signoff of 3093f99 (clean clone)
+     - erc_top
+     - whole sign-off (SIGNOFF OPEN, 28 passed: goals, the tool row)
+     - +11.2
+     - 0
+     - +4.8
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_ninth_pass.rst
+   * - top, by hand from the placed top of b918c0f with the buffer side rule (not committed)
+     - erc_top
+     - final round and threshold swap, stopped in the repeater pass
+     - -29.3
+     - -29.3
+     - +4.4
+     - 0
+     - 0 router violations
+     - not read
+     - closure_ninth_pass.rst
+   * - top ECO, make signoff of 3093f99 (clean clone)
+     - erc_top_eco
+     - ECO, swap, mend and second mend, whole sign-off (SIGNOFF FAIL, 27 passed: slack, electrical, goals)
+     - -2.9
+     - -2.9
+     - +1.1 (10 ps)
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_ninth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -567,8 +617,10 @@ step ran), ``closure_fifth_pass.rst`` (the fifth, whose run of ``make signoff`` 
 column and its ECO) ``closure_sixth_pass.rst`` (the sixth, which made the top's final round
 end) and ``closure_seventh_pass.rst`` (the seventh, with the run of ``make signoff`` at ``324b138``
 and the repeater and size-up passes of the top's final stage) and ``closure_eighth_pass.rst`` (the
-eighth, with the first run of ``make signoff`` at ``6a88a22`` in which every step ended).
+eighth, with the first run of ``make signoff`` at ``6a88a22`` in which every step ended) and
+``closure_ninth_pass.rst`` (the ninth, whose run of ``make signoff`` at ``3093f99`` closed the
+top's timing).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of ``make signoff`` at ``6a88a22`` (the eighth pass) and
+``erc_top_final.png`` the routed top of ``make signoff`` at ``3093f99`` (the ninth pass) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.

@@ -11,28 +11,21 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the eighth closure pass `make signoff` ran as one command
-from a clean clone of commit `6a88a22` and every step ended, in 181 minutes
-(`runs/closure_eighth_pass.rst`). The column gives **SIGNOFF PASS** (28 checks; setup +10.0 ps,
-hold +4.4 ps) and its ECO of the next stepping **SIGNOFF PASS** (29 checks; setup +6.0 ps, hold
-+4.2 ps with 10 ps); the latency run and the gate-level simulations pass. The top passes 26
-checks and misses setup by 2.1 ps on 3 input paths (`lkp_data[34]` into the table-base
-register); its slew is clean at every corner, and it read SIGNOFF FAIL only because
-`signoff/pending` still listed slew as open, a row since removed. The lookup latency goal stays
-a `tool:` row. Flat timing fails on one setup path (-17.3 ps, through a delay cell at the
-column's access pins) and the top's target check on one clock net over 80 ps. The top's ECO of
-the next stepping ran for the first time to its end and does not sign off (hold -18.3 ps at FF,
-108 pins over 110 ps, setup -3.0 ps). Commit `e7bb332` gives the top's last misses a later
-clock leaf (-1.2 ps by hand, not signed off). Its repeater for the clock net over 80 ps made
-that macro's clock later (setup -35.9 ps, hold -15.1 ps at FF, in `make signoff` at `1cb0de5`
-on the column of `6a88a22`, where sign-off read SIGNOFF OPEN with 27 passed, setup -0.7 ps
-out of that macro and hold -15.2 ps into it, and no input path missing) and is taken out again; its
-minimum delay of 20 ps on the column's access pins, meant for the flat path, made the top's
-global route 96 ps worse in a run of `make signoff` at `63cad19`, which stopped in the top's
-route, and is taken back. Commits `63cad19` and `9890dfe` route only the changed nets in the
-top's ECO and add a second mend to it (by hand: hold at FF -18.3 to -0.6 ps); neither has run
-in `make signoff`. `erc_top` stays open and release
-1.0 has not been made.
+The design is **not signed off**. In the ninth closure pass `make signoff` ran as one command
+from a clean clone of commit `3093f99`, every step ended, in 173 minutes
+(`runs/closure_ninth_pass.rst`). Both levels now close timing. The column gives **SIGNOFF
+PASS** (28 checks; setup +10.0 ps, hold +4.4 ps) and its ECO of the next stepping **SIGNOFF
+PASS** (29 checks; setup +6.0 ps, hold +4.2 ps with 10 ps, 1.9077% of cells changed). The top
+gives **SIGNOFF OPEN** with 28 checks passed (setup +11.2 ps, hold +4.8 ps, no pin over its slew
+limit); its one open item is the lookup latency goal, a `tool:` row. The column's views now
+give each input's checks as a table over its transition (`b918c0f`). The latency run and the
+gate-level simulations pass. The project's own checks do not: flat timing misses setup by
+22.2 ps on paths from the top into column 0, since OpenSTA's `write_timing_model` leaves the
+derating out of the column's views (found in this pass, not fixed), and the top's target check
+finds one clock net over 80 ps (the column clock trunk, 132.7 ps). The top's ECO of the next
+stepping closes hold with 10 ps and now carries the column ECO's abstract, but reads SIGNOFF FAIL
+on setup (-2.9 ps on one endpoint), on 142 pins over 110 ps in the strip, and on the latency
+goal, for which it had no pending row. Release 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
@@ -69,28 +62,28 @@ record under `runs/` and the commit whose files produced it.
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
 | Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -22.2 ps (TNS -130.3 ps, 12 endpoints, worst `drain_valid` into `u_column0`), since OpenSTA's `write_timing_model` leaves the derating out of the column's views, about 37 ps on that path (found, not fixed); hold passes at SS and FF in both modes (+3.7 ps at FF; -0.3 ps with 10 ps); 1 data net over 150 ps at SS and 1 clock net over 80 ps. The input transition tables of `b918c0f` took the run at that commit from -17.3 to -10.7 ps | flat-timing step of `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
 | Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (28 passed; setup +10.0 ps, hold +4.4 ps); top: **SIGNOFF OPEN**, 28 passed, open only on the latency goal's `tool:` row (setup +11.2 ps, hold +4.8 ps) | `runs/closure_ninth_pass.rst` | 3093f99 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` in `make signoff` at `6a88a22` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 30 min); top: `erc_top_eco` SIGNOFF FAIL in the same run, 26 passed (1.7707% changed; hold -18.3 ps at FF, 108 pins over 110 ps at SS, setup -3.0 ps, and the column LEF in its layout differs from the column ECO's; 27 min). Flat timing and targets of the next stepping fail (setup -13.2 ps, hold -14.3 ps at FF, 89 data nets over 110 ps at SS) | `runs/closure_eighth_pass.rst` | 6a88a22 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 41 min with the second mend); top: `erc_top_eco` SIGNOFF FAIL, 27 passed (1.6866% changed; setup -2.9 ps on 1 endpoint; hold +1.1 ps with 10 ps; 142 pins over 110 ps at SS; the latency goal without a pending row; 37 min). Flat timing and targets of the next stepping fail (setup -19.4 ps, hold -0.3 ps in shift at FF, 117 data nets over 110 ps at SS) | `runs/closure_ninth_pass.rst` | 3093f99 |
 
 ## Open items
 
-Each has its figure and cause in `signoff/pending`, but for the last two, which are weaknesses
-of the flow:
+Each has its figure and cause in `signoff/pending`, but for the last three, which are
+weaknesses of the flow:
 
-- `erc_top:slack`: setup -2.1 ps at SS on 3 endpoints (`lkp_data[34]` into
-  `u_lookup_control.c0_base_q[23]`) in `make signoff` at `6a88a22`; -1.2 ps by hand with the
-  clock leaf step of `e7bb332`, not signed off. The input path spends 227 ps in buffers and
-  wire before the table-base multiplexer.
-- `erc_top:goals:bench_lookup_latency_cycles`: a `tool:` row. The goal's point lies inside the
-  design, which the sign-off bench may not reach; `make latency` stands in for it (6 cycles
-  against 7).
-- `erc_top_targets` and `erc_top_flat_timing`: the project's own checks, failing in
-  `make signoff` at `6a88a22` on one clock net over 80 ps and one flat setup path (-17.3 ps);
-  the clock net's repeater (`e7bb332`) and the flat path's fix by a
-  minimum delay at the column's access pins were tried and taken back.
-- `next_stepping_top_eco`: the top's ECO of the next stepping ran to its end at `6a88a22` and
-  does not sign off: its slew repairs buffer long scan hops after its hold lists were taken
-  (hold -18.3 ps at FF), the long nets in the strip stay over 110 ps (108 pins), setup is the
-  base's -3.0 ps, and its layout keeps the base column's abstract.
+- `erc_top:goals:bench_lookup_latency_cycles` and the same row for `erc_top_eco`: `tool:`
+  rows. The goal's point lies inside the design, which the sign-off bench may not reach;
+  `make latency` stands in for it (6 cycles against 7).
+- `erc_top_flat_timing`: flat setup -22.2 ps in `make signoff` at `3093f99`. The column's views
+  leave out the derating of the column's own paths (`write_timing_model` ignores
+  `set_timing_derate`), about 37 ps at the worst input; a fix would take the views' checks from
+  the column's own derated timing.
+- `erc_top_targets`: one clock net over 80 ps, the column clock trunk (132.7 ps at SS), whose
+  route goes a long way round; in the run at `b918c0f` it was the replay regfile's clock net.
+  A fix that kept the regfiles' buffers on their pins' side was tried and not committed.
+- `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: the
+  top's ECO misses setup by 2.9 ps and leaves 142 pins over 110 ps, mostly the strip's long nets
+  into the columns, which its slew repair does not bring under the limit once routed.
+- The column's and the top's builds differ from run to run on the same scripts (two outcomes
+  of the column in three runs of this pass); the cause was not looked for.
 - The top's final round now loses 35 to 46 ps of setup between its estimate and the extracted
   layout, since it routes the whole top globally anew; the threshold swap takes most of it back
   (`runs/closure_sixth_pass.rst`).
@@ -112,7 +105,7 @@ provides.
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session, each input's checks as a table over its transition), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then repeaters on the nets above the slew limit and a size-up round on the extracted layout, in which the clock leaves of registers that still miss setup may take a weaker buffer where hold allows |
-| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`); the run at `6a88a22` ran every step in 181 minutes (`runs/closure_eighth_pass.rst`) |
+| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`); the run at `6a88a22` ran every step in 181 minutes (`runs/closure_eighth_pass.rst`); the run at `3093f99` in 173 minutes, with both levels closing timing (`runs/closure_ninth_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
