@@ -76,9 +76,39 @@ if {$clock_tree_built} {
 set view_slews {0 40 80 150}
 set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
 set lib $out/erc_column_$corner.lib
+
+# Slack of every data input, by edge, at one input transition
+# A port's slack is the worst over the paths that start there. The column has no path from an
+# input to an output, so every one of them ends on a register or macro check, as the view's
+# checks do.
+set slack_kinds {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+proc input_slacks {ports} {
+  global slack_kinds
+  set slacks {}
+  foreach port $ports {
+    dict set slacks [get_name $port] [lmap kind $slack_kinds {get_property $port $kind}]
+  }
+  return $slacks
+}
+
+# Measure the derating that the checks miss
+# write_timing_model ignores set_timing_derate: views written with the column's 5% derating,
+# without it and with 10% came out equal. The top's timing derates the column's arcs as cell
+# delays, which covers the clock-to-output arcs, but it does not derate checks, so every input
+# check missed the derating of the column's own data and clock paths behind it; flat timing in
+# make signoff of commit 3093f99 found a path into the column 22.2 ps short at SS that the top
+# had passed. At each transition the input slacks are taken with the column's derating and
+# again without it; the difference, by pin and edge, is added to the check that
+# write_timing_model gives, so that a view's check is the column's derated one.
+foreach slew $view_slews {
+  set_input_transition $slew $data_inputs
+  set derated($slew) [input_slacks $data_inputs]
+}
+unset_timing_derate
 set parts {}
 foreach slew $view_slews {
   set_input_transition $slew $data_inputs
+  set plain($slew) [input_slacks $data_inputs]
   write_timing_model -library_name erc_column_$corner -cell_name erc_column $lib.$slew.tmp
   lappend parts $lib.$slew.tmp
 }
@@ -106,6 +136,51 @@ set count [llength [lindex $columns 0]]
 if {$count == 0} {
   utl::error FLW 42 "the view has no setup or hold check to merge"
 }
+
+# Add the derating to each check
+# Each check is found by the pin and the check type that stand last before it in the view.
+set checks {}
+foreach {whole edge_range value_range} [regexp -all -inline -indices $check_pattern $base] {
+  set head [string range $base 0 [lindex $whole 0]]
+  if {![regexp {.*pin\("([^"]+)"\)} $head -> pin] || ![regexp {.*timing_type : ([a-z_]+);} $head -> type]} {
+    utl::error FLW 84 "a check of the view has no pin or type before it"
+  }
+  set edge [string range $base {*}$edge_range]
+  switch -- $type {
+    setup_rising {set kind [lsearch $slack_kinds slack_max_$edge]}
+    hold_rising {set kind [lsearch $slack_kinds slack_min_$edge]}
+    default {utl::error FLW 85 "$pin has a $type check, which the derating does not cover"}
+  }
+  lappend checks [list $pin $type $edge $kind]
+}
+set widest {0.0 none}
+set derated_columns {}
+foreach column $columns slew $view_slews {
+  set values {}
+  foreach value $column check $checks {
+    lassign $check pin type edge kind
+    if {![dict exists $plain($slew) $pin]} {
+      utl::error FLW 86 "the view checks $pin, which is no data input of the column"
+    }
+    set without [lindex [dict get $plain($slew) $pin] $kind]
+    set with [lindex [dict get $derated($slew) $pin] $kind]
+    if {![string is double -strict $without] || ![string is double -strict $with] || abs($without) > 1e6} {
+      utl::error FLW 87 "$pin has a $type check at $slew ps, but no slack ($without, $with)"
+    }
+    set added [expr {$without - $with}]
+    if {$added < -0.5} {
+      utl::error FLW 88 "the derating takes [format %.1f [expr {-$added}]] ps from the $type check of $pin at $slew ps"
+    }
+    if {$added > [lindex $widest 0]} {
+      set widest [list $added "$type $edge of $pin at $slew ps"]
+    }
+    lappend values [format %.5f [expr {$value + $added}]]
+  }
+  lappend derated_columns $values
+}
+set columns $derated_columns
+puts [format "abstract: derating added to %d checks at %d transitions, at most %.1f ps (%s)" \
+  $count [llength $view_slews] {*}$widest]
 set template "  lu_table_template(constraint_slew) {\n"
 append template "    variable_1 : constrained_pin_transition;\n"
 append template "    index_1(\"[join $view_slews {, }]\");\n  }\n"
