@@ -449,6 +449,18 @@ foreach iterm $held {
     set trunk [add_clock_buffer $load BUFx12_ASAP7_75t_L $x [expr {$y - 4.0}] \
       clkbuf_trunk_[$inst getName] clk_trunk_[$inst getName]]
     connect_pin $trunk $trunk_net
+    # Split the trunk between two columns with a repeater halfway
+    # The trunk net from column 0's trunk buffer to column 1's spans 79 um. Routed straight it
+    # read 51.8 ps at SS (routed top of commit 1cb0de5), but in make signoff of commit 3093f99
+    # the router took it 33 um down into the strip and back, some 150 um of M4 and M5, and it
+    # read 132.7 ps against 80. A wire's slew grows with the square of its length, so a half
+    # as long stays under the limit even on such a detour.
+    if {$trunk_net ne $clock_net} {
+      set previous [[$trunk_net getFirstOutput] getInst]
+      lassign [$previous getLocation] previous_x previous_y
+      add_clock_buffer $trunk BUFx12_ASAP7_75t_L [expr {($previous_x / double($unit) + $x) / 2.0}] \
+        [expr {$y - 4.0}] clkbuf_trunk_half_[$inst getName] clk_trunk_half_[$inst getName]
+    }
     set trunk_net [[[$trunk getInst] findITerm Y] getNet]
     refresh_timing
     set arrival [clock_arrival [iterm_name $iterm]]
