@@ -35,10 +35,28 @@ define hold_sessions
 	@ls $(2)/reports/hold_$(6)_{func,shift}_{slow,fast}.summary > /dev/null
 endef
 
+# Put repeaters on the ECO's nets that its route left above the transition limit
+# The top's ECO repairs slew with repair_design on sign-off's parasitics, which judges the nets
+# that it buffers on estimates. In make signoff of commit 3093f99 one of its buffers stood
+# 49 um from the load that it was put in for, the routed net read 275 ps at SS, and 142 pins
+# were over 110 ps in the stepping's sign-off run, 55 of them inputs of base cells whose
+# nets the repair had changed. The base top's repeater pass (flow/lib/split.tcl) then runs
+# on the ECO's extracted layout with the stepping's constraints, the clock tree frozen, and
+# routes only the repeaters' nets; the hold sessions and the mend come after it.
+# $(1) level, $(2) ECO folder
+define eco_split
+	@echo "stage: repeaters of the $(1) ECO"
+	SPLIT_SDC=constraints/$(1)/eco_func.sdc SPLIT_CLOCKS=0 DESIGN=$(1) BUILD_DIR=$(2) VIEWS_DIR=$(TOP_ECO) \
+		$(OPENROAD) flow/lib/split.tcl 2>&1 | tee $(2)/logs/split.log | { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
+	@test -f $(2)/reports/split_summary.txt
+	@cat $(2)/reports/split_summary.txt >> $(2)/reports/eco_summary.txt
+endef
+
 # Run one level's ECO on its routed base database and sign-off's parasitics
 # Each mode and corner is timed in a session of its own before the ECO session, after its
-# threshold swap, and after the mend of what the swapped layout still misses.
-# $(1) level, $(2) ECO folder, $(3) base folder, $(4) parasitics folder
+# threshold swap, and after the mend of what the swapped layout still misses. With split in
+# $(5), the repeater pass runs between the ECO session and the threshold swap.
+# $(1) level, $(2) ECO folder, $(3) base folder, $(4) parasitics folder, $(5) split or empty
 define eco_stage
 	@echo "stage: eco of $(1)"
 	@rm -rf $(2)/reports
@@ -48,6 +66,7 @@ define eco_stage
 	DESIGN=$(1) BUILD_DIR=$(2) BASE_DIR=$(3) PARASITICS_DIR=$(4) $(OPENROAD) flow/$(1)/eco.tcl 2>&1 \
 		| tee $(2)/logs/eco.log | { grep -E '^(eco|route|supply check|check_setup)[ :]|ERROR' || true; }
 	@test -f $(2)/final.spef
+	$(if $(5),$(call eco_split,$(1),$(2)))
 	$(call swap_stage,$(1),$(2),SWAP_SDC=constraints/$(1)/eco_func.sdc VIEWS_DIR=$(TOP_ECO))
 	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,swapped)
 	MEND_STAGE=swapped DESIGN=$(1) BUILD_DIR=$(2) VIEWS_DIR=$(TOP_ECO) $(OPENROAD) flow/lib/mend.tcl 2>&1 \
@@ -124,11 +143,12 @@ $(TOP_ECO)/erc_column_typical.lib $(TOP_ECO)/erc_column_fast.lib: $(TOP_ECO)/erc
 # Top ECO on the column's ECO views
 $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef $(TOP_ECO_VIEWS) \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
-		flow/lib/mend.tcl flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) FORCE
+		flow/lib/mend.tcl flow/lib/split.tcl flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) \
+		FORCE
 	$(call content_stamp)
 
 $(addprefix $(TOP_ECO)/,$(ECO_PRODUCTS)) &: $(TOP_ECO)/eco.stamp
-	$(call eco_stage,erc_top,$(TOP_ECO),$(TOP),$(TOP_PARASITICS))
+	$(call eco_stage,erc_top,$(TOP_ECO),$(TOP),$(TOP_PARASITICS),split)
 	$(call eco_second_mend,erc_top,$(TOP_ECO))
 
 # GDS of the top with the column's ECO GDS read last, as for the base top
