@@ -97,6 +97,9 @@ So the goal stays open in the sign-off run with a pending row whose reason start
 ``tool:``. It was tried once more at commit b918c0f, again with ``signoff`` 1.6d and the same
 scratch copy and command: the bench passed 15 of 15, the goal read 6 cycles, and ``design``
 failed on ``bench/inside`` at the same 15 places (24 s).
+It was tried again at commit 3bf2a5e (27 s) and at commit 0e5d277 (51 s), both with
+``signoff`` 1.6d, the same scratch copy and the same command, with the same outcome each time:
+bench 15 of 15, goal 6 cycles, ``design`` failed on ``bench/inside`` at the same 15 places.
 
 Mutants
 -------
