@@ -277,7 +277,12 @@ typical-only, so the slow and fast figures of those paths are estimates. Each in
 and hold checks in the views are tables over the input's own transition, written at 0, 40,
 80 and 150 ps (one view of OpenSTA's ``write_timing_model`` per transition, merged by
 ``flow/erc_top/abstract.tcl``), so a run that drives a column input slowly sees the first
-cell's extra delay; a transition above 150 ps is extrapolated. For timing across
+cell's extra delay; a transition above 150 ps is extrapolated. ``write_timing_model``
+leaves out the column's 5% derating, so the script adds to each check, by pin, edge and
+transition, the difference between the input's slack timed with that derating and without
+it. Derate the views' delay arcs in your own runs as usual (the top's runs derate cell
+delays, which does not touch checks); a slack read at a column input is then the column's own
+derated one. For timing across
 both levels you link ``erc_top.v`` with ``erc_column.v`` and read the column's SPEF of the
 corner once for each column instance (``u_column0`` to ``u_column3``).
 
