@@ -600,6 +600,26 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - routing and drc pass
      - not read
      - closure_ninth_pass.rst
+   * - column, make signoff of 0e5d277 (clean clone)
+     - erc_column
+     - whole sign-off (SIGNOFF PASS, 28 passed)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_tenth_pass.rst
+   * - top, make signoff of 0e5d277 (clean clone), column views with derated checks, trunk repeaters
+     - erc_top
+     - whole sign-off (SIGNOFF OPEN, 28 passed: goals, the tool row)
+     - +4.5
+     - 0
+     - +1.9
+     - 0
+     - routing and drc pass
+     - 3,553.3 (sign-off's cell_area_um2)
+     - closure_tenth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -619,8 +639,9 @@ end) and ``closure_seventh_pass.rst`` (the seventh, with the run of ``make signo
 and the repeater and size-up passes of the top's final stage) and ``closure_eighth_pass.rst`` (the
 eighth, with the first run of ``make signoff`` at ``6a88a22`` in which every step ended) and
 ``closure_ninth_pass.rst`` (the ninth, whose run of ``make signoff`` at ``3093f99`` closed the
-top's timing).
+top's timing) and ``closure_tenth_pass.rst`` (the tenth, with the run of ``make signoff`` at
+``0e5d277`` on column views that carry the column's derating).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of ``make signoff`` at ``3093f99`` (the ninth pass) and
+``erc_top_final.png`` the routed top of ``make signoff`` at ``0e5d277`` (the tenth pass) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.

@@ -11,21 +11,21 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. In the ninth closure pass `make signoff` ran as one command
-from a clean clone of commit `3093f99`, every step ended, in 173 minutes
-(`runs/closure_ninth_pass.rst`). Both levels now close timing. The column gives **SIGNOFF
-PASS** (28 checks; setup +10.0 ps, hold +4.4 ps) and its ECO of the next stepping **SIGNOFF
-PASS** (29 checks; setup +6.0 ps, hold +4.2 ps with 10 ps, 1.9077% of cells changed). The top
-gives **SIGNOFF OPEN** with 28 checks passed (setup +11.2 ps, hold +4.8 ps, no pin over its slew
-limit); its one open item is the lookup latency goal, a `tool:` row. The column's views now
-give each input's checks as a table over its transition (`b918c0f`). The latency run and the
-gate-level simulations pass. The project's own checks do not: flat timing misses setup by
-22.2 ps on paths from the top into column 0, since OpenSTA's `write_timing_model` leaves the
-derating out of the column's views (found in this pass, not fixed), and the top's target check
-finds one clock net over 80 ps (the column clock trunk, 132.7 ps). The top's ECO of the next
-stepping closes hold with 10 ps and now carries the column ECO's abstract, but reads SIGNOFF FAIL
-on setup (-2.9 ps on one endpoint), on 142 pins over 110 ps in the strip, and on the latency
-goal, for which it had no pending row. Release 1.0 has not been made.
+The design is **not signed off**. In the tenth closure pass `make signoff` ran as one command
+from a clean clone of commit `0e5d277` (`runs/closure_tenth_pass.rst`). The column gives
+**SIGNOFF PASS** (28 checks; setup +10.0 ps, hold +4.4 ps) and its ECO of the next stepping
+**SIGNOFF PASS** (29 checks; setup +6.0 ps, hold +4.2 ps with 10 ps, 1.9077% of cells changed).
+The top gives **SIGNOFF OPEN** with 28 checks passed (setup +4.5 ps, hold +1.9 ps, no pin over
+its slew limit); its one open item is the lookup latency goal, a `tool:` row. The column's
+views now carry the column's own derating in their input checks (`8b86500`), so the top times
+the paths into the columns as flat timing does, and the top's clock trunk has a repeater
+between each two columns (`0fe46f4`). The latency run, the gate-level simulations and the
+target checks of both levels pass. Flat timing does not: it misses setup by 11.8 ps on 36 top
+registers behind the lookup port, none in a column, because its port budgets count from a
+reference register that shares no clock tree with the top's registers (the top's own sign-off
+reads +8.1 ps on the worst of them), and it counts 4 data nets over 150 ps at the column pins.
+The top's ECO of the next stepping is described in the last row of the table below. Release
+1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
@@ -39,29 +39,29 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap) | column sign-off in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
-| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | 3093f99 |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | +11.2 ps at SS (`lkp_data[32]` into `u_lookup_control.c0_base_q[17]`); flow: global route -106.9 ps, routed -54.5 ps, extracted after the final round -55.6 ps, +10.1 ps after the threshold swap, +11.6 ps after the repeaters; on column views whose input checks are tables over the input transition (`b918c0f`) | top sign-off in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
-| Hold, top | at or above 0 with 6 ps uncertainty | +4.8 ps, both modes | same run | 3093f99 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (flow: -50.9 ps routed, +0.5 ps after the final round, +10.0 ps after the threshold swap; the same figures at `3093f99`) | column sign-off in `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
+| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | 0e5d277 |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | +4.5 ps at SS (the tag regfile 1's read into `u_column0/access_read`); flow: global route -51.8 ps, routed -64.4 ps, extracted after the final round -58.9 ps, -24.9 ps after the threshold swap, +4.5 ps after the repeaters and the size-up; on column views whose input checks are tables over the input transition (`b918c0f`) and carry the column's derating (`8b86500`) | top sign-off in `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
+| Hold, top | at or above 0 with 6 ps uncertainty | +5.3 ps func FF, +1.9 ps shift FF (`scan_in[12]` into `u_column3/scan_in[0]`) | same run | 0e5d277 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open as a `tool:` row; tried again with signoff 1.6d at `b918c0f`, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_ninth_pass.rst`) | 3093f99 |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open as a `tool:` row; tried again with signoff 1.6d at `3bf2a5e` and `0e5d277`, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_tenth_pass.rst`) | 0e5d277 |
 | Placed cells | about 117,000 | 115,353 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,298 + 25,154 = 150,346 placed standard cells with trees, hold and repair buffers | sign-off of both levels in `make signoff` | b88711e |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
 | Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals in `make signoff` | b88711e |
 | Pins | south edge only | every column and top pin on the south edge | column and top floorplans | b2124c3 |
-| SLVT share | at most 25% of cells | column 9.7%, top 7.9% | `make targets` in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
-| Hold buffers | under 10% of cell area | column 6.1% (2,760 buffers), top 3.0% (1,050) | `make targets` in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| SLVT share | at most 25% of cells | column 9.7%, top 9.9% | `make targets` in `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
+| Hold buffers | under 10% of cell area | column 6.1% (2,760 buffers), top 3.2% (1,116) | `make targets` in `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router marker, open or short at either level | sign-off routing check in `make signoff` | b88711e |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 22.8 ps, top 21.5 ps) | sign-off in `make signoff` | b88711e |
-| Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.433% (both pass) | sign-off in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, 0 clock nets over 80 ps; top: sign-off's electrical check finds no pin over its limit at SS, TT or FF (worst 146.8 ps at SS), and `make targets` 0 data nets over 150 ps, but 1 clock net over 80 ps at SS and FF (the column clock trunk between `clkbuf_trunk_u_column0` and `clkbuf_trunk_u_column1`, 132.7 ps at SS; the regfiles' clock pins read 52.0 to 58.6 ps with the buffers of `b918c0f`) | top sign-off and `make targets` in `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.400% (both pass) | sign-off in `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: none over at any corner, 0 clock nets over 80 ps; top: sign-off's electrical check finds no pin over its limit at SS, TT or FF (worst 149 ps at SS), and `make targets` 0 data nets over 150 ps and 0 clock nets over 80 ps at SS and FF (the column clock trunk read 132.7 ps at `3093f99`, before its repeaters); flat timing counts 4 data nets over 150 ps at SS at the column pins (worst 160.7 ps), where the column's input wire adds to the top's net | top sign-off, `make targets` and `make flat-timing` in `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off in `make signoff` | b88711e |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage in `make signoff`, and in CI | b88711e |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants in `make signoff` (`runs/bench.rst`) | b88711e |
-| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
-| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -22.2 ps (TNS -130.3 ps, 12 endpoints, worst `drain_valid` into `u_column0`), since OpenSTA's `write_timing_model` leaves the derating out of the column's views, about 37 ps on that path (found, not fixed); hold passes at SS and FF in both modes (+3.7 ps at FF; -0.3 ps with 10 ps); 1 data net over 150 ps at SS and 1 clock net over 80 ps. The input transition tables of `b918c0f` took the run at that commit from -17.3 to -10.7 ps | flat-timing step of `make signoff` (`runs/closure_ninth_pass.rst`) | 3093f99 |
-| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (28 passed; setup +10.0 ps, hold +4.4 ps); top: **SIGNOFF OPEN**, 28 passed, open only on the latency goal's `tool:` row (setup +11.2 ps, hold +4.8 ps) | `runs/closure_ninth_pass.rst` | 3093f99 |
+| Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
+| Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -11.8 ps (TNS -248.5 ps, 36 endpoints, all top registers behind the lookup port, none in a column; the port budget's reference register in flat timing shares no clock tree with them, where the top's sign-off reads +8.1 ps on the worst); hold passes at SS and FF in both modes (+2.5 ps at FF; -1.5 ps with 10 ps in shift); 4 data nets over 150 ps at SS and 1 at FF, no clock net over 80 ps. At `3093f99`: -22.2 ps, 9 of 12 endpoints in the columns | flat-timing step of `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (28 passed; setup +10.0 ps, hold +4.4 ps); top: **SIGNOFF OPEN**, 28 passed, open only on the latency goal's `tool:` row (setup +4.5 ps, hold +1.9 ps) | `runs/closure_tenth_pass.rst` | 0e5d277 |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 41 min with the second mend); top: `erc_top_eco` SIGNOFF FAIL, 27 passed (1.6866% changed; setup -2.9 ps on 1 endpoint; hold +1.1 ps with 10 ps; 142 pins over 110 ps at SS; the latency goal without a pending row; 37 min). Flat timing and targets of the next stepping fail (setup -19.4 ps, hold -0.3 ps in shift at FF, 117 data nets over 110 ps at SS) | `runs/closure_ninth_pass.rst` | 3093f99 |
 
 ## Open items
@@ -72,21 +72,21 @@ weaknesses of the flow:
 - `erc_top:goals:bench_lookup_latency_cycles` and the same row for `erc_top_eco`: `tool:`
   rows. The goal's point lies inside the design, which the sign-off bench may not reach;
   `make latency` stands in for it (6 cycles against 7).
-- `erc_top_flat_timing`: flat setup -22.2 ps in `make signoff` at `3093f99`. The column's views
-  leave out the derating of the column's own paths (`write_timing_model` ignores
-  `set_timing_derate`), about 37 ps at the worst input; a fix would take the views' checks from
-  the column's own derated timing.
-- `erc_top_targets`: one clock net over 80 ps, the column clock trunk (132.7 ps at SS), whose
-  route goes a long way round; in the run at `b918c0f` it was the replay regfile's clock net.
-  A fix that kept the regfiles' buffers on their pins' side was tried and not committed.
+- `erc_top_flat_timing`: flat setup -11.8 ps in `make signoff` at `0e5d277`, on 36 top
+  registers behind the lookup port. Flat timing chooses the port budgets' reference register
+  over every register, the columns' included, so the reference shares no clock tree with the
+  top's registers and the paths get no reconvergence credit; the top's sign-off reads +8.1 ps
+  on the worst. Also 4 data nets over 150 ps at the column pins, where the column's own input
+  wire adds to the top's net. Not fixed.
 - `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: the
   top's ECO misses setup by 2.9 ps and leaves 142 pins over 110 ps, mostly the strip's long nets
   into the columns, which its slew repair does not bring under the limit once routed.
 - The column's and the top's builds differ from run to run on the same scripts (two outcomes
-  of the column in three runs of this pass); the cause was not looked for.
-- The top's final round now loses 35 to 46 ps of setup between its estimate and the extracted
-  layout, since it routes the whole top globally anew; the threshold swap takes most of it back
-  (`runs/closure_sixth_pass.rst`).
+  of the column in the three runs of the ninth pass); the cause was not looked for.
+- The top's final round loses most of what it repairs on estimates, since it routes the whole
+  top anew: at `0e5d277` it repaired to +1.5 ps on estimates and read -58.9 ps extracted, from
+  -64.4 ps routed; the threshold swap and the size-up took it to +4.5 ps
+  (`runs/closure_tenth_pass.rst`, `runs/closure_sixth_pass.rst`).
 - The column ECO's mend ends its route with 29 violations in the router's own report (24
   shorts), which sign-off's routing check (0 shorts) and its deck (36 of 154 windows) did not
   report; a probe of the written DEF found a segment of only one of the two nets at each
