@@ -127,7 +127,10 @@ tree. Flat timing chooses the register over every register of the flat design, t
 included, as ``flow/sta/flat_timing.tcl`` says; its reference arrives at 591.6 ps with the late
 derating, and shares no tree with the top's registers, so the path gets no reconvergence
 credit (0.0 ps) and reads -11.8 ps. This is a difference in what a port budget counts from,
-not a path that the top's sign-off missed; the flat check was not changed in this pass. A fix
+not a path that the top's sign-off missed; the flat check was not changed in this pass. Which
+count is nearer the chip's is not settled here: a register outside the top that launches into
+the lookup port shares none of the top's clock tree either, so the reconvergence credit that
+the top's sign-off takes against its reference register is not one that such a path gets. A fix
 either gives the lookup port's paths some 20 ps of margin in the top's repair, or defines the
 flat reference as the top's own; neither was tried.
 
