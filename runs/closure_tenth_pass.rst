@@ -153,6 +153,22 @@ entry (three repeater nets on one horizontal edge, capacity 2, usage 3). ``flow/
 passes ``-congestion_report_file`` to ``global_route -end_incremental`` with a path under
 ``reports/``; which call wrote the stray name was not looked for.
 
+Starting figures of the next stepping
+-------------------------------------
+
+From the base databases of this run, before the ECOs:
+
+* Flat timing, with 10 ps of hold uncertainty: hold endpoints below 0 are 0 in func at SS and
+  FF and in shift at SS, and 2 in shift at FF (top registers, -1.5 ps). Data nets over 110 ps
+  at SS: 227 driven from the top and 68 in each column; at FF 44 and 1.
+* Per level, in the ECO's own sessions on the stepping's constraints (10 ps): the column lists
+  33 endpoints below its 6 ps hold margin at FF (func and shift), none at SS; the top lists 54
+  at FF in func and 106 in shift, none at SS, with hold -1.4 ps at worst (shift FF). The target
+  check counts 68 data nets over 110 ps at SS in the column and 213 at the top.
+* Cells: the column's ECO changed 578 of 31,275 base cells (1.85%) and its mend 15 more, against
+  3%; at ``3093f99`` the top's ECO changed 1.69% in all. Both estimates are under 3%, so the base
+  flow's margins were not changed.
+
 Still open
 ----------
 
