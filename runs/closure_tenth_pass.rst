@@ -99,9 +99,10 @@ The run of ``make signoff`` at 0e5d277
      - both levels: no clock net above 80 ps and no data net above 150 ps at SS or FF; the top's
        SLVT 9.9%, hold buffers 3.2%; the column's SLVT 9.7%, hold buffers 6.1%
    * - top-eco
-     - see below
-     -
-     -
+     - stopped
+     - over 75 min
+     - stopped at hand-in, in the ECO session's full detailed route (below); its steps after it,
+       ``erc_top_eco``, and flat timing and targets of the next stepping did not run
 
 Causes and fixes
 ----------------
@@ -153,6 +154,25 @@ entry (three repeater nets on one horizontal edge, capacity 2, usage 3). ``flow/
 passes ``-congestion_report_file`` to ``global_route -end_incremental`` with a path under
 ``reports/``; which call wrote the stray name was not looked for.
 
+The top's ECO in this run
+-------------------------
+
+The top's ECO began at 08:21 UTC. Its column views (the column ECO's, now with derated checks)
+took until 08:25, and its four timing sessions before the ECO read, with the stepping's
+constraints, setup 0.0 ps at SS, hold -1.4 ps at FF in shift mode, and 548 pins over 110 ps
+at SS. The ECO session then repaired slew with 181 buffers and 24 resized cells on 212 nets,
+and put 78 delay cells on 78 of the listed hold endpoints; 28 endpoints stayed on the list,
+each with 22.9 to 42.5 ps of setup at SS (mostly ``u_bag_control.bag_number``), more than the
+ECO's rule allowed a delay cell to take. The route of only the changed cells' nets met DRT-1231
+twice (``u_lookup_control.u_miss_table.key_q[391]`` and
+``u_lookup_control.u_pseudo_lru.state_q[60][0]``: their SE pins had no access point once the
+new cells were legalized beside them), repeated those nets, and still ended with 290
+violations after three leftover rounds, so the ECO fell back to routing all 27,319 signal nets
+again, at 09:20. At 09:36 that route was 40% through its first optimization round with 1,446
+violations. The run was stopped there, before the ECO's repeater pass of ``0e5d277`` had run,
+so that pass is not yet seen on the top; its record is the run of ``3093f99``. At ``3093f99``
+the same step routed 425 changed nets with no violation.
+
 Starting figures of the next stepping
 -------------------------------------
 
@@ -182,3 +202,7 @@ Still open
   at FF (-1.5 ps, 2 endpoints), which is the next stepping's concern.
 - The top's build still differs from run to run on the same scripts; the cause was not looked
   for.
+- The next stepping of the top: its last full result is the run at ``3093f99`` (setup -2.9 ps,
+  142 pins over 110 ps; ``runs/closure_ninth_pass.rst``). The repeater pass that ``0e5d277``
+  adds to its ECO has not run, and in this run the ECO's route of its changed nets left 290
+  violations at two register SE pins without access and fell back to a full route.

@@ -24,7 +24,8 @@ target checks of both levels pass. Flat timing does not: it misses setup by 11.8
 registers behind the lookup port, none in a column, because its port budgets count from a
 reference register that shares no clock tree with the top's registers (the top's own sign-off
 reads +8.1 ps on the worst of them), and it counts 4 data nets over 150 ps at the column pins.
-The top's ECO of the next stepping is described in the last row of the table below. Release
+The top's ECO of the next stepping was stopped at hand-in in its full detailed route, so its
+last full result is the run at `3093f99`, in the last row of the table below. Release
 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
@@ -62,7 +63,7 @@ record under `runs/` and the commit whose files produced it.
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
 | Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -11.8 ps (TNS -248.5 ps, 36 endpoints, all top registers behind the lookup port, none in a column; the port budget's reference register in flat timing shares no clock tree with them, where the top's sign-off reads +8.1 ps on the worst); hold passes at SS and FF in both modes (+2.5 ps at FF; -1.5 ps with 10 ps in shift); 4 data nets over 150 ps at SS and 1 at FF, no clock net over 80 ps. At `3093f99`: -22.2 ps, 9 of 12 endpoints in the columns | flat-timing step of `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
 | Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (28 passed; setup +10.0 ps, hold +4.4 ps); top: **SIGNOFF OPEN**, 28 passed, open only on the latency goal's `tool:` row (setup +4.5 ps, hold +1.9 ps) | `runs/closure_tenth_pass.rst` | 0e5d277 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 41 min with the second mend); top: `erc_top_eco` SIGNOFF FAIL, 27 passed (1.6866% changed; setup -2.9 ps on 1 endpoint; hold +1.1 ps with 10 ps; 142 pins over 110 ps at SS; the latency goal without a pending row; 37 min). Flat timing and targets of the next stepping fail (setup -19.4 ps, hold -0.3 ps in shift at FF, 117 data nets over 110 ps at SS) | `runs/closure_ninth_pass.rst` | 3093f99 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 41 min with the second mend); top: `erc_top_eco` SIGNOFF FAIL, 27 passed (1.6866% changed; setup -2.9 ps on 1 endpoint; hold +1.1 ps with 10 ps; 142 pins over 110 ps at SS; the latency goal without a pending row; 37 min). Flat timing and targets of the next stepping fail (setup -19.4 ps, hold -0.3 ps in shift at FF, 117 data nets over 110 ps at SS). In the run at `0e5d277` the column's ECO gave the same figures and signed off again; the top's ECO was stopped at hand-in in its full detailed route | `runs/closure_ninth_pass.rst`, `runs/closure_tenth_pass.rst` | 3093f99, 0e5d277 |
 
 ## Open items
 
@@ -105,7 +106,7 @@ provides.
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session, each input's checks as a table over its transition), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then repeaters on the nets above the slew limit and a size-up round on the extracted layout, in which the clock leaves of registers that still miss setup may take a weaker buffer where hold allows |
-| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`); the run at `6a88a22` ran every step in 181 minutes (`runs/closure_eighth_pass.rst`); the run at `3093f99` in 173 minutes, with both levels closing timing (`runs/closure_ninth_pass.rst`); the run at `0e5d277`, whose steps ran slower than the earlier runs', signed off the column and its ECO, closed the top's timing and passed both levels' target checks, and was still in the top's ECO when this record was written (`runs/closure_tenth_pass.rst`) |
+| `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`); the run at `6a88a22` ran every step in 181 minutes (`runs/closure_eighth_pass.rst`); the run at `3093f99` in 173 minutes, with both levels closing timing (`runs/closure_ninth_pass.rst`); the run at `0e5d277`, whose steps ran slower than the earlier runs', signed off the column and its ECO, closed the top's timing and passed both levels' target checks, and was stopped in the top's ECO (`runs/closure_tenth_pass.rst`) |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
