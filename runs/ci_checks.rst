@@ -36,6 +36,15 @@ Each check that the project writes was run once on a bad input, to show that it 
      - a report cut after the second of three violations; a report path that does not exist
        (the column ECO mend's report of the fifth pass, 29 violations, read whole as a good input)
      - ``FLW-63 ... 3 violations, 2 read``; ``FLW-64 the detailed router wrote no report``
+   * - the derating that the column's view script adds to each input check
+       (``flow/erc_top/abstract.tcl``), run by hand at the slow corner on the routed column of
+       ``make signoff`` at ``0e5d277``, in a scratch clone
+     - the column's functional constraints with the derating turned round (early 1.05, late
+       0.95), so that the derated slacks come out better than the plain ones
+     - ``FLW-0088 the derating takes 29.8 ps from the hold_rising check of access_read at 0 ps``
+       (1 min 51 s). The script's other checks of the same step (FLW 84 to 87: a check without
+       a pin or type before it, a check type other than setup or hold, a checked pin that is no
+       data input, a pin without a slack) have not been seen to fail
 
 The unconstrained-endpoint check also caught a real fault of the scan stitching: at the top, the
 tie net that drives every constant (the fixed AXI4 fields, the AXI4-Lite responses and the
