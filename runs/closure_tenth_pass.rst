@@ -168,10 +168,17 @@ twice (``u_lookup_control.u_miss_table.key_q[391]`` and
 ``u_lookup_control.u_pseudo_lru.state_q[60][0]``: their SE pins had no access point once the
 new cells were legalized beside them), repeated those nets, and still ended with 290
 violations after three leftover rounds, so the ECO fell back to routing all 27,319 signal nets
-again, at 09:20. At 09:36 that route was 40% through its first optimization round with 1,446
-violations. The run was stopped there, before the ECO's repeater pass of ``0e5d277`` had run,
-so that pass is not yet seen on the top; its record is the run of ``3093f99``. At ``3093f99``
-the same step routed 425 changed nets with no violation.
+again, at 09:20. That route also came down to 290 violations (13,650 after its first round,
+then 1,627, 1,038, 340, 291) and its leftover rounds left 290 again. The router's report
+(``eco_drc.rpt``) lists 135 shorts, 57 end-of-line keep-outs, 49 metal spacings, 42 cut
+spacings, 5 end-of-line spacings and 2 cut shorts, all in the strip below the columns
+(y under 60 um, x from about 20 to 200 um), most on M2, several between a new hold or repeater
+net and a fill or result net into a column. The ECO added 259 cells here (181 buffers and 78
+delay cells) against 202 at ``3093f99``, on a top that already held 34 repeaters of its
+final stage; why the router could not clear these places was not read further. The run was
+stopped at hand-in in the leftover rounds of the full route, before the ECO's repeater pass of
+``0e5d277`` had run, so that pass is not yet seen on the top; its record is the run of
+``3093f99``, where the same step routed 425 changed nets with no violation.
 
 Starting figures of the next stepping
 -------------------------------------
