@@ -24,8 +24,9 @@ target checks of both levels pass. Flat timing does not: it misses setup by 11.8
 registers behind the lookup port, none in a column, because its port budgets count from a
 reference register that shares no clock tree with the top's registers (the top's own sign-off
 reads +8.1 ps on the worst of them), and it counts 4 data nets over 150 ps at the column pins.
-The top's ECO of the next stepping was stopped at hand-in in its full detailed route, so its
-last full result is the run at `3093f99`, in the last row of the table below. Release
+The top's ECO of the next stepping did not finish: its route stalled at 290 violations in the
+strip and the run was stopped at hand-in, so its last full result is the run at `3093f99`, in
+the last row of the table below. Release
 1.0 has not been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
@@ -63,7 +64,7 @@ record under `runs/` and the commit whose files produced it.
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass on both routed netlists: 4 chains in the column, 20 at the top, four-state at the top | gate-sims step of `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
 | Flat timing across the levels | setup and hold met in both modes | fails on setup: func SS -11.8 ps (TNS -248.5 ps, 36 endpoints, all top registers behind the lookup port, none in a column; the port budget's reference register in flat timing shares no clock tree with them, where the top's sign-off reads +8.1 ps on the worst); hold passes at SS and FF in both modes (+2.5 ps at FF; -1.5 ps with 10 ps in shift); 4 data nets over 150 ps at SS and 1 at FF, no clock net over 80 ps. At `3093f99`: -22.2 ps, 9 of 12 endpoints in the columns | flat-timing step of `make signoff` (`runs/closure_tenth_pass.rst`) | 0e5d277 |
 | Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (28 passed; setup +10.0 ps, hold +4.4 ps); top: **SIGNOFF OPEN**, 28 passed, open only on the latency goal's `tool:` row (setup +4.5 ps, hold +1.9 ps) | `runs/closure_tenth_pass.rst` | 0e5d277 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 41 min with the second mend); top: `erc_top_eco` SIGNOFF FAIL, 27 passed (1.6866% changed; setup -2.9 ps on 1 endpoint; hold +1.1 ps with 10 ps; 142 pins over 110 ps at SS; the latency goal without a pending row; 37 min). Flat timing and targets of the next stepping fail (setup -19.4 ps, hold -0.3 ps in shift at FF, 117 data nets over 110 ps at SS). In the run at `0e5d277` the column's ECO gave the same figures and signed off again; the top's ECO was stopped at hand-in in its full detailed route | `runs/closure_ninth_pass.rst`, `runs/closure_tenth_pass.rst` | 3093f99, 0e5d277 |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (29 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps; 41 min with the second mend); top: `erc_top_eco` SIGNOFF FAIL, 27 passed (1.6866% changed; setup -2.9 ps on 1 endpoint; hold +1.1 ps with 10 ps; 142 pins over 110 ps at SS; the latency goal without a pending row; 37 min). Flat timing and targets of the next stepping fail (setup -19.4 ps, hold -0.3 ps in shift at FF, 117 data nets over 110 ps at SS). In the run at `0e5d277` the column's ECO gave the same figures and signed off again; the top's ECO route stalled at 290 violations in the strip and the run was stopped at hand-in | `runs/closure_ninth_pass.rst`, `runs/closure_tenth_pass.rst` | 3093f99, 0e5d277 |
 
 ## Open items
 
@@ -79,9 +80,11 @@ weaknesses of the flow:
   top's registers and the paths get no reconvergence credit; the top's sign-off reads +8.1 ps
   on the worst. Also 4 data nets over 150 ps at the column pins, where the column's own input
   wire adds to the top's net. Not fixed.
-- `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: the
-  top's ECO misses setup by 2.9 ps and leaves 142 pins over 110 ps, mostly the strip's long nets
-  into the columns, which its slew repair does not bring under the limit once routed.
+- `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: at
+  `3093f99` the top's ECO missed setup by 2.9 ps and left 142 pins over 110 ps, mostly the
+  strip's long nets into the columns, which its slew repair does not bring under the limit once
+  routed. At `0e5d277` its route stalled at 290 violations in the strip and it did not finish;
+  the repeater pass added to it has not yet run on the top.
 - The column's and the top's builds differ from run to run on the same scripts (two outcomes
   of the column in the three runs of the ninth pass); the cause was not looked for.
 - The top's final round loses most of what it repairs on estimates, since it routes the whole
