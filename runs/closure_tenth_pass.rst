@@ -175,9 +175,11 @@ spacings, 5 end-of-line spacings and 2 cut shorts, all in the strip below the co
 (y under 60 um, x from about 20 to 200 um), most on M2, several between a new hold or repeater
 net and a fill or result net into a column. The ECO added 259 cells here (181 buffers and 78
 delay cells) against 202 at ``3093f99``, on a top that already held 34 repeaters of its
-final stage; why the router could not clear these places was not read further. The run was
-stopped at hand-in in the leftover rounds of the full route, before the ECO's repeater pass of
-``0e5d277`` had run, so that pass is not yet seen on the top; its record is the run of
+final stage; why the router could not clear these places was not read further. The ECO
+session then wrote its layout with the 290 violations (102 min 37 s in all): 259 added, 24
+resized, 3 moved, 1.12% of 25,277 base cells; with the stepping's constraints setup -4.6 ps at
+SS (TNS -15.6 ps), hold -12.4 ps at FF, 214 pins over 110 ps at SS and 82 at FF. The repeater
+pass had just begun when the run was stopped at 10:29 UTC. So the ECO's repeater pass of ``0e5d277`` had no result on the top, and that pass is not yet seen on the top; its record is the run of
 ``3093f99``, where the same step routed 425 changed nets with no violation.
 
 Starting figures of the next stepping
