@@ -179,7 +179,7 @@ final stage; why the router could not clear these places was not read further. T
 session then wrote its layout with the 290 violations (102 min 37 s in all): 259 added, 24
 resized, 3 moved, 1.12% of 25,277 base cells; with the stepping's constraints setup -4.6 ps at
 SS (TNS -15.6 ps), hold -12.4 ps at FF, 214 pins over 110 ps at SS and 82 at FF. The repeater
-pass had just begun when the run was stopped at 10:29 UTC. So the ECO's repeater pass of ``0e5d277`` had no result on the top, and that pass is not yet seen on the top; its record is the run of
+pass had just begun when the run was stopped at 10:29 UTC. The repeater pass is therefore not yet seen on the top; the top ECO's last full record is the run of
 ``3093f99``, where the same step routed 425 changed nets with no violation.
 
 Starting figures of the next stepping
