@@ -14,7 +14,10 @@ nothing. That review found the cases R3-1 to R3-6. In each of them the RTL alrea
 correctly, and only the plan or the interface was wrong, so only the documents changed.
 
 The cases S-1 to S-3 are RTL changes after the freeze that sign-off runs forced. They change
-no port and no cycle of the pipeline, so they had no review of their own. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
+no port and no cycle of the pipeline, so they had no review of their own. The case S-4 is an
+RTL change after the freeze for a fault that a bench run with the control reset asserted in
+traffic found. It closes the lookup port one ``lite_clk`` cycle earlier in a control reset and
+changes nothing else. Bench runs are named by their ``test`` plusarg, and a flow run is named by what
 it measures.
 
 .. list-table::
@@ -277,3 +280,18 @@ it measures.
        multiplexers of its own 32 bits. Ports and cycles are unchanged.
      - every run of the column's bench (sign-off bench check on the changed RTL, 15 of 15
        runs passed)
+   * - S-4
+     - The control reset is asserted alone while lookups are offered in every cycle. The
+       synchronized reset clears ENABLE, every BASE and every ANCHOR at one ``lite_clk`` edge,
+       and ``lkp_ready``, registered in ``clk`` from ENABLE, stays high for one more ``clk``
+       cycle. The lookup accepted in that cycle is read at ``row * 256`` and, as the first of
+       a bag, shifts the bag to anchor 0, with ``tuser[16]`` low.
+     - serious
+     - Fixed. The control registers give the lookup control ENABLE gated by the synchronized
+       control reset, which is low one ``lite_clk`` cycle before the registers clear, so
+       ``lkp_ready`` falls before any lookup can sample a cleared value. The admission is
+       otherwise unchanged.
+     - ``test=control_reset_traffic``: 16 control resets in traffic, at both ``lite_clk``
+       phases and four places in a bag, each lookup checked against the values from before
+       the reset. It fails on the RTL before the fix (two bags with a wrong result) and
+       passes on the fixed RTL.

@@ -547,7 +547,9 @@ in reset.
        A write or read in progress on the AXI4-Lite port is dropped.
    * - Outputs during reset
      - ``lkp_ready``, ``m_axi_arvalid``, ``m_axi_rready`` and ``m_axis_tvalid`` low
-     - ``s_axil_awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low
+     - ``s_axil_awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low.
+       ``lkp_ready`` is low within 5 ``lite_clk`` cycles of ``lite_rst_n`` falling, and a
+       lookup accepted before it falls uses BASE and ANCHOR from before the reset.
    * - After release
      - A walk invalidates the 128 sets (STATUS.WALK is 1). ``lkp_ready`` rises within 140
        ``clk`` cycles of ``rst_n`` rising, if ENABLE is 1 and no flush is pending.

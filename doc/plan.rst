@@ -679,7 +679,9 @@ There are two resets, ``rst_n`` for the core and ``lite_rst_n`` for the configur
 registers and the AXI4-Lite port. Each passes an ``erc_reset_sync`` of its own domain,
 which asserts at once and releases after two flops. Its output then passes two further
 plain flops of the domain before it drives any synchronous reset, so the logic enters and
-leaves reset on a clock edge. The other flops have a synchronous reset or none, because no
+leaves reset on a clock edge. The synchronized control reset also closes the lookup port,
+one ``lite_clk`` cycle before it clears ENABLE, BASE and ANCHOR, so no lookup is accepted
+with a cleared value. The other flops have a synchronous reset or none, because no
 ASAP7 scan flop has an asynchronous reset. When ``scan_mode`` is 1 the reset port drives
 the logic directly and the synchronizer flops are left out of the chains. What each reset
 alone does is specified in the interface document.

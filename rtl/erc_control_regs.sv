@@ -25,7 +25,7 @@ module erc_control_regs (
   output logic [31:0]        s_axil_rdata,
   output logic [1:0]         s_axil_rresp,
 
-  output logic               enable,
+  output logic               lookup_enable,
   output logic [15:0][31:0]  table_base,
   output logic [15:0][7:0]   table_anchor,
   output logic               flush_request,
@@ -81,6 +81,7 @@ module erc_control_regs (
   logic [4:0][31:0] event_count;
   logic        fill_error;
   logic        lite_reset_previous;
+  logic        enable;
   logic        core_reset_seen;
 
   assign s_axil_bresp = 2'b00;
@@ -139,6 +140,12 @@ module erc_control_regs (
     else if (write_fire && write_address == CTRL_ADDRESS && write_strobe[0])
       enable <= write_data[0];
   end
+
+  // Close the lookup port ahead of the control reset
+  // The control reset clears ENABLE, BASE and ANCHOR one lite_clk edge after it is synchronized,
+  // and lkp_ready is registered in clk. The synchronized reset therefore closes the port one
+  // lite_clk cycle before they clear, so that no lookup is accepted with a cleared value.
+  assign lookup_enable = enable & lite_rst_n;
 
   assign strobe_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 

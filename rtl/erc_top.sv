@@ -57,7 +57,7 @@ module erc_top (
   logic                  core_reset_n;
   logic                  lite_reset_n;
 
-  logic                  enable;
+  logic                  lookup_enable;
   logic [15:0][31:0]     table_base;
   logic [15:0][7:0]      table_anchor;
   logic                  flush_request;
@@ -168,7 +168,7 @@ module erc_top (
     .s_axil_rready     (s_axil_rready),
     .s_axil_rdata      (s_axil_rdata),
     .s_axil_rresp      (s_axil_rresp),
-    .enable            (enable),
+    .lookup_enable     (lookup_enable),
     .table_base        (table_base),
     .table_anchor      (table_anchor),
     .flush_request     (flush_request),
@@ -189,7 +189,7 @@ module erc_top (
     .lkp_valid            (lkp_valid),
     .lkp_ready            (lkp_ready),
     .lkp_data             (lkp_data),
-    .enable               (enable),
+    .enable               (lookup_enable),
     .table_base           (table_base),
     .flush_request        (flush_request),
     .flush_busy           (flush_busy),

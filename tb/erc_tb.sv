@@ -1868,6 +1868,91 @@ module erc_tb;
       check_counters();
       warm(pool, 32);
     end
+
+    control_resets_in_traffic();
+  endtask
+
+  // Control reset in traffic
+  // Lookups of cached rows are offered in every cycle while lite_rst_n falls, at each lite_clk
+  // phase and at each place in a bag. The shadow registers keep the values from before the reset until the port
+  // has closed, so every lookup that is still accepted is checked against the old BASE and ANCHOR.
+  function automatic logic [7:0] traffic_anchor(input int table_index);
+    return 8'(126 + table_index % 9);
+  endfunction
+
+  task automatic program_traffic_tables();
+    for (int t = 0; t < 16; t++) begin
+      lite_write(BASE + 12'(4 * t), default_base(t));
+      lite_write(ANCHOR + 12'(4 * t), {24'd0, traffic_anchor(t)});
+    end
+    lite_write(CTRL, 32'h1);
+  endtask
+
+  task automatic control_resets_in_traffic();
+    key_t pool [$];
+    int   accepted;
+    int   at_reset;
+    int   closed;
+    int   edges;
+    int   lite_offset;
+    int   bag_place;
+    program_traffic_tables();
+    warm(pool, 32);
+
+    for (int round = 0; round < 16; round++) begin
+      lite_offset = round % 2;
+      bag_place = (round / 2) % 4;
+      note($sformatf("control reset %0d in traffic, %0d clk cycles after a lite_clk edge, after lookup %0d of a bag", round,
+                     lite_offset, bag_place));
+
+      // Offer bags of four hits, with a cold row in bags 0, 6, 10 and 14
+      // A bag with a miss holds its bank until the fill returns, so the bag two after it waits.
+      // Bag 6 places a miss where the port closes, and its wait comes only after that.
+      for (int b = 0; b < 16; b++) begin
+        for (int i = 0; i < 4; i++)
+          add((b inside {0, 6, 10, 14} && i == (round + b) % 4) ? fresh_key($urandom_range(15), $urandom_range(127))
+                                                                   : pick(pool));
+        send();
+      end
+
+      // Assert the control reset at the chosen place in the traffic
+      accepted = lookups_accepted;
+      wait_accepted(accepted + 16 + bag_place, 400);
+      while (!lite_edge)
+        @(posedge clk);
+      repeat (lite_offset)
+        @(posedge clk);
+      @(negedge clk);
+      lite_rst_n = 1'b0;
+      at_reset = lookups_accepted;
+      edges = 0;
+      while (edges < 5) begin
+        @(posedge clk);
+        if (lite_edge)
+          edges++;
+      end
+      @(negedge clk);
+      if (lkp_ready !== 1'b0)
+        fail("lkp_ready is still high 5 lite_clk cycles after lite_rst_n fell");
+      closed = lookups_accepted;
+      note($sformatf("%0d lookups accepted after lite_rst_n fell", closed - at_reset));
+      shadow_base = '0;
+      shadow_anchor = '0;
+      shadow_enable = 1'b0;
+
+      // Release, wait for the flush and program the same values again
+      wait_cycles($urandom_range(12, 4));
+      @(negedge clk);
+      lite_rst_n = 1'b1;
+      wait_flush_done();
+      if (lookups_accepted != closed)
+        fail("a lookup was accepted during the control reset");
+      program_traffic_tables();
+      wait_results();
+      warm(pool, 32);
+    end
+    wait_idle();
+    check_counters();
   endtask
 
   // Number format cases from the reference model
