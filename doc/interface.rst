@@ -222,8 +222,9 @@ Lookups
      - ignored
 
 You offer a lookup by raising ``lkp_valid``, and it is accepted in a cycle with
-``lkp_valid`` and ``lkp_ready`` both high. A bag is the run of accepted lookups up to and
-including one with ``last`` set. Its number and its anchor come from its first lookup, and
+``lkp_valid`` and ``lkp_ready`` both high. ``lkp_valid`` may fall and ``lkp_data`` may change
+before the handshake, and the lookup is the word on ``lkp_data`` in the cycle of the
+handshake. A bag is the run of accepted lookups up to and including one with ``last`` set. Its number and its anchor come from its first lookup, and
 the bag numbers of the later lookups are ignored. Results leave in the order of the bags.
 
 ``lkp_ready`` is low while any of these holds:
@@ -352,7 +353,7 @@ is ignored with an OKAY response.
      - BAG_COUNT
      - RO, write clears
      - ``clk``
-     - results sent, counted at the handshake of the beat with ``tlast``
+     - results sent, counted in the cycle after the handshake of the beat with ``tlast``
    * - 0x020
      - ERROR_COUNT
      - RO, write clears
@@ -385,9 +386,10 @@ STATUS reset to 0 with the core reset only.
      - Writing 1 requests a flush (see Flush), and writing 0 has no effect. Reads 1 while
        any flush is pending or running, the one that follows a control reset included.
        After a write it reads 1 from the write's B response until the flush walk has
-       ended.
+       ended, except for a write made while the core is in reset (see Requests that meet).
    * - STATUS.BUSY
-     - A lookup, miss, replay, read or bag is inside the block.
+     - A lookup, miss, replay, read or bag is inside the block. A bag counts from its first
+       lookup until its result has been sent, whether or not its last lookup has arrived.
    * - STATUS.WALK
      - A tag walk is running.
    * - STATUS.FILL_ERROR
@@ -400,11 +402,18 @@ Write strobes are honoured per byte on CTRL (byte 0), BASE (bytes 0 to 3) and AN
 clears the counter whatever its data and strobes. Each write clears or requests exactly
 once.
 
-The AXI4-Lite slave takes one write at a time. AW and W may arrive in either order, and
-the write is performed one ``lite_clk`` cycle after both have been taken, when BVALID
-rises. The readies come back in the cycle after the B handshake. RVALID rises two
-``lite_clk`` cycles after the AR handshake, and the data is the register's value one cycle
-before that.
+The AXI4-Lite slave takes one write and one read at a time. AW and W may arrive in either
+order. Cycles after a handshake are counted in ``lite_clk`` from the edge of the handshake,
+so one cycle after it is the first ``lite_clk`` edge after that edge. The write is
+performed one cycle after both AW and W have been taken, when BVALID rises, and the readies
+come back in the cycle after the B handshake. RVALID rises one cycle after the AR handshake,
+the same distance, with the register's value in the cycle before that edge.
+
+Writes that clear a counter, clear FILL_ERROR or request a flush act one ``lite_clk`` cycle
+later than the configuration registers, in the ``clk`` cycle that ends on the ``lite_clk``
+edge after the one at which BVALID rises. BAG_COUNT counts a result in the ``clk`` cycle
+after the handshake of its beat with ``tlast``. A ``tlast`` handshake at the edge at which
+BVALID rises is therefore cleared by a BAG_COUNT write, and one a ``clk`` edge later reads 1.
 
 Each accepted lookup is counted once, as a hit, a miss or a merge, in the cycle after it
 passes C2. After the block is idle, HIT_COUNT + MISS_COUNT + MERGE_COUNT equals the number
@@ -505,12 +514,15 @@ that it allows.
        the first row of a bag must wait for a bank that is still draining. The pipeline
        then stops and ``lkp_ready`` falls. Nothing is lost or reordered.
    * - A FLUSH write while lookups flow
-     - Lookups accepted before admission stops are served normally, and the rows that they
-       bring in are invalidated by the walk.
+     - No lookup is accepted later than three ``clk`` cycles after BVALID rises. Lookups
+       accepted before admission stops are served normally, and the rows that they bring
+       in are invalidated by the walk.
    * - A FLUSH write while a walk or a flush runs
      - Another flush follows the running one. CTRL.FLUSH reads 1 until the last walk ends.
    * - A FLUSH write while the core is in reset
-     - It is dropped. The walk that follows the core reset invalidates all tags.
+     - It is dropped, and so is a flush that is pending or running when ``rst_n`` is
+       asserted. CTRL.FLUSH reads 0 once the B response of a FLUSH write made during the
+       reset has been given. The walk that follows the core reset invalidates all tags.
    * - A counter clear and a counted event in the same ``clk`` cycle
      - The counter reads 1.
    * - A FILL_ERROR clear and a failed fill in the same ``clk`` cycle
@@ -656,7 +668,9 @@ All ports are synchronous to ``clk``, and ``rst_n`` is the top's synchronous cor
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - clock and synchronous reset
+     - clock and synchronous reset. ``rst_n`` clears the valid bits of the pipeline (access,
+       alignment, drain and normalizer registers). The banks, the staging registers and
+       ``result_data`` keep their contents until written.
    * - ``column_index``
      - in
      - 2

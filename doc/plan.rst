@@ -417,8 +417,9 @@ registered in bag control. A registered request would put the lanes on ``result_
 cycle after their beat is due, and a bag of four would then take five cycles (0.8 rows a
 cycle).
 
-With bags of three lookups the drain of four cycles per bag limits the rate to 0.75 rows a
-cycle, which the specification allows for bags shorter than 32 / ``NORM_LANES``.
+With bags of one, two and three lookups the drain of four cycles per bag limits the rate
+to 0.25, 0.5 and 0.75 rows a cycle, which the specification allows for bags shorter than
+32 / ``NORM_LANES``.
 
 Two bags of one bank can need their own anchors at once (the first rows of bag 2 are
 shifted while the last group of bag 0 is normalized). Each row therefore carries its bag's
@@ -673,7 +674,8 @@ Only the configuration (enable, bases, anchors) is clocked by ``lite_clk``. Stat
 event counters are clocked by ``clk``, because a core event lasts one ``clk`` cycle and a
 ``lite_clk`` register would see only half of them. The AXI4-Lite read path reads them over
 the synchronous path. Writes that clear a counter, clear a status bit or request a flush
-act in the ``clk`` cycle that ends on a ``lite_clk`` edge, so each acts once per write.
+are registered at the ``lite_clk`` edge at which BVALID rises and act in the ``clk`` cycle
+that ends on the next ``lite_clk`` edge, so each acts once per write.
 
 There are two resets, ``rst_n`` for the core and ``lite_rst_n`` for the configuration
 registers and the AXI4-Lite port. Each passes an ``erc_reset_sync`` of its own domain,
