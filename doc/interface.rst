@@ -224,8 +224,9 @@ Lookups
 You offer a lookup by raising ``lkp_valid``, and it is accepted in a cycle with
 ``lkp_valid`` and ``lkp_ready`` both high. ``lkp_valid`` may fall and ``lkp_data`` may change
 before the handshake, and the lookup is the word on ``lkp_data`` in the cycle of the
-handshake. A bag is the run of accepted lookups up to and including one with ``last`` set. Its number and its anchor come from its first lookup, and
-the bag numbers of the later lookups are ignored. Results leave in the order of the bags.
+handshake. A bag is the run of accepted lookups up to and including one with ``last`` set.
+Its number and its anchor come from its first lookup, and the bag numbers of the later
+lookups are ignored. Results leave in the order of the bags.
 
 ``lkp_ready`` is low while any of these holds:
 
