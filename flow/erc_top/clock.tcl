@@ -235,8 +235,10 @@ proc nearest_load {net x y} {
 # sits where it branches off the tree, so that the tree's own loads see no long wire. Where
 # every net near the pins is early, buffers are added in front until they reach the target.
 # With an output reach, the buffer stands no further than that from the pins, so that a heavy
-# pin load is not driven over a long wire; the tree net then carries the rest of the way.
-proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0}} {
+# pin load is not driven over a long wire; the tree net then carries the rest of the way. With
+# an outline (x0 y0 x1 y1 in um) of the instance that owns the pins, the buffer stays outside
+# it, on the side of the pins.
+proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outline {}}} {
   global block unit touched
   set iterm [lindex $iterms 0]
   set name [iterm_name $iterm]
@@ -292,7 +294,7 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0}} {
     lassign [lindex [lsort -real -index 0 $ranked] 0] score net estimate x y
     set estimates [lsearch -all -inline -not -index 0 $estimates $net]
     if {$buffer ne ""} {
-      move_clock_buffer $buffer {*}[buffer_spot $x $y $pin_x $pin_y $out_reach]
+      move_clock_buffer $buffer {*}[buffer_spot $x $y $pin_x $pin_y $out_reach $outline]
     }
     connect_pin $load $net
     refresh_timing
@@ -306,7 +308,7 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0}} {
   }
   lassign $best net arrival score x y
   if {$buffer ne ""} {
-    lassign [buffer_spot $x $y $pin_x $pin_y $out_reach] x y
+    lassign [buffer_spot $x $y $pin_x $pin_y $out_reach $outline] x y
     move_clock_buffer $buffer $x $y
   } else {
     set x $pin_x
@@ -322,13 +324,39 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0}} {
 
 # Where a buffer between a tree load point and the pins stands: at the load point, or no
 # further than the output reach from the pins on the line between them
-proc buffer_spot {x y pin_x pin_y out_reach} {
+# A spot inside the owner's outline, or beyond it from the pins, moves to 3 um outside the
+# outline's edge nearest the pins. In make signoff at b744ec9 the tag regfile 1 had its
+# clock buffer legalized 1.2 um right of the macro, whose clock pins are on its left edge; the
+# routed net went round the macro, and its pins read 113 ps at SS, 47.5 ps after the buffer.
+proc buffer_spot {x y pin_x pin_y out_reach {outline {}}} {
   set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
-  if {$out_reach <= 0.0 || $distance <= $out_reach} {
+  if {$out_reach > 0.0 && $distance > $out_reach} {
+    set share [expr {$out_reach / $distance}]
+    set x [expr {$pin_x + ($x - $pin_x) * $share}]
+    set y [expr {$pin_y + ($y - $pin_y) * $share}]
+  }
+  if {$outline eq ""} {
     return [list $x $y]
   }
-  set share [expr {$out_reach / $distance}]
-  return [list [expr {$pin_x + ($x - $pin_x) * $share}] [expr {$pin_y + ($y - $pin_y) * $share}]]
+  lassign $outline x0 y0 x1 y1
+  set edges [list [list [expr {abs($pin_x - $x0)}] left] [list [expr {abs($pin_x - $x1)}] right] \
+    [list [expr {abs($pin_y - $y0)}] bottom] [list [expr {abs($pin_y - $y1)}] top]]
+  set side [lindex [lsort -real -index 0 $edges] 0 1]
+  switch $side {
+    left { set outside [expr {$x < $x0 - 1.0}] }
+    right { set outside [expr {$x > $x1 + 1.0}] }
+    bottom { set outside [expr {$y < $y0 - 1.0}] }
+    top { set outside [expr {$y > $y1 + 1.0}] }
+  }
+  if {$outside} {
+    return [list $x $y]
+  }
+  switch $side {
+    left { return [list [expr {$x0 - 3.0}] [expr {max($y0, min($y1, $pin_y - 1.0))}]] }
+    right { return [list [expr {$x1 + 3.0}] [expr {max($y0, min($y1, $pin_y - 1.0))}]] }
+    bottom { return [list [expr {max($x0, min($x1, $pin_x))}] [expr {$y0 - 3.0}]] }
+    top { return [list [expr {max($x0, min($x1, $pin_x))}] [expr {$y1 + 3.0}]] }
+  }
 }
 
 proc move_clock_buffer {buffer x y} {
@@ -592,7 +620,16 @@ foreach gate $gates {
 # 55.8 ps, and a buffer within 10 um of the pins leaves the wire the rest of the 80 ps clock
 # limit. On the placed top of 1cb0de5 the tag regfile 1's BUFx12 stood 24 um from its pins,
 # which read 97.6 ps (90.6 ps routed, in the sign-off run at 6a88a22).
+#
+# The regfiles are clocked ahead of their registers. A regfile read takes 239.8 ps from the
+# clock at SS, and its data then passes the tag compare or the replay decode. In make signoff
+# at b744ec9 these were the only paths that still missed setup after the threshold swap (tag
+# regfile 0 into u_column0/access_read -48.7 ps with its clock on target, the replay queue into
+# slot_set_q -34.2 ps), while every path from a register into a regfile had at least 90.9 ps of
+# setup at SS, and an earlier capture only adds to those paths' hold. Both tag regfiles take the
+# same lead, so the path from one tag read into the other's write enable keeps its time.
 set regfile_clock_reach 10.0
+set regfile_clock_lead 40.0
 foreach inst [find_instances fakeregfile_128x64] {
   set pins {}
   foreach iterm $held {
@@ -600,7 +637,10 @@ foreach inst [find_instances fakeregfile_128x64] {
       lappend pins $iterm
     }
   }
-  hang_clock_pin $pins [mean_arrival [neighbour_registers $inst]] $tree_nets BUFx16f_ASAP7_75t_L \
-    $regfile_clock_reach
+  set box [$inst getBBox]
+  set outline [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+    [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
+  hang_clock_pin $pins [expr {[mean_arrival [neighbour_registers $inst]] - $regfile_clock_lead}] $tree_nets \
+    BUFx16f_ASAP7_75t_L $regfile_clock_reach $outline
 }
 global_connect
