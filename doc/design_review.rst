@@ -291,7 +291,7 @@ it measures.
        control reset, which is low one ``lite_clk`` cycle before the registers clear, so
        ``lkp_ready`` falls before any lookup can sample a cleared value. The admission is
        otherwise unchanged.
-     - ``test=control_reset_traffic``: 16 control resets in traffic, at both ``lite_clk``
-       phases and four places in a bag, each lookup checked against the values from before
-       the reset. It fails on the RTL before the fix (two bags with a wrong result) and
-       passes on the fixed RTL.
+     - ``test=lite_reset``, whose last 16 rounds assert the control reset in traffic, at both
+       ``lite_clk`` phases and four places in a bag, and check each lookup against the values
+       from before the reset. The run fails on the RTL before the fix (two bags with a wrong
+       result) and passes on the fixed RTL.
