@@ -620,6 +620,36 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - routing and drc pass
      - 3,553.3 (sign-off's cell_area_um2)
      - closure_tenth_pass.rst
+   * - column, make signoff of b744ec9 and of daa252e (one clone, column built from 4c7c3a7)
+     - erc_column
+     - whole sign-off (SIGNOFF PASS, 28 passed)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - routing and drc pass
+     - not read
+     - closure_eleventh_pass.rst
+   * - top, make signoff of b744ec9 (control-reset change), stopped in the top's sign-off
+     - erc_top
+     - final stage with swap, repeaters and size-up
+     - -95.1
+     - not read
+     - +6.2 (flow)
+     - 0
+     - 0 router violations
+     - not read
+     - closure_eleventh_pass.rst
+   * - top, make signoff of daa252e (regfile clock buffers on the pins' side, 40 ps lead)
+     - erc_top
+     - whole sign-off (SIGNOFF FAIL, 27 passed: slack; goals open on the tool row)
+     - -29.2
+     - -64.5
+     - -3.9
+     - 0
+     - routing and drc pass
+     - 3,624.9 (sign-off's cell_area_um2)
+     - closure_eleventh_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -640,8 +670,10 @@ and the repeater and size-up passes of the top's final stage) and ``closure_eigh
 eighth, with the first run of ``make signoff`` at ``6a88a22`` in which every step ended) and
 ``closure_ninth_pass.rst`` (the ninth, whose run of ``make signoff`` at ``3093f99`` closed the
 top's timing) and ``closure_tenth_pass.rst`` (the tenth, with the run of ``make signoff`` at
-``0e5d277`` on column views that carry the column's derating).
+``0e5d277`` on column views that carry the column's derating) and ``closure_eleventh_pass.rst``
+(the eleventh, with the control-reset change and the runs of ``make signoff`` at ``b744ec9`` and
+``daa252e``).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of ``make signoff`` at ``0e5d277`` (the tenth pass) and
+``erc_top_final.png`` the routed top of ``make signoff`` at ``daa252e`` (the eleventh pass) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.
