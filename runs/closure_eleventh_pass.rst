@@ -155,3 +155,82 @@ The run at daa252e
        ``u_lookup_control.c0_base_q[28]``, ``lite_clk`` into ``clk``); no pin over its slew
        limit (worst 148.2 ps at SS); IR drop 2.414%; bench, gate-level bench, equivalence,
        crossings, DRC and LVS pass; goals open on the ``tool:`` row only
+   * - gate-sims
+     - pass
+     - 7 min
+     - scan shift through every chain of both routed netlists, four-state run of the top
+   * - flat-timing
+     - FAIL
+     - 4 min
+     - func SS setup -13.9 ps (TNS -64.5 ps; the tag regfile 1's read into
+       ``u_column0/u_access_register.macro_read``); hold -8.5 ps at SS (``scan_in[18]`` into
+       ``u_fill_master.fill_data[34]``) and -3.9 ps at FF (as in the top's sign-off); 3 data
+       nets over 150 ps and 2 clock nets over 80 ps at SS
+   * - targets
+     - FAIL
+     - 2 min
+     - the column passes every target; the top fails on 2 clock nets over 80 ps at SS and 1 at
+       FF (below) and passes the rest (SLVT 8.6%, hold buffers 4.8%, channels 10.304 um)
+   * - top-eco
+     - pass
+     - 57 min
+     - ECO session 233 added, 23 resized, 7 moved (7 min, 0 route violations); repeaters 164
+       and 42 in two rounds (0 violations); swap 28 cells; mends 136 and 14 added; setup
+       -32.9 ps at SS, hold -14.9 ps at FF with 10 ps, 32 pins over 110 ps at SS
+   * - erc_top_eco
+     - **SIGNOFF OPEN**, 27 passed
+     - 18 min
+     - 2.4483% of cells changed (589 added, 61 resized); frozen: no change to the clock tree,
+       pins, pin order or outline; open on its pending rows: setup -32.9 ps at SS (the same
+       regfile read), hold -14.9 ps at FF with 10 ps on 9 endpoints
+       (``u_control_regs.table_base[16]`` into ``u_lookup_control.c0_base_q[16]``), 32 pins
+       over 110 ps at SS (worst ``place6591/A`` 196.3 ps, then ``u_column1/fill_data[130]``),
+       and the latency ``tool:`` row
+   * - flat-timing-next
+     - FAIL
+     - 4 min
+     - func SS setup -17.6 ps; hold with 10 ps -13.5 ps at SS and -14.9 ps at FF (14 top
+       endpoints); 26 data nets over 110 ps at SS and 15 at FF; 2 clock nets over 80 ps
+   * - targets-next
+     - FAIL
+     - 2 min
+     - the column's pass; the top: 2 clock nets over 80 ps at SS and 1 at FF, 19 data nets over
+       110 ps at SS and 13 at FF
+
+In all, 8 of the 14 steps passed.
+
+What the top still misses
+-------------------------
+
+**The tag regfile 1's clock came late of its lead.** With the buffer on the pins' side its
+clock pins read 41 ps of slew and 578.6 ps at SS, 38 ps earlier than at ``b744ec9``, and the
+worst path improved from -95.1 to -29.2 ps. But its target was 548.6 ps: at the clock tree the
+best of the tree nets that the script tried gave 559.6 ps, and the routed wires added 19 ps.
+The tag regfile 0, which reached its lead, reads +2.3 ps on the same kind of path, and the
+replay queue +10.5 ps.
+
+**The lead's delay chains load the root of the register tree.** The tag regfile 0 and the
+replay queue reached their early targets from the register tree's root net
+(``clkbuf_0_clk_regs``, at 409 ps), with two and three delay buffers in front of their
+``BUFx16f``. The chains' first buffers stand near the macros' pins, 17 to 35 um from the
+net's driver and its other loads, and their inputs read 100.0 and 108.6 ps at SS in flat
+timing, over the 80 ps clock limit. The sign-off's electrical check passed, and the project's
+target check counts them. A tap limited to nets whose added branch stays short, or a chain that
+starts where it leaves the tree, is the next step; neither was tried.
+
+**The hold misses into ``c0_base_q``.** BASE is registered in ``lite_clk`` and read into C0
+through the table select, so these endpoints have a hold path from a ``lite_clk`` register and
+a setup path from ``lkp_data``, whose budget leaves them 9 to 28 ps. The base misses hold by
+3.9 ps at FF on two of them; the next stepping's ECO, with 10 ps, found 29 such endpoints and
+could put a delay cell on none of them within its setup rule (a delay cell needs at least
+45 ps of setup). Why the
+new top's lite registers come this much earlier than in the run at ``0e5d277`` (+5.3 ps at
+FF there) was not read.
+
+What was not run
+----------------
+
+``make handoff`` and release 1.0 were not run. No run of the top after ``daa252e`` was made,
+so the fixes named above are untested. The latency ``tool:`` row was tried once more with
+signoff 1.6d at ``b744ec9`` in a scratch clone whose bench list held the monitor: the goal read
+6 cycles and the design check failed on ``bench/inside`` at 15 places, as before.

@@ -53,17 +53,17 @@ erc_top_eco,bench_cycles,2160
 erc_top_eco,bench_hit_rows_per_cycle,1
 erc_top_eco,bench_hit_window_end_ns,2932.7
 erc_top_eco,bench_hit_window_start_ns,894
-erc_top_eco,cell_area_um2,3587.32
-erc_top_eco,changed_cells_pct,1.68656
+erc_top_eco,cell_area_um2,3723.56
+erc_top_eco,changed_cells_pct,2.4483
 erc_top_eco,core_area_um2,80913.2
 erc_top_eco,die_area_um2,81532.2
 erc_top_eco,excepted_endpoints,3390
 erc_top_eco,exceptions,8
-erc_top_eco,hold_slack_ns,0.001055
+erc_top_eco,hold_slack_ns,-0.014937
 erc_top_eco,max_delays_ns,3.943
 erc_top_eco,period_ns,0.943
-erc_top_eco,power_mw,258.226
-erc_top_eco,setup_slack_ns,-0.002902
-erc_top_eco,synth_cells,21249
+erc_top_eco,power_mw,258.7
+erc_top_eco,setup_slack_ns,-0.032937
+erc_top_eco,synth_cells,21230
 erc_top_eco,timed_endpoints,18895
-erc_top_eco,wire_length_um,303560
+erc_top_eco,wire_length_um,313665
