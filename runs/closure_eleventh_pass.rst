@@ -227,10 +227,26 @@ could put a delay cell on none of them within its setup rule (a delay cell needs
 new top's lite registers come this much earlier than in the run at ``0e5d277`` (+5.3 ps at
 FF there) was not read.
 
+Hand-off
+--------
+
+``make handoff`` ran once after ``make signoff`` in the same clone (6 min) and collected both
+revisions, 41 files each, with 0 faults in its manifest check. Its own OpenSTA reports, from
+the handed-off netlists, SPEF and SDC alone, repeat the sign-off figures:
+
+::
+
+  base  erc_top  func  SS  setup -29.2 (TNS -64.5)           clock nets over 80 ps: 2
+  base  erc_top  func  FF  hold  -3.9  (TNS -6.3)            clock nets over 80 ps: 1
+  next  erc_top  func  SS  setup -32.9 (TNS -81.7)  32 pins over the limit, clock nets: 2
+  next  erc_top  func  FF  hold -14.9  (TNS -47.8)  22 pins over the limit, clock nets: 1
+
+and the column's +10.0 and +4.4 ps (base) and +6.0 and +4.2 ps (next).
+
 What was not run
 ----------------
 
-``make handoff`` and release 1.0 were not run. No run of the top after ``daa252e`` was made,
+Release 1.0 was not made. No run of the top after ``daa252e`` was made,
 so the fixes named above are untested. The latency ``tool:`` row was tried once more with
 signoff 1.6d at ``b744ec9`` in a scratch clone whose bench list held the monitor: the goal read
 6 cycles and the design check failed on ``bench/inside`` at 15 places, as before.

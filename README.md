@@ -29,8 +29,9 @@ timing fails (setup -13.9 ps on the same regfile read, hold -8.5 ps at SS and -3
 The top's ECO of the next stepping ran through this time, with its repeater pass and no route
 violation, and gives **SIGNOFF OPEN** with 27 checks passed (2.4483% of cells changed), open
 on the base's regfile miss (-32.9 ps), on hold into `c0_base_q` (-14.9 ps with 10 ps), which
-its setup rule did not let it mend, and on 32 pins over 110 ps. `make handoff` and release 1.0
-have not been run.
+its setup rule did not let it mend, and on 32 pins over 110 ps. `make handoff` collected both
+revisions from that run, and its own timing reports repeat these figures. Release 1.0 has not
+been made.
 Every open item is listed in `signoff/pending`, the project's one list of open items.
 
 The RTL is frozen at commit `f072810` (see the plan's section "RTL freeze"). After the freeze,
@@ -122,7 +123,7 @@ provides.
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), and a last pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route |
 | `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session, each input's checks as a table over its transition), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then repeaters on the nets above the slew limit and a size-up round on the extracted layout, in which the clock leaves of registers that still miss setup may take a weaker buffer where hold allows |
 | `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. One run of it, at `b88711e`, ran every step in 268 minutes (`runs/closure_fourth_pass.rst`); the run at `c22a6f6` signed off the column and its ECO and was stopped in the top's final round (`runs/closure_fifth_pass.rst`); the run at `324b138` reached the top's ECO (`runs/closure_seventh_pass.rst`); the run at `6a88a22` ran every step in 181 minutes (`runs/closure_eighth_pass.rst`); the run at `3093f99` in 173 minutes, with both levels closing timing (`runs/closure_ninth_pass.rst`); the run at `0e5d277`, whose steps ran slower than the earlier runs', signed off the column and its ECO, closed the top's timing and passed both levels' target checks, and was stopped in the top's ECO (`runs/closure_tenth_pass.rst`); the runs at `b744ec9` and `daa252e` followed the RTL change of design review case S-4 and took the column from its content stamps (`runs/closure_eleventh_pass.rst`) |
-| `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing |
+| `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing. It ran once, after `make signoff` at `daa252e` (6 min, 41 files a revision, 0 faults; `runs/closure_eleventh_pass.rst`) |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
 | `make flat-timing` | Flat timing of the top with each column's netlist and SPEF, in both modes at SS and FF |
 | `make targets` | The targets that `signoff` does not measure, on each level's final database |
