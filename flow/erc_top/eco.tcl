@@ -17,6 +17,122 @@ set block_lef(erc_column) $build/erc_column.lef
 set block_lib(erc_column,slow) $build/erc_column_slow.lib
 set block_lib(erc_column,fast) $build/erc_column_fast.lib
 
+# Delay the launch side of listed hold endpoints whose own setup slack takes no delay cell
+# A register fed from a port and from the control registers through one mux (c0_base_q) has
+# too little setup slack at its input for mend_listed_hold, while the first gate input behind
+# each control register has hundreds of ps. Such an endpoint gets its delay cells at the first
+# load pin of its worst hold path whose setup slack takes them under the same rule (60 ps plus
+# 45 ps a cell), counted at 15 ps a cell at FF from the session's slack.
+proc mend_launch_hold {lists margin setup_file} {
+  set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+  set setup [dict create]
+  set handle [open $setup_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 2} {
+      dict set setup {*}$line
+    }
+  }
+  close $handle
+  set needs [dict create]
+  set small [dict create]
+  foreach list_file $lists {
+    set per_cell [expr {[string match *fast* [file tail $list_file]] ? 15.0 : 30.0}]
+    set handle [open $list_file]
+    foreach line [split [read $handle] "\n"] {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      if {![regexp {^(\S+) (-?[0-9.]+) (\S+)$} $line -> name slack -]} {
+        utl::error FLW 65 "unparsed line in $list_file: $line"
+      }
+      set count [expr {int(ceil(($margin - $slack) / $per_cell))}]
+      if {$count >= 1 && (![dict exists $needs $name] || [dict get $needs $name] < $count)} {
+        dict set needs $name $count
+      }
+      set small_share [expr {($margin - $slack) / ($per_cell == 15.0 ? 10.0 : 15.0)}]
+      if {![dict exists $small $name] || [dict get $small $name] < $small_share} {
+        dict set small $name $small_share
+      }
+    }
+    close $handle
+  }
+
+  # The endpoints that the endpoint rule cannot cover
+  set endpoints {}
+  dict for {name count} $needs {
+    if {[dict exists $setup $name]} {
+      set endpoint_setup [dict get $setup $name]
+      set allowed [expr {int(floor(($endpoint_setup - 60) / 45.0))}]
+      if {$allowed >= min(3, $count) || ([dict get $small $name] <= 1.0 && $endpoint_setup - 25 >= 20)} {
+        continue
+      }
+    }
+    lappend endpoints $name
+  }
+
+  # Delay the worst hold path of each, round by round
+  # Each round delays one leg of the mux, after which the next leg may be the worst.
+  set added 0
+  set pins [dict create]
+  set left {}
+  for {set round 0} {$round < 8 && [llength $endpoints] > 0} {incr round} {
+    set next {}
+    foreach name $endpoints {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        lappend left "$name (no pin)"
+        continue
+      }
+      set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+      if {[llength $paths] != 1} {
+        lappend left "$name (no hold path)"
+        continue
+      }
+      set path [lindex $paths 0]
+      set path_slack [get_property $path slack]
+      if {$path_slack >= $margin} {
+        continue
+      }
+      set count [expr {min(3, int(ceil(($margin - $path_slack) / 15.0)))}]
+      set found ""
+      foreach point [get_property $path points] {
+        set load [get_property $point pin]
+        set load_name [get_full_name $load]
+        if {$load_name eq $name || [get_property $load direction] ne "input"} {
+          continue
+        }
+        set slack [get_property $load slack_max]
+        if {$slack ne "" && $slack - 60 >= 45.0 * $count} {
+          set found $load_name
+          break
+        }
+      }
+      if {$found eq ""} {
+        lappend left [format "%s %.1f ps from %s (no load pin on the path with the setup slack)" $name $path_slack \
+          [get_full_name [get_property $path startpoint]]]
+        continue
+      }
+      set box [[sta::sta_to_db_pin [get_pins $found]] getBBox]
+      set location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $found] \
+          -buffer_name hold_launch -net_name hold_launch_net -location $location
+      }
+      dict set pins $found 1
+      incr added $count
+      lappend next $name
+    }
+    set endpoints $next
+  }
+  foreach name $endpoints {
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1] 0]
+    if {[get_property $path slack] < $margin} {
+      lappend left [format "%s %.1f ps after 8 rounds" $name [get_property $path slack]]
+    }
+  }
+  puts "eco: $added delay cells on [dict size $pins] launch-side pins, [llength $left] endpoints left: [join [lrange $left 0 19] {, }]"
+}
+
 # Read the routed base top with sign-off's parasitics
 set clock_tree_built 1
 read_kit $place_flavors {slow fast} $macro_masters
@@ -83,6 +199,8 @@ free_scan_enable {repair_design -slew_margin 0}
 # 120 ps between the control registers and the core that sign-off does not report.
 unset_dont_use [get_lib_cells {*/HB4xp67_ASAP7_75t_L */HB1xp67_ASAP7_75t_L}]
 mend_listed_hold [glob -nocomplain $build/reports/hold_before_*.txt] 6 \
+  $build/reports/setup_before_func_slow.txt
+mend_launch_hold [glob -nocomplain $build/reports/hold_before_*.txt] 6 \
   $build/reports/setup_before_func_slow.txt
 
 # Legalize only new and resized cells
