@@ -238,7 +238,16 @@ proc nearest_load {net x y} {
 # pin load is not driven over a long wire; the tree net then carries the rest of the way. With
 # an outline (x0 y0 x1 y1 in um) of the instance that owns the pins, the buffer stays outside
 # it, on the side of the pins.
-proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outline {}}} {
+#
+# With a tap buffer, the tree net carries no wire towards the pins at all: the tap buffer
+# stands at the tree load nearest the pins and drives the wire to the pin buffer, and the delay
+# buffers stand beside the tap. Any tree net with a load within the tap reach of the pins may
+# then serve, the early ones near the root too. In make signoff at daa252e the delay buffers
+# of two regfiles stood beside the pins and hung on the register tree's root net, whose wire
+# then read 100.0 and 108.6 ps at SS against the 80 ps clock limit, and the tag regfile 1 was
+# left on a late net 11 ps after its target, because only nets with a load within 30 um
+# were tried.
+proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outline {}} {tap_master {}} {tap_reach 40.0}} {
   global block unit touched
   set iterm [lindex $iterms 0]
   set name [iterm_name $iterm]
@@ -248,6 +257,7 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outl
   set pin_y [expr {$pin_y / double($unit)}]
   set load $iterm
   set buffer ""
+  set tap ""
   set allowance 0.0
   if {$buffer_master ne ""} {
     set load [add_clock_buffer $iterm $buffer_master $pin_x [expr {$pin_y - 2.0}] clkbuf_$tag clk_$tag]
@@ -257,11 +267,20 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outl
     }
     set allowance 25.0
   }
+  if {$buffer ne "" && $tap_master ne ""} {
+    set load [add_clock_buffer $load $tap_master $pin_x [expr {$pin_y - 4.0}] clktap_$tag clk_tap_$tag]
+    set tap [$load getInst]
+    set allowance 45.0
+  }
 
   # Estimate the arrival that each net near the pins would give
   sta::worst_slack_cmd max
   set estimates {}
-  foreach reach {30 1000} {
+  set reaches {30 1000}
+  if {$tap ne ""} {
+    set reaches [list [expr {$out_reach + $tap_reach}]]
+  }
+  foreach reach $reaches {
     foreach net $tree_nets {
       set load_point [nearest_load $net $pin_x $pin_y]
       if {$load_point eq ""} {
@@ -284,7 +303,8 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outl
   # no net.
   set best ""
   set bias 0.0
-  for {set try 0} {$try < 3 && [llength $estimates] > 0} {incr try} {
+  set tries [expr {$tap eq "" ? 3 : 4}]
+  for {set try 0} {$try < $tries && [llength $estimates] > 0} {incr try} {
     set ranked {}
     foreach entry $estimates {
       lassign $entry net estimate x y
@@ -293,9 +313,7 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outl
     }
     lassign [lindex [lsort -real -index 0 $ranked] 0] score net estimate x y
     set estimates [lsearch -all -inline -not -index 0 $estimates $net]
-    if {$buffer ne ""} {
-      move_clock_buffer $buffer {*}[buffer_spot $x $y $pin_x $pin_y $out_reach $outline]
-    }
+    place_hang_buffers $buffer $tap $x $y $pin_x $pin_y $out_reach $outline
     connect_pin $load $net
     refresh_timing
     set arrival [clock_arrival $name]
@@ -307,7 +325,9 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outl
     }
   }
   lassign $best net arrival score x y
-  if {$buffer ne ""} {
+  if {$tap ne ""} {
+    place_hang_buffers $buffer $tap $x $y $pin_x $pin_y $out_reach $outline
+  } elseif {$buffer ne ""} {
     lassign [buffer_spot $x $y $pin_x $pin_y $out_reach $outline] x y
     move_clock_buffer $buffer $x $y
   } else {
@@ -318,8 +338,21 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outl
   refresh_timing
 
   lassign [delay_clock_pin $load $name $x $y $tag $target $arrival] arrival load
-  puts [format "clock: %s at %.1f ps, target %.1f ps" $name $arrival $target]
+  puts [format "clock: %s at %.1f ps, target %.1f ps, from %s%s" $name $arrival $target [$net getName] \
+    [expr {$tap eq "" ? "" : [format " tapped at (%.1f, %.1f)" $x $y]}]]
   return [list $arrival $load]
+}
+
+# Place the buffers between a tree load point and the pins: the pin buffer at its spot
+# (buffer_spot), the tap buffer, if any, at the load point
+proc place_hang_buffers {buffer tap x y pin_x pin_y out_reach outline} {
+  if {$buffer eq ""} {
+    return
+  }
+  move_clock_buffer $buffer {*}[buffer_spot $x $y $pin_x $pin_y $out_reach $outline]
+  if {$tap ne ""} {
+    move_clock_buffer $tap $x $y
+  }
 }
 
 # Where a buffer between a tree load point and the pins stands: at the load point, or no
@@ -460,6 +493,12 @@ puts [format "clock: %d registers on clk, mean arrival %.1f ps" [llength $regist
 # pin, and the register tree is delayed below the clock pin by as much as the latest column
 # misses its target.
 set latency [column_latency]
+# The columns aim a lag behind their registers, for the reason given at the lite_clk branch
+# below: their trunks' delay buffers keep their estimated delay once routed, while the register
+# tree comes out slower. In make signoff at daa252e, against the clk registers' mean, column 0
+# (8 delay buffers) came out 28 ps earlier than its estimate, columns 1 and 2 about 6 ps, and
+# column 3 (none) 2.5 ps later; the worst setup paths of that top ran into column 0.
+set column_clock_lag 15.0
 set columns {}
 set lateness 0.0
 set trunk_net $clock_net
@@ -468,7 +507,7 @@ foreach iterm $held {
   if {[[$inst getMaster] getName] ne "erc_column"} {
     continue
   }
-  set target [expr {[mean_arrival [neighbour_registers $inst]] - $latency}]
+  set target [expr {[mean_arrival [neighbour_registers $inst]] - $latency + $column_clock_lag}]
   if {$latency > 0.0} {
     lassign [$iterm getAvgXY] ok x y
     set x [expr {$x / double($unit)}]
@@ -535,7 +574,7 @@ if {$latency > 0.0 && $lateness > 10.0} {
   foreach column $columns {
     lassign $column iterm load
     set inst [$iterm getInst]
-    set target [expr {[mean_arrival [neighbour_registers $inst]] - $latency}]
+    set target [expr {[mean_arrival [neighbour_registers $inst]] - $latency + $column_clock_lag}]
     lassign [$iterm getAvgXY] ok x y
     delay_clock_pin $load [iterm_name $iterm] [expr {$x / double($unit)}] [expr {$y / double($unit) - 2.0}] \
       [$inst getName] $target [clock_arrival [iterm_name $iterm]]
@@ -548,6 +587,18 @@ if {$latency > 0.0 && $lateness > 10.0} {
 # source latency from the fast corner, so delay ahead of the gate counted about half at hold:
 # the old chain of 15 buffers there gave lite_clk registers 240 ps of false hold skew, and their
 # repair cost 1,400 hold buffers and some 65 ps of setup.
+#
+# The branch aims a lag behind the core mean. Its delay is a chain of buffers side by side,
+# which routing leaves as the estimate gave it, while the register tree's long wires come out
+# slower once routed. In make signoff at daa252e the branch was balanced 3 ps behind the core
+# registers on the placement estimate, and the routed top then had the lite_clk registers
+# 24 ps ahead of the clk registers at SS (547.3 against 571.4 ps) and 32 ps ahead at FF; the
+# flow's own extraction gave the same 24 ps. The clk tree had come out 30 ps later than its
+# estimate, the branch 2 ps. Hold from the lite_clk registers into the clk registers at FF
+# was then 3.9 ps short (table_base into c0_base_q, whose setup from lkp_data left no room
+# for delay cells).
+set lite_clock_lag 25.0
+set lite_target [expr {$core_mean + $lite_clock_lag}]
 foreach gate $gates {
   set gate_pin [clock_pin $gate]
   set gate_output [$gate findITerm GCLK]
@@ -577,12 +628,12 @@ foreach gate $gates {
   }
   refresh_timing
 
-  # Delay the branch behind the gate until its registers meet the core mean
+  # Delay the branch behind the gate until its registers meet the core mean and the lag
   # Each buffer goes between the gate and the one before it, and one that takes the mean
   # further from the target than it was is taken out again.
   set arrival [mean_arrival $lite_registers]
   set step 0
-  while {$core_mean - $arrival > 10.0 && $step < 40} {
+  while {$lite_target - $arrival > 10.0 && $step < 40} {
     set net [odb::dbNet_create $block clk_dly_${tag}_$step]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkdly_${tag}_$step]
@@ -595,7 +646,7 @@ foreach gate $gates {
     connect_pin [$buffer findITerm Y] $first
     refresh_timing
     set delayed [mean_arrival $lite_registers]
-    if {abs($core_mean - $delayed) >= abs($core_mean - $arrival)} {
+    if {abs($lite_target - $delayed) >= abs($lite_target - $arrival)} {
       connect_pin $gate_output $first
       [$buffer findITerm A] disconnect
       [$buffer findITerm Y] disconnect
@@ -608,8 +659,8 @@ foreach gate $gates {
     set arrival $delayed
     incr step
   }
-  puts [format "clock: %d registers behind %s with %d delay buffers, mean arrival %.1f ps, gate at %.1f ps" \
-    [llength $lite_registers] [$gate getName] $step [mean_arrival $lite_registers] \
+  puts [format "clock: %d registers behind %s with %d delay buffers, mean arrival %.1f ps (target %.1f ps), gate at %.1f ps" \
+    [llength $lite_registers] [$gate getName] $step [mean_arrival $lite_registers] $lite_target \
     [clock_arrival [iterm_name $gate_pin]]]
 }
 
@@ -630,6 +681,7 @@ foreach gate $gates {
 # same lead, so the path from one tag read into the other's write enable keeps its time.
 set regfile_clock_reach 10.0
 set regfile_clock_lead 40.0
+set regfile_tap_reach 40.0
 foreach inst [find_instances fakeregfile_128x64] {
   set pins {}
   foreach iterm $held {
@@ -641,6 +693,6 @@ foreach inst [find_instances fakeregfile_128x64] {
   set outline [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
     [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
   hang_clock_pin $pins [expr {[mean_arrival [neighbour_registers $inst]] - $regfile_clock_lead}] $tree_nets \
-    BUFx16f_ASAP7_75t_L $regfile_clock_reach $outline
+    BUFx16f_ASAP7_75t_L $regfile_clock_reach $outline BUFx8_ASAP7_75t_L $regfile_tap_reach
 }
 global_connect
