@@ -53,11 +53,14 @@ proc least {values} {
   return $result
 }
 
-# The clock leaf buffer of the register at an endpoint, if the leaf drives only register clock
-# pins and the tree's load cells, or {}
+# The clock leaf buffer of the register or column at an endpoint, if the leaf drives only
+# clock pins and the tree's load cells, or {}
 proc register_leaf {endpoint} {
   set cell [get_cells -of_objects $endpoint]
   set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {[llength $clock_pin] == 0} {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == clk"]
+  }
   if {[llength $clock_pin] != 1} {
     return {}
   }
@@ -72,7 +75,7 @@ proc register_leaf {endpoint} {
   }
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set name [get_full_name [get_cells -of_objects $load]]
-    if {[get_property $load lib_pin_name] ne "CLK" && ![string match clkload* $name]} {
+    if {[get_property $load lib_pin_name] ni {CLK clk} && ![string match clkload* $name]} {
       return {}
     }
   }
@@ -83,8 +86,9 @@ proc register_leaf {endpoint} {
 # The port budgets count from the mean arrival of the register tree, and a register on an
 # early leaf loses the difference on every path from an input port. On the top, the last
 # misses after the size-up were of that kind: lkp_data[34] into c0_base_q, whose leaf arrived
-# 62 ps before the mean from which the input delay counts (runs/closure_eighth_pass.rst). For
-# each endpoint below the margin, the leaf that clocks its register tries the other LVT
+# 62 ps before the mean from which the input delay counts (runs/closure_eighth_pass.rst). A
+# column's clock pin has a buffer of its own, which is such a leaf too. For each endpoint
+# below the margin, the leaf that clocks its register or column tries the other LVT
 # buffers in turn, with the extracted wires, and keeps the one that gives the best setup slack
 # over the paths into and out of its registers, provided that hold at those registers stays at
 # or above the lesser of its figure before and the planned hold margin at SS and FF, the
