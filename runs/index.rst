@@ -650,6 +650,56 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - routing and drc pass
      - 3,624.9 (sign-off's cell_area_um2)
      - closure_eleventh_pass.rst
+   * - top, scratch build from the eleventh pass's placement (regfile taps, lite_clk lag)
+     - erc_top
+     - final stage through the threshold swap, then stopped
+     - -33.0
+     - -52.8
+     - +4.9 (flow)
+     - 0
+     - not read
+     - not read
+     - closure_twelfth_pass.rst
+   * - top, scratch build with the columns' lag as well (the clock script of 0098512)
+     - erc_top
+     - final stage with swap, repeaters and size-up
+     - -1.3
+     - -1.3
+     - +4.6 (flow)
+     - 0
+     - 0 router violations
+     - not read
+     - closure_twelfth_pass.rst
+   * - column, make signoff of bcbf4fa (column of the tenth pass, from its content stamps)
+     - erc_column
+     - whole sign-off (SIGNOFF PASS, 28 passed)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - routing and drc pass
+     - 4,581.5 (sign-off's cell_area_um2)
+     - closure_twelfth_pass.rst
+   * - top, make signoff of bcbf4fa, its sign-off run again after d245111
+     - erc_top
+     - whole sign-off (SIGNOFF OPEN, 28 passed: goals open on the tool row)
+     - +0.5
+     - 0
+     - +4.6
+     - 0
+     - routing and drc pass
+     - 3,570.8 (sign-off's cell_area_um2)
+     - closure_twelfth_pass.rst
+   * - top ECO of the next stepping, make signoff of bcbf4fa
+     - erc_top (next)
+     - whole sign-off (SIGNOFF OPEN, 27 passed: slack, electrical; goals open on the tool row)
+     - -15.6
+     - -19.0
+     - +3.7 (10 ps)
+     - 0
+     - routing and drc pass (47 in the router's report)
+     - 3,650.7 (sign-off's cell_area_um2)
+     - closure_twelfth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -672,8 +722,9 @@ eighth, with the first run of ``make signoff`` at ``6a88a22`` in which every ste
 top's timing) and ``closure_tenth_pass.rst`` (the tenth, with the run of ``make signoff`` at
 ``0e5d277`` on column views that carry the column's derating) and ``closure_eleventh_pass.rst``
 (the eleventh, with the control-reset change and the runs of ``make signoff`` at ``b744ec9`` and
-``daa252e``).
+``daa252e``) and ``closure_twelfth_pass.rst`` (the twelfth, which repaired the top for that
+change, with the run of ``make signoff`` at ``bcbf4fa``).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of ``make signoff`` at ``daa252e`` (the eleventh pass) and
+``erc_top_final.png`` the routed top of ``make signoff`` at ``bcbf4fa`` (the twelfth pass) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.

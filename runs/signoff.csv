@@ -36,34 +36,34 @@ erc_top,bench_cycles,2160
 erc_top,bench_hit_rows_per_cycle,1
 erc_top,bench_hit_window_end_ns,2932.7
 erc_top,bench_hit_window_start_ns,894
-erc_top,cell_area_um2,3624.91
+erc_top,cell_area_um2,3570.77
 erc_top,core_area_um2,80913.2
 erc_top,die_area_um2,81532.2
 erc_top,excepted_endpoints,3390
 erc_top,exceptions,8
-erc_top,hold_slack_ns,-0.003886
+erc_top,hold_slack_ns,0.00458
 erc_top,max_delays_ns,3.943
 erc_top,period_ns,0.943
-erc_top,power_mw,257.863
-erc_top,setup_slack_ns,-0.029154
+erc_top,power_mw,257.744
+erc_top,setup_slack_ns,0.00048
 erc_top,synth_cells,21230
 erc_top,timed_endpoints,18895
-erc_top,wire_length_um,313229
+erc_top,wire_length_um,300301
 erc_top_eco,bench_cycles,2160
 erc_top_eco,bench_hit_rows_per_cycle,1
 erc_top_eco,bench_hit_window_end_ns,2932.7
 erc_top_eco,bench_hit_window_start_ns,894
-erc_top_eco,cell_area_um2,3723.56
-erc_top_eco,changed_cells_pct,2.4483
+erc_top_eco,cell_area_um2,3650.66
+erc_top_eco,changed_cells_pct,2.27988
 erc_top_eco,core_area_um2,80913.2
 erc_top_eco,die_area_um2,81532.2
 erc_top_eco,excepted_endpoints,3390
 erc_top_eco,exceptions,8
-erc_top_eco,hold_slack_ns,-0.014937
+erc_top_eco,hold_slack_ns,0.00371
 erc_top_eco,max_delays_ns,3.943
 erc_top_eco,period_ns,0.943
-erc_top_eco,power_mw,258.7
-erc_top_eco,setup_slack_ns,-0.032937
+erc_top_eco,power_mw,258.555
+erc_top_eco,setup_slack_ns,-0.015562
 erc_top_eco,synth_cells,21230
 erc_top_eco,timed_endpoints,18895
-erc_top_eco,wire_length_um,313665
+erc_top_eco,wire_length_um,303951
