@@ -30,12 +30,12 @@ define content_stamp
 endef
 
 # Swap failing paths of a final layout to the faster flavor, on its extracted wires
-# $(1) block, $(2) build folder, $(3) more settings
+# $(1) block, $(2) build folder, $(3) more settings, $(4) suffix of the log names of a later swap
 define swap_stage
 	@echo "stage: threshold swap of $(1)"
-	SWAP_PHASE=choose DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap.log \
+	SWAP_PHASE=choose DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap$(4).log \
 		| { grep -E '^(swap|final)[ :]|ERROR' || true; }
-	SWAP_PHASE=apply DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap_apply.log \
+	SWAP_PHASE=apply DESIGN=$(1) BUILD_DIR=$(2) $(3) $(OPENROAD) flow/lib/swap.tcl 2>&1 | tee $(2)/logs/swap_apply$(4).log \
 		| { grep -E '^(swap|final)[ :]|ERROR' || true; }
 endef
 

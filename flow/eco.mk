@@ -100,6 +100,29 @@ define eco_second_mend
 	echo "run time with the second mend: $$((seconds / 60)) min $$((seconds % 60)) s" | tee -a $(2)/reports/eco_summary.txt
 endef
 
+# Last round on the top's ECO: repeaters and a threshold swap after the mends
+# The mends repair slew with repair_design, which judges the nets on estimates, and their
+# buffers land on timed paths after the threshold swap. In make signoff at bcbf4fa the mend
+# took the top's ECO from -0.6 ps to -15.3 ps of setup at SS (the tag regfile 1's read into the
+# tag regfile 0's wen_in), and left 30 pins over 110 ps at SS. The repeater pass then runs
+# once more on the extracted layout, under names of its own, and the threshold swap after it
+# takes the paths that still miss to the faster flavor, with every wire kept. Each mode and
+# corner is timed again at the end.
+# $(1) level, $(2) ECO folder
+define eco_last_round
+	@echo "stage: last repeaters of the $(1) ECO"
+	SPLIT_TAG=split_last SPLIT_SDC=constraints/$(1)/eco_func.sdc SPLIT_CLOCKS=0 DESIGN=$(1) BUILD_DIR=$(2) \
+		VIEWS_DIR=$(TOP_ECO) $(OPENROAD) flow/lib/split.tcl 2>&1 | tee $(2)/logs/split_last.log \
+		| { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
+	@test -f $(2)/reports/split_last_summary.txt
+	@cat $(2)/reports/split_last_summary.txt >> $(2)/reports/eco_summary.txt
+	$(call swap_stage,$(1),$(2),SWAP_SDC=constraints/$(1)/eco_func.sdc VIEWS_DIR=$(TOP_ECO),_last)
+	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,last)
+	@cat $(2)/reports/hold_last_*.summary >> $(2)/reports/eco_summary.txt
+	@seconds=$$(( $$(date +%s) - $$(cat $(2)/logs/eco_start) )); \
+	echo "run time with the last round: $$((seconds / 60)) min $$((seconds % 60)) s" | tee -a $(2)/reports/eco_summary.txt
+endef
+
 # Column ECO
 $(COLUMN_ECO)/eco.stamp: $(COLUMN)/final.odb $(COLUMN_PARASITICS)/SS.spef $(COLUMN_PARASITICS)/FF.spef \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
@@ -144,12 +167,13 @@ $(TOP_ECO)/erc_column_typical.lib $(TOP_ECO)/erc_column_fast.lib: $(TOP_ECO)/erc
 $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef $(TOP_ECO_VIEWS) \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
 		flow/lib/mend.tcl flow/lib/split.tcl flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) \
-		FORCE
+		flow/eco.mk FORCE
 	$(call content_stamp)
 
 $(addprefix $(TOP_ECO)/,$(ECO_PRODUCTS)) &: $(TOP_ECO)/eco.stamp
 	$(call eco_stage,erc_top,$(TOP_ECO),$(TOP),$(TOP_PARASITICS),split)
 	$(call eco_second_mend,erc_top,$(TOP_ECO))
+	$(call eco_last_round,erc_top,$(TOP_ECO))
 
 # GDS of the top with the column's ECO GDS read last, as for the base top
 $(TOP_ECO)/final.gds: $(TOP_ECO)/final.def $(TOP_ECO)/erc_column.lef $(COLUMN_ECO)/final.gds flow/lib/gds.py

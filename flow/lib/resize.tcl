@@ -162,6 +162,131 @@ proc slow_early_leaves {margin hold_floor slew_limit} {
   return $changed
 }
 
+# Clock tree buffers that drive a pin above the clock limit
+# The SDC sets 80 ps on the clock paths, and OpenSTA does not apply that limit to the tree's
+# pins, so the repairs and the repeater pass never see a clock net over it. In make signoff
+# at bcbf4fa the top's register tree kept two such nets at SS: the root buffer beside the clock
+# pin into the tree's first buffer, 80 um away (82.1 ps), and a fifth-level buffer into its far
+# loads (87.3 ps at SS, 82.8 ps at FF). As in the project's timing scripts, the limit is set
+# on the design for the query and the clock pins are picked out; the constraints are then read
+# again. Returns a dictionary of driver cells and the worst slew in ps that they give.
+proc slow_clock_drivers {limit} {
+  set_max_transition $limit [current_design]
+  set drivers [dict create]
+  foreach scene {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -scenes $scene -max_slew -violators -no_line_splits
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {![string match *VIOLATED* $line]} {
+        continue
+      }
+      if {![regexp {^(\S+) +[0-9.]+ +([0-9.]+) +-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
+        utl::error FLW 77 "unparsed line in the slew report: $line"
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || ![sta::is_clock $pin]} {
+        continue
+      }
+      if {[llength [get_pins -quiet $name]] != 1} {
+        puts [format "resize: clock port %s at %.1f ps has no driver inside the block, left as it is" $name $slew]
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 0 && [llength [get_ports -quiet -of_objects $net]] > 0} {
+        puts [format "resize: clock pin %s at %.1f ps is driven by a port, left as it is" $name $slew]
+        continue
+      }
+      if {[llength $driver] != 1} {
+        utl::error FLW 78 "the clock pin $name has no single driver"
+      }
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $cell] || [dict get $drivers $cell] < $slew} {
+        dict set drivers $cell $slew
+      }
+    }
+  }
+  read_constraints func
+  return $drivers
+}
+
+# Worst transition in ps at the loads of a cell's output, over both corners
+proc load_slew {cell} {
+  set worst 0.0
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Size up the clock buffers that drive a pin above the clock limit
+# Each such buffer tries the stronger buffers of its flavor in turn, weakest first, and keeps the first
+# that brings every load under the limit less the margin, provided that the worst setup slack
+# of the design stays at or above the lesser of its figure before and the setup floor, and
+# hold at SS and FF at or above the lesser of its figure before and the planned hold margin.
+# A stronger buffer moves every register below it earlier, so the constraints are read again
+# for each trial and the port budgets count from the new arrivals. The flow's extraction gave
+# the same slews as sign-off, pin for pin, on the top of bcbf4fa.
+proc size_clock_drivers {limit margin setup_floor hold_floor} {
+  set changed 0
+  set tried {}
+  set drivers [slow_clock_drivers $limit]
+  puts "resize: [dict size $drivers] clock buffers drive a pin above $limit ps"
+  dict for {cell slew} $drivers {
+    set original [get_property [get_cells $cell] ref_name]
+    if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|SL)$} $original -> strength flavor]} {
+      puts [format "resize: clock driver %s (%s) at %.1f ps is no buffer, left as it is" $cell $original $slew]
+      continue
+    }
+    set candidates {}
+    foreach lib_cell [get_lib_cells -quiet */BUFx*_ASAP7_75t_$flavor] {
+      set master [get_name $lib_cell]
+      if {[get_property $lib_cell dont_use] || ![regexp "^BUFx(\[0-9\]+)f?_ASAP7_75t_$flavor\$" $master -> size]} {
+        continue
+      }
+      if {$size > $strength || ($size == $strength && $master ne $original && [string match *f_* $master])} {
+        lappend candidates [list $size $master]
+      }
+    }
+    set candidates [lsort -unique $candidates]
+    set candidates [lsort -integer -index 0 $candidates]
+    set setup_before [worst_slack_at slow max]
+    set hold_ss [worst_slack_at slow min]
+    set hold_ff [worst_slack_at fast min]
+    set floor_setup [least [list $setup_before $setup_floor]]
+    set floor_ss [least [list $hold_ss $hold_floor]]
+    set floor_ff [least [list $hold_ff $hold_floor]]
+    set chosen $original
+    foreach candidate $candidates {
+      set master [lindex $candidate 1]
+      replace_cell $cell $master
+      read_constraints func
+      set new_slew [load_slew $cell]
+      set setup [worst_slack_at slow max]
+      set new_ss [worst_slack_at slow min]
+      set new_ff [worst_slack_at fast min]
+      puts [format "resize: clock driver %s as %s: loads up to %.1f ps, setup %.1f ps, hold %.1f ps at SS, %.1f ps at FF" \
+        $cell $master $new_slew $setup $new_ss $new_ff]
+      if {$new_slew <= $limit - $margin && $setup >= $floor_setup && $new_ss >= $floor_ss && $new_ff >= $floor_ff} {
+        set chosen $master
+        break
+      }
+    }
+    if {$chosen ne $original} {
+      incr changed
+      puts [format "resize: clock driver %s %s to %s, loads %.1f to %.1f ps" $cell $original $chosen $slew [load_slew $cell]]
+    } else {
+      replace_cell $cell $original
+      read_constraints func
+      puts [format "resize: clock driver %s kept as %s at %.1f ps, no stronger buffer met the limit within the floors" \
+        $cell $original $slew]
+    }
+  }
+  return $changed
+}
+
 if {$phase eq "choose"} {
   report_stage_timing "resize, before"
   if {![info exists resize_setup_margin]} {
@@ -195,6 +320,16 @@ if {$phase eq "choose"} {
     if {[worst_slack_at slow max] < 0} {
       slow_early_leaves 0.0 $hold_margin [expr {80.0 * (1.0 - $slew_margin / 100.0)}]
     }
+  }
+  # The clock tree's own slew, last, so that no later change in this session undoes it. The
+  # 2 ps margin covers the route of the resized buffer's nets in the apply phase. The floors
+  # of 1 ps of setup and 3 ps of hold (past the SDC's uncertainty) cover the difference
+  # between the flow's slack and sign-off's on the top of bcbf4fa (+1.4 against +0.5 ps of
+  # setup, +4.6 against +4.6 ps of hold at FF). RESIZE_CLOCK_LIMIT sets another limit, so
+  # that the pass can be tried on a layout whose clock nets meet 80 ps.
+  if {![info exists ::env(RESIZE_SDC)]} {
+    set clock_limit [expr {[info exists ::env(RESIZE_CLOCK_LIMIT)] ? $::env(RESIZE_CLOCK_LIMIT) : 80.0}]
+    size_clock_drivers $clock_limit 2.0 1.0 3.0
   }
   report_stage_timing "resize, chosen"
   set changes [instance_changes $instances_before]

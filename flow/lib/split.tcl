@@ -31,6 +31,8 @@ if {[info exists ::env(SPLIT_SDC)]} {
   set sdc_files(func) $::env(SPLIT_SDC)
 }
 set split_clocks [expr {[info exists ::env(SPLIT_CLOCKS)] ? $::env(SPLIT_CLOCKS) : 1}]
+# A later pass on the same layout names its repeaters and reports by SPLIT_TAG.
+set split_tag [expr {[info exists ::env(SPLIT_TAG)] ? $::env(SPLIT_TAG) : "split"}]
 load_stage final $place_flavors {slow fast}
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
@@ -39,7 +41,7 @@ read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
-set summary [open $build/reports/split_summary.txt w]
+set summary [open $build/reports/${split_tag}_summary.txt w]
 eco_report $summary "split, before"
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -180,7 +182,7 @@ proc split_clock_net {net buffer_cell name} {
 # One round: repeaters on the nets above the limit, the new cells legalized, their nets routed
 # and the layout written and extracted; returns the number of repeaters
 proc split_round {round} {
-  global build block split_buffer split_clock_buffer split_clocks summary
+  global build block split_buffer split_clock_buffer split_clocks split_tag summary
   lassign [nets_above_limit] data_nets clock_nets
   if {!$split_clocks} {
     foreach net $clock_nets {
@@ -195,10 +197,10 @@ proc split_round {round} {
   set instances_before [open_for_changes $build/final.spef $build/final.spef]
   set count 0
   foreach net $data_nets {
-    incr count [split_data_net $net [lindex [get_lib_cells */$split_buffer] 0] split_${round}_$count]
+    incr count [split_data_net $net [lindex [get_lib_cells */$split_buffer] 0] ${split_tag}_${round}_$count]
   }
   foreach net $clock_nets {
-    incr count [split_clock_net $net [lindex [get_lib_cells */$split_clock_buffer] 0] split_${round}_$count]
+    incr count [split_clock_net $net [lindex [get_lib_cells */$split_clock_buffer] 0] ${split_tag}_${round}_$count]
   }
   if {$count == 0} {
     global_route -end_incremental
@@ -230,10 +232,10 @@ proc split_round {round} {
     }
   }
   puts "split: round $round, [llength [dict get $changes added]] repeaters added, [dict size $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_split_$round.rpt
-  route_detail $build/reports/split_drc_$round.rpt
-  puts "split: round $round, [route_violations $build/reports/split_drc_$round.rpt] violations after the detailed route"
-  check_antennas -report_file $build/reports/antenna_split_$round.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_${split_tag}_$round.rpt
+  route_detail $build/reports/${split_tag}_drc_$round.rpt
+  puts "split: round $round, [route_violations $build/reports/${split_tag}_drc_$round.rpt] violations after the detailed route"
+  check_antennas -report_file $build/reports/antenna_${split_tag}_$round.rpt
 
   # Write and extract the layout views, and report on the constraints read again
   write_final_views split
