@@ -135,6 +135,28 @@ bench. It passed at 29 of 30 over all modules and 20 of 20 in control (82 s); th
 the exponent capture open on every fill beat, which the last beat of each fill overwrites
 before the commit.
 
+Flush written during a walk
+---------------------------
+
+A mutant that leaves out the line setting the pending flush while a walk runs
+(``rtl/erc_lookup_control.sv``, ``flush_pending_q <= 1'b1`` under ``walk_q``) passed every run.
+It drops a FLUSH written during the walk after a core reset or during a flush walk, where the
+interface requires another flush to follow the running one (Requests that meet). The bench had
+never written FLUSH while a walk ran.
+
+The ``registers`` run now writes FLUSH, reads STATUS until WALK is 1, writes FLUSH again and
+requires ``lkp_ready`` to stay low for at least 128 ``clk`` cycles after that write completes,
+since the second flush needs a 128-set walk of its own. It then waits for CTRL.FLUSH to read 0
+and checks that the next lookups are read from memory again. With
+``signoff run signoff/erc_top.toml --only bench`` all twelve runs pass on the RTL. In a
+scratch copy with the line removed, the ``registers`` run fails::
+
+   ERROR bench cycle 3820: lkp_ready rose 110 cycles after a FLUSH written during a walk, before a walk of its own
+   BENCH FAIL: 1 errors
+
+The case tries a flush walk only. A FLUSH written during the walk after a core reset takes the
+same line and is not tried.
+
 Coverage
 --------
 

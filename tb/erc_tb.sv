@@ -1535,6 +1535,7 @@ module erc_tb;
     int   reads;
     bit   saw_walk;
     bit   saw_flush;
+    longint flush_written;
     start(0);
 
     note("reset values");
@@ -1655,6 +1656,31 @@ module erc_tb;
     wait_idle();
     if (reads_total == reads)
       fail("no row was read again after a flush");
+
+    // The second write acts while the first walk runs, so admission must stay closed for a
+    // whole walk of its own after that write's B response.
+    note("FLUSH written during a flush walk runs another walk");
+    lite_write(CTRL, 32'h3);
+    polls = 0;
+    do begin
+      lite_read(STATUS, pattern);
+      polls++;
+    end while (!pattern[1] && polls < 100);
+    if (!pattern[1])
+      fail("STATUS.WALK never read 1 after a FLUSH write");
+    lite_write(CTRL, 32'h3);
+    flush_written = cycle;
+    while (lkp_ready !== 1'b1 && cycle - flush_written < 1000)
+      @(posedge clk);
+    if (cycle - flush_written < 128)
+      fail($sformatf("lkp_ready rose %0d cycles after a FLUSH written during a walk, before a walk of its own",
+                     cycle - flush_written));
+    wait_flush_done();
+    reads = reads_total;
+    hit_bags(pool, 2, 4, 4);
+    wait_idle();
+    if (reads_total == reads)
+      fail("no row was read again after the second flush");
 
     note("FLUSH after a base change reads the new row");
     moved = pool[2];
