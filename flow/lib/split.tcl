@@ -12,7 +12,8 @@
 # nearest them: the replay queue regfile's buffer stands where it leaves the tree, east of
 # the macro, and its 50 fF of pins on the west edge read 251 ps at SS. Moving that buffer
 # instead meant routing its tree net again, which moved the arrivals of the registers on
-# that net and cost 5.7 ps of hold at FF on a scan path. Only the new cells are legalized
+# that net and cost 5.7 ps of hold at FF on a scan path. A clock net above the clock limit
+# with a single load gets a clock buffer halfway along it. Only the new cells are legalized
 # and only their nets are routed again; every other wire stays as routed. A round ends with
 # extraction, and the next round, up to split_rounds, takes the nets still above the limit.
 
@@ -45,7 +46,8 @@ set summary [open $build/reports/${split_tag}_summary.txt w]
 eco_report $summary "split, before"
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L split_clock_buffer BUFx12_ASAP7_75t_L} {
+foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L split_clock_buffer BUFx12_ASAP7_75t_L \
+    split_clock_limit 80.0} {
   if {![info exists $setting]} {
     set $setting $value
   }
@@ -82,6 +84,43 @@ proc nets_above_limit {} {
     }
   }
   return [list $data_nets $clock_nets]
+}
+
+# Clock nets with a pin above the clock limit at SS
+# OpenSTA does not apply the SDC's limit on clock paths to the tree's pins, so the data limit
+# alone would pass them. As in the project's timing scripts, the limit is set on the design for
+# this query and the clock pins are picked out; the constraints are then read again. In make
+# signoff at a81a777 the tag regfile 1's tap buffer drove its pin buffer 45 um away over
+# 3.0 kohm and 26 fF of routed wire, and the pin buffer's input read 128.6 ps at SS after the
+# route; the size-up found no stronger tap buffer below 115 ps.
+proc clock_nets_above {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_slew -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  read_constraints func
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) +[0-9.]+ +([0-9.]+) +-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
+      utl::error FLW 89 "unparsed line in the slew report: $line"
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+    if {$net eq "NULL"} {
+      utl::error FLW 90 "no net found for $name"
+    }
+    puts [format "split: clock pin %s at %.1f ps, above %.1f ps" $name $slew $limit]
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
 # Location of an instance pin, in um
@@ -135,19 +174,26 @@ proc split_data_net {net buffer_cell name} {
   return 1
 }
 
-# Put a clock buffer beside the pins of a clock net whose loads sit on one macro; returns 1
-# if it went in
+# Put a clock buffer beside the pins of a clock net whose loads sit on one macro, or halfway
+# along a clock net with a single load; returns 1 if it went in
 proc split_clock_net {net buffer_cell name} {
   global unit
   set loads {}
+  set driver {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
       lappend loads $iterm
     }
   }
   set macros [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
+  if {[llength $loads] == 1 && $driver ne "" && [llength [$net getBTerms]] == 0
+      && ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    return [split_clock_wire $net $driver [lindex $loads 0] $buffer_cell $name]
+  }
   if {[llength $macros] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    puts "split: clock net [$net getName] does not end on one macro, left as it is"
+    puts "split: clock net [$net getName] does not end on one macro, left for the size-up"
     return 0
   }
   set box [[[lindex $loads 0] getInst] getBBox]
@@ -179,11 +225,31 @@ proc split_clock_net {net buffer_cell name} {
   return 1
 }
 
+# Put a clock buffer halfway between the driver and the single load of a clock net
+proc split_clock_wire {net driver load buffer_cell name} {
+  lassign [pin_xy $driver] dx dy
+  lassign [pin_xy $load] lx ly
+  set x [expr {($dx + $lx) / 2}]
+  set y [expr {($dy + $ly) / 2}]
+  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] \
+    -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  [$load getNet] setSigType CLOCK
+  puts [format "split: clock net %s, %.1f um from driver to load, a clock buffer at (%.1f, %.1f)" \
+    [$net getName] [expr {abs($lx - $dx) + abs($ly - $dy)}] $x $y]
+  return 1
+}
+
 # One round: repeaters on the nets above the limit, the new cells legalized, their nets routed
 # and the layout written and extracted; returns the number of repeaters
 proc split_round {round} {
-  global build block split_buffer split_clock_buffer split_clocks split_tag summary
+  global build block split_buffer split_clock_buffer split_clock_limit split_clocks split_tag summary
   lassign [nets_above_limit] data_nets clock_nets
+  foreach net [clock_nets_above $split_clock_limit] {
+    if {$net ni $clock_nets} {
+      lappend clock_nets $net
+    }
+  }
   if {!$split_clocks} {
     foreach net $clock_nets {
       puts "split: clock net [$net getName] is above the limit and stays, since the clock tree is frozen"
