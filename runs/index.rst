@@ -700,6 +700,36 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - routing and drc pass (47 in the router's report)
      - 3,650.7 (sign-off's cell_area_um2)
      - closure_twelfth_pass.rst
+   * - column, build steps of make signoff at a81a777 from an empty build folder
+     - erc_column
+     - whole sign-off (SIGNOFF PASS, 28 passed)
+     - +7.2
+     - 0
+     - +4.1
+     - 0
+     - routing and drc pass
+     - 4,585.5 (sign-off's cell_area_um2)
+     - closure_thirteenth_pass.rst
+   * - top, build steps of make signoff at a81a777 from an empty build folder
+     - erc_top
+     - whole sign-off (SIGNOFF FAIL, 26 passed: slack, routing; goals open on the tool row)
+     - -26.8
+     - -29.0
+     - +6.6
+     - 0
+     - 1 router marker (end-of-line keep-out on M4), drc pass
+     - 3,595.1 (sign-off's cell_area_um2)
+     - closure_thirteenth_pass.rst
+   * - top, repeaters and size-up of 4360865 on a copy of that build after the threshold swap
+     - erc_top
+     - whole sign-off (SIGNOFF FAIL, 27 passed: routing; goals open on the tool row)
+     - +0.1
+     - 0
+     - +5.7
+     - 0
+     - 1 router marker (the same), drc pass
+     - 3,595.3 (sign-off's cell_area_um2)
+     - closure_thirteenth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -723,8 +753,10 @@ top's timing) and ``closure_tenth_pass.rst`` (the tenth, with the run of ``make 
 ``0e5d277`` on column views that carry the column's derating) and ``closure_eleventh_pass.rst``
 (the eleventh, with the control-reset change and the runs of ``make signoff`` at ``b744ec9`` and
 ``daa252e``) and ``closure_twelfth_pass.rst`` (the twelfth, which repaired the top for that
-change, with the run of ``make signoff`` at ``bcbf4fa``).
+change, with the run of ``make signoff`` at ``bcbf4fa``) and ``closure_thirteenth_pass.rst``
+(the thirteenth, on the top's clock nets over the 80 ps clock limit).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of ``make signoff`` at ``bcbf4fa`` (the twelfth pass) and
+``erc_top_final.png`` the routed top whose repeater pass and size-up ran with ``4360865`` (the
+thirteenth pass) and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.
