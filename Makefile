@@ -141,14 +141,21 @@ $(COLUMN)/route.odb: $(COLUMN)/route.stamp
 FINAL_REPAIR ?= 1
 export FINAL_REPAIR
 
+# After the threshold swap, the repeater pass of the top (flow/lib/split.tcl) runs on the
+# column's extracted layout too, for its clock nets above the clock limit and its data nets
+# above the transition limit. It changes the layout only where it finds one.
 $(COLUMN)/final.stamp: $(COLUMN)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
-		flow/lib/swap.tcl flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+		flow/lib/swap.tcl flow/lib/split.tcl flow/lib/eco.tcl flow/erc_column/setup.tcl \
+		constraints/erc_column/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(FINAL_REPAIR))
 
 $(COLUMN)/final.odb $(COLUMN)/final.def $(COLUMN)/final.v $(COLUMN)/final.sdc $(COLUMN)/final.spef &: \
 		$(COLUMN)/final.stamp
 	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/final.tcl)
 	$(call swap_stage,erc_column,$(COLUMN))
+	@echo "stage: repeaters of erc_column"
+	DESIGN=erc_column BUILD_DIR=$(COLUMN) $(OPENROAD) flow/lib/split.tcl 2>&1 | tee $(COLUMN)/logs/split.log \
+		| { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
 
 # GDS from the final DEF, with the kit's cell layouts
 # The kit ships no layout for fakeram_256x128 or fakeregfile_128x64 (LEF and Liberty only), so

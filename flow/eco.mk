@@ -163,8 +163,21 @@ $(TOP_ECO)/erc_column_typical.lib $(TOP_ECO)/erc_column_fast.lib: $(TOP_ECO)/erc
 		| tee $(TOP_ECO)/logs/abstract_$*.log | grep -E '^abstract:|ERROR'
 	@test -f $@
 
+# Transition of each input wire of the column's ECO, for the top ECO's repeater passes
+$(TOP_ECO)/erc_column_inputs.stamp: $(COLUMN_ECO)/final.odb $(COLUMN_ECO)/final.spef flow/erc_top/column_inputs.tcl \
+		flow/lib/kit.tcl flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp)
+
+$(TOP_ECO)/erc_column_inputs.txt: $(TOP_ECO)/erc_column_inputs.stamp
+	@echo "stage: input wires of the erc_column ECO"
+	@mkdir -p $(TOP_ECO)/logs
+	COLUMN_DB=$(COLUMN_ECO)/final.odb BUILD_DIR=$(TOP_ECO) $(OPENROAD) flow/erc_top/column_inputs.tcl 2>&1 \
+		| tee $(TOP_ECO)/logs/column_inputs.log | grep -E '^column inputs:|ERROR'
+	@test -f $@
+
 # Top ECO on the column's ECO views
 $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef $(TOP_ECO_VIEWS) \
+		$(TOP_ECO)/erc_column_inputs.txt \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
 		flow/lib/mend.tcl flow/lib/split.tcl flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) \
 		flow/eco.mk FORCE

@@ -47,6 +47,18 @@ $(TOP)/erc_column_typical.lib $(TOP)/erc_column_fast.lib: $(TOP)/erc_column_%.li
 		| tee $(TOP)/logs/abstract_$*.log | grep -E '^abstract:|ERROR'
 	@test -f $@
 
+# Transition of each column input's own wire, for the top's repeater pass
+$(TOP)/erc_column_inputs.stamp: $(COLUMN_DB) flow/erc_top/column_inputs.tcl flow/lib/kit.tcl \
+		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
+	$(call content_stamp,COLUMN_DB=$(COLUMN_DB))
+
+$(TOP)/erc_column_inputs.txt: $(TOP)/erc_column_inputs.stamp
+	@echo "stage: input wires of erc_column from $(COLUMN_DB)"
+	@mkdir -p $(TOP)/logs
+	COLUMN_DB=$(COLUMN_DB) BUILD_DIR=$(TOP) $(OPENROAD) flow/erc_top/column_inputs.tcl 2>&1 \
+		| tee $(TOP)/logs/column_inputs.log | grep -E '^column inputs:|ERROR'
+	@test -f $@
+
 # Synthesis with the columns as black boxes
 $(TOP)/synth.stamp: $(call setup_sources,erc_top) $(TOP_VIEWS) flow/lib/synth.tcl flow/lib/kit.tcl \
 		flow/erc_top/setup.tcl FORCE
@@ -129,9 +141,9 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # (flow/lib/resize.tcl), each on the extracted wires and with only the changed nets routed again.
 TOP_FINAL_REPAIR ?= 1
 
-$(TOP)/final.stamp: $(TOP)/route.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/final.tcl \
-		flow/lib/swap.tcl flow/lib/split.tcl flow/lib/eco.tcl flow/lib/resize.tcl \
-		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+$(TOP)/final.stamp: $(TOP)/route.odb $(TOP)/erc_column_inputs.txt $(LIB_COMMON) flow/lib/layout.tcl \
+		flow/lib/reroute.tcl flow/lib/final.tcl flow/lib/swap.tcl flow/lib/split.tcl flow/lib/eco.tcl \
+		flow/lib/resize.tcl flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(TOP_FINAL_REPAIR))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: private FINAL_REPAIR = $(TOP_FINAL_REPAIR)

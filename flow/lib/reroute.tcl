@@ -134,7 +134,7 @@ proc drc_report_entries {drc_report} {
       $text] {
     set names {}
     foreach source [regexp -all -inline {net:\S+} $sources] {
-      lappend names [string map {\\ {}} [string range $source 4 end]]
+      lappend names [string range $source 4 end]
     }
     lappend entries [list $type $names $x0 $y0 $x1 $y1 $layer]
   }
@@ -142,6 +142,93 @@ proc drc_report_entries {drc_report} {
     utl::error FLW 63 "$drc_report: [route_violations $drc_report] violations, [llength $entries] read"
   }
   return $entries
+}
+
+# Net of a name in the router's report
+# The report escapes brackets with a backslash. The database holds the bits of flattened
+# buses with it (u_lookup_control.u_replay_queue.read_data\[31\]), so the name is looked up as
+# written and then without its backslashes. Without the backslashes alone, the leftover rounds
+# of the top's final round at a81a777 took up only the other net of each violation, and the
+# end-of-line keep-out beside the replay queue's read_data[31] pin stayed to sign-off. A name
+# found neither way stops the stage.
+proc report_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 100 "the router's report names a net $name that the database does not hold"
+  }
+  return $net
+}
+
+# Keep the layer above a violation off the macro edge beside it
+# The top's final round at a81a777 ended with an end-of-line keep-out on M4 between net5140 and
+# the replay queue regfile's unconnected rdata_out[31] pin: net5140 ran up the M5 track next to
+# the regfile's west edge, where its pins lie on M4, and stepped onto M4 42 nm from the edge.
+# Routed again alone, it ended beside another unconnected pin of that edge each round
+# (rdata_out[47], [34], [31]); blockages in front of the unconnected pins on M4 moved it to
+# the connected ones. With M5 blocked in a 0.2 um strip outside that edge, the router moved
+# net5140 and the wires that the strip met, and ended with no violation (a scratch round on
+# that top's final layout). So for each violation within 0.25 um of a macro's edge, a
+# leftover round blocks the routing layer above the violation's layer in a 0.2 um strip
+# outside that edge, along its whole length, while it routes; the strips go again before
+# anything is written. Returns the blockages.
+proc edge_strips_create {entries} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set unit [$tech getDbUnitsPerMicron]
+  set reach [expr {round(0.25 * $unit)}]
+  set width [expr {round(0.2 * $unit)}]
+  set strips {}
+  set made [dict create]
+  foreach entry $entries {
+    lassign $entry type - x0 y0 x1 y1 layer_name
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 101 "the router's report names a layer $layer_name that the technology does not hold"
+    }
+    set beside {}
+    foreach step {-1 1} {
+      set other [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + $step}]]
+      if {$other ne "NULL"} {
+        lappend beside $other
+      }
+    }
+    set bx0 [expr {round($x0 * $unit)}]
+    set by0 [expr {round($y0 * $unit)}]
+    set bx1 [expr {round($x1 * $unit)}]
+    set by1 [expr {round($y1 * $unit)}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set edge [$inst getBBox]
+      if {$bx1 < [$edge xMin] - $reach || $bx0 > [$edge xMax] + $reach
+          || $by1 < [$edge yMin] - $reach || $by0 > [$edge yMax] + $reach} {
+        continue
+      }
+      set sides [list \
+        [list [expr {abs($bx0 - [$edge xMin])}] [expr {[$edge xMin] - $width}] [$edge yMin] [$edge xMin] [$edge yMax]] \
+        [list [expr {abs($bx1 - [$edge xMax])}] [$edge xMax] [$edge yMin] [expr {[$edge xMax] + $width}] [$edge yMax]] \
+        [list [expr {abs($by0 - [$edge yMin])}] [$edge xMin] [expr {[$edge yMin] - $width}] [$edge xMax] [$edge yMin]] \
+        [list [expr {abs($by1 - [$edge yMax])}] [$edge xMin] [$edge yMax] [$edge xMax] [expr {[$edge yMax] + $width}]]]
+      lassign [lindex [lsort -integer -index 0 $sides] 0] distance sx0 sy0 sx1 sy1
+      if {$distance > $reach} {
+        continue
+      }
+      foreach other $beside {
+        set key "[$inst getName] [$other getName] $sx0 $sy0"
+        if {[dict exists $made $key]} {
+          continue
+        }
+        dict set made $key 1
+        lappend strips [odb::dbObstruction_create $block $other $sx0 $sy0 $sx1 $sy1]
+        puts "route: [$other getName] kept off a 0.2 um strip beside [$inst getName] for the $type at ($x0, $y0)"
+      }
+    }
+  }
+  return $strips
 }
 
 # Route again where a bounded detailed route left violations
@@ -165,9 +252,9 @@ proc route_leftovers {drc_report options} {
     set nets [dict create]
     foreach entry $entries {
       foreach name [lindex $entry 1] {
-        set net [$block findNet $name]
+        set net [report_net $block $name]
         if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets $name $net
+          dict set nets [$net getName] $net
         }
       }
     }
@@ -183,7 +270,11 @@ proc route_leftovers {drc_report options} {
       puts "route: no wire to take up for the violations left"
       return
     }
+    set strips [edge_strips_create $entries]
     route_detail_once $options
+    foreach strip $strips {
+      odb::dbObstruction_destroy $strip
+    }
   }
   puts "route: [route_violations $drc_report] violations left after $rounds leftover rounds"
 }

@@ -13,9 +13,12 @@
 # the macro, and its 50 fF of pins on the west edge read 251 ps at SS. Moving that buffer
 # instead meant routing its tree net again, which moved the arrivals of the registers on
 # that net and cost 5.7 ps of hold at FF on a scan path. A clock net above the clock limit
-# with a single load gets a clock buffer halfway along it. Only the new cells are legalized
-# and only their nets are routed again; every other wire stays as routed. A round ends with
-# extraction, and the next round, up to split_rounds, takes the nets still above the limit.
+# with a single load gets a clock buffer halfway along it, and one with several loads a
+# second driver (below). A net into a column pin is held below the transition at which the
+# column's own input wire takes its loads to the limit (flow/erc_top/column_inputs.tcl).
+# Only the new cells are legalized and only their nets are routed again; every other wire
+# stays as routed. A round ends with extraction, and the next round, up to split_rounds, takes
+# the nets still above the limit.
 
 source flow/lib/common.tcl
 source flow/lib/layout.tcl
@@ -46,8 +49,10 @@ set summary [open $build/reports/${split_tag}_summary.txt w]
 eco_report $summary "split, before"
 set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+# The clock pins are held 2 ps below the SDC's 80 ps clock limit, for the difference between
+# the flow's extraction and sign-off's.
 foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L split_clock_buffer BUFx12_ASAP7_75t_L \
-    split_clock_limit 80.0} {
+    split_clock_limit 78.0} {
   if {![info exists $setting]} {
     set $setting $value
   }
@@ -123,6 +128,103 @@ proc clock_nets_above {limit} {
   return $nets
 }
 
+# Data limit of the constraints, from their set_max_transition on the design
+proc data_limit {} {
+  global sdc_files
+  set handle [open $sdc_files(func)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {(?n)^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> limit]} {
+    utl::error FLW 91 "$sdc_files(func) sets no transition limit on the design"
+  }
+  return $limit
+}
+
+# Pin limits of each hardened block's inputs, from the file beside its abstract
+# Returns a dict of master, port and pin limit in ps at the given transition limit
+# (flow/erc_top/column_inputs.tcl); a block without the file, or a file without that limit,
+# stops the pass.
+proc block_pin_limits {limit} {
+  global block_lef
+  set limits [dict create]
+  foreach master [array names block_lef] {
+    set file [file join [file dirname $block_lef($master)] ${master}_inputs.txt]
+    if {![file exists $file]} {
+      utl::error FLW 92 "no $file with the pin limits of $master"
+    }
+    set handle [open $file]
+    set column -1
+    set count 0
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+      }
+      if {[lindex $line 0] eq "limits"} {
+        set column [lsearch -exact -real [lrange $line 1 end] $limit]
+        if {$column < 0} {
+          utl::error FLW 93 "$file gives no pin limits for $limit ps"
+        }
+        continue
+      }
+      if {$column < 0 || ![regexp {^\S+( [0-9.]+)+$} $line]} {
+        utl::error FLW 94 "unparsed line in $file: $line"
+      }
+      dict set limits $master [lindex $line 0] [lindex $line [expr {$column + 1}]]
+      incr count
+    }
+    close $handle
+    if {$count == 0} {
+      utl::error FLW 95 "$file lists no input"
+    }
+  }
+  return $limits
+}
+
+# Nets into hardened-block pins above their pin limits
+# A block's pin is held below the transition at which its own input wire takes its loads to
+# the limit (flow/erc_top/column_inputs.tcl), judged at the worst corner read.
+proc block_pin_nets {pin_limits limit} {
+  set nets {}
+  set checked 0
+  set closest {}
+  set closest_margin inf
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $pin_limits $master]} {
+      continue
+    }
+    dict for {port pin_limit} [dict get $pin_limits $master] {
+      set pin [get_pins -quiet [$inst getName]/$port]
+      if {[llength $pin] != 1} {
+        utl::error FLW 96 "no pin [$inst getName]/$port"
+      }
+      set slew [get_property $pin slew_max]
+      incr checked
+      if {$pin_limit - $slew < $closest_margin} {
+        set closest_margin [expr {$pin_limit - $slew}]
+        set closest [format "%s/%s at %.1f ps against %.1f ps" [$inst getName] $port $slew $pin_limit]
+      }
+      if {$slew <= $pin_limit} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net eq "NULL"} {
+        utl::error FLW 97 "no net found for [$inst getName]/$port"
+      }
+      puts [format "split: %s/%s at %.1f ps, above its pin limit of %.1f ps for %s ps" \
+        [$inst getName] $port $slew $pin_limit $limit]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  if {$checked > 0} {
+    puts "split: $checked block pins checked against their limits for $limit ps, closest $closest"
+  }
+  return $nets
+}
+
 # Location of an instance pin, in um
 proc pin_xy {iterm} {
   global unit
@@ -193,8 +295,11 @@ proc split_clock_net {net buffer_cell name} {
     return [split_clock_wire $net $driver [lindex $loads 0] $buffer_cell $name]
   }
   if {[llength $macros] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    puts "split: clock net [$net getName] does not end on one macro, left for the size-up"
-    return 0
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+      puts "split: clock net [$net getName] has a port or no driver, left for the size-up"
+      return 0
+    }
+    return [clone_clock_driver $net $driver $loads $name]
   }
   set box [[[lindex $loads 0] getInst] getBBox]
   set sum_x 0.0
@@ -240,11 +345,91 @@ proc split_clock_wire {net driver load buffer_cell name} {
   return 1
 }
 
+# Give a clock net with several loads a second driver for its far half
+# A leaf net of the register tree can come out of the route with its far loads above the clock
+# limit: in a run of make signoff at a81a777, six leaf buffers on clkbuf_5_10_0_clk_regs read up
+# to 86.6 ps at SS. A buffer in front of the far loads would clock them one stage later than
+# the rest of the tree. Instead a copy of the driver, on the same input nets, takes the loads
+# on the far side of the median along the wider spread of the loads, and stands halfway
+# between the driver and their centre; the driver keeps the near loads. Each half then sees
+# about half the wire and load, at the same depth of the tree. The net that loses its far
+# loads is routed again with the new ones (split_taken_nets).
+proc clone_clock_driver {net driver loads name} {
+  global unit split_taken_nets
+  set block [ord::get_db_block]
+  set points {}
+  foreach iterm $loads {
+    lappend points [list $iterm {*}[pin_xy $iterm]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  lassign [pin_xy $driver] dx dy
+  set centres {}
+  foreach group [list $low $high] {
+    set cx 0.0
+    set cy 0.0
+    foreach point $group {
+      set cx [expr {$cx + [lindex $point 1]}]
+      set cy [expr {$cy + [lindex $point 2]}]
+    }
+    lappend centres [list [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]]
+  }
+  set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}}]
+  set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+  set group [lindex [list $low $high] $far]
+  lassign [lindex $centres $far] cx cy
+  set x [expr {($dx + $cx) / 2}]
+  set y [expr {($dy + $cy) / 2}]
+
+  # The copy takes the driver's master and every input net of the driver
+  set original [$driver getInst]
+  set master [$original getMaster]
+  set copy [odb::dbInst_create $block $master $name]
+  if {$copy eq "NULL"} {
+    utl::error FLW 98 "no copy $name of [$original getName] could be made"
+  }
+  foreach iterm [$original getITerms] {
+    set input_net [$iterm getNet]
+    if {$input_net eq "NULL" || [$input_net isSpecial] || ![$iterm isInputSignal]} {
+      continue
+    }
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+  }
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+  foreach point $group {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $copy setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  $copy setPlacementStatus PLACED
+  lappend split_taken_nets $net
+  puts [format "split: clock net %s, %d of %d loads to a copy of %s (%s) at (%.1f, %.1f)" [$net getName] \
+    [llength $group] [llength $loads] [$original getName] [$master getName] $x $y]
+  return 1
+}
+
 # One round: repeaters on the nets above the limit, the new cells legalized, their nets routed
 # and the layout written and extracted; returns the number of repeaters
 proc split_round {round} {
-  global build block split_buffer split_clock_buffer split_clock_limit split_clocks split_tag summary
+  global build block split_buffer split_clock_buffer split_clock_limit split_clocks split_tag summary \
+    split_taken_nets
   lassign [nets_above_limit] data_nets clock_nets
+  set limit [data_limit]
+  foreach net [block_pin_nets [block_pin_limits $limit] $limit] {
+    if {$net ni $data_nets} {
+      lappend data_nets $net
+    }
+  }
   foreach net [clock_nets_above $split_clock_limit] {
     if {$net ni $clock_nets} {
       lappend clock_nets $net
@@ -261,6 +446,7 @@ proc split_round {round} {
     return 0
   }
   set instances_before [open_for_changes $build/final.spef $build/final.spef]
+  set split_taken_nets {}
   set count 0
   foreach net $data_nets {
     incr count [split_data_net $net [lindex [get_lib_cells */$split_buffer] 0] ${split_tag}_${round}_$count]
@@ -282,8 +468,12 @@ proc split_round {round} {
     }
   }
 
-  # Take up the wires of every net on a new cell and route those nets again
+  # Take up the wires of every net on a new cell, and of each net that lost loads to a copy,
+  # and route those nets again
   set nets [dict create]
+  foreach net $split_taken_nets {
+    dict set nets [$net getName] $net
+  }
   foreach name [dict get $changes added] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
