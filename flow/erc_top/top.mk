@@ -143,17 +143,33 @@ TOP_FINAL_REPAIR ?= 1
 
 $(TOP)/final.stamp: $(TOP)/route.odb $(TOP)/erc_column_inputs.txt $(LIB_COMMON) flow/lib/layout.tcl \
 		flow/lib/reroute.tcl flow/lib/final.tcl flow/lib/swap.tcl flow/lib/split.tcl flow/lib/eco.tcl \
-		flow/lib/resize.tcl flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
+		flow/lib/resize.tcl flow/lib/route_mend.tcl flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
 	$(call content_stamp,FINAL_REPAIR=$(TOP_FINAL_REPAIR))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef: private FINAL_REPAIR = $(TOP_FINAL_REPAIR)
+# After the final round and after the size-up, the violations that the last route left are
+# routed again in a session of their own (flow/lib/route_mend.tcl).
+TOP_ROUTE_REPORTS = $(addprefix $(TOP)/reports/,final_drc.rpt route_mend_round_drc.rpt split_drc_1.rpt \
+	split_drc_2.rpt resize_drc.rpt)
+
+# Route the violations that this stage's last route left, in a session of their own
+# $(1) tag
+define top_route_mend
+	@echo "stage: route mend of erc_top ($(1))"
+	ROUTE_MEND_TAG=$(1) ROUTE_MEND_REPORTS="$(TOP_ROUTE_REPORTS)" DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) \
+		flow/lib/route_mend.tcl 2>&1 | tee $(TOP)/logs/route_mend_$(1).log | { grep -E '^(route|final)[ :]|ERROR' || true; }
+endef
+
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.spef &: $(TOP)/final.stamp
+	@rm -f $(TOP_ROUTE_REPORTS) $(TOP)/reports/route_mend_last_drc.rpt
 	$(call openroad_stage,erc_top,$(TOP),flow/lib/final.tcl)
+	$(call top_route_mend,round)
 	$(call swap_stage,erc_top,$(TOP))
 	@echo "stage: repeaters of erc_top"
 	DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/split.tcl 2>&1 | tee $(TOP)/logs/split.log \
 		| { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
 	$(call resize_stage,erc_top,$(TOP))
+	$(call top_route_mend,last)
 
 # GDS with the kit's cells and the routed column's own GDS
 # The column's GDS is read last, so that it fills the column's cell, which the DEF brings in
