@@ -730,6 +730,56 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - 1 router marker (the same), drc pass
      - 3,595.3 (sign-off's cell_area_um2)
      - closure_thirteenth_pass.rst
+   * - column, make signoff at cdea527 (final stage again, with the repeater pass)
+     - erc_column
+     - whole sign-off (SIGNOFF PASS, 28 passed)
+     - +7.2
+     - 0
+     - +4.1
+     - 0
+     - routing and drc pass
+     - 4,585.5 (sign-off's cell_area_um2)
+     - closure_fourteenth_pass.rst
+   * - column ECO, make signoff at cdea527
+     - erc_column_eco
+     - whole sign-off (SIGNOFF PASS, 29 passed; 1.7839% of cells changed)
+     - +8.1
+     - 0
+     - +1.7 (10 ps uncertainty)
+     - 0
+     - routing and drc pass
+     - 4,631.1 (sign-off's cell_area_um2)
+     - closure_fourteenth_pass.rst
+   * - top, make signoff at cdea527 (final stage again, route mends, repeaters and clock mends)
+     - erc_top
+     - whole sign-off (SIGNOFF FAIL, 27 passed: routing, only on its stale pending row; goals open on the tool row)
+     - +0.018
+     - 0
+     - +3.9
+     - 0
+     - routing and drc pass, 0 in the router's report
+     - 3,596.9 (sign-off's cell_area_um2)
+     - closure_fourteenth_pass.rst
+   * - top, sign-off again at 5c72fba on the same layout
+     - erc_top
+     - whole sign-off (SIGNOFF OPEN, 28 passed; goals open on the tool row)
+     - +0.018
+     - 0
+     - +3.9
+     - 0
+     - routing and drc pass
+     - 3,596.9 (sign-off's cell_area_um2)
+     - closure_fourteenth_pass.rst
+   * - top ECO, make signoff at cdea527, stopped after the repeater pass's second round
+     - erc_top (next stepping)
+     - repeaters of the ECO (flow, extracted)
+     - -4.2
+     - -4.2
+     - +5.8 (flow, 10 ps uncertainty)
+     - 0
+     - 145 in the router's report
+     - not kept
+     - closure_fourteenth_pass.rst
 
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
@@ -754,9 +804,11 @@ top's timing) and ``closure_tenth_pass.rst`` (the tenth, with the run of ``make 
 (the eleventh, with the control-reset change and the runs of ``make signoff`` at ``b744ec9`` and
 ``daa252e``) and ``closure_twelfth_pass.rst`` (the twelfth, which repaired the top for that
 change, with the run of ``make signoff`` at ``bcbf4fa``) and ``closure_thirteenth_pass.rst``
-(the thirteenth, on the top's clock nets over the 80 ps clock limit).
+(the thirteenth, on the top's clock nets over the 80 ps clock limit) and
+``closure_fourteenth_pass.rst`` (the fourteenth, on the router marker, clock nets with several
+loads and the column input wires, with the run of ``make signoff`` at ``cdea527``).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top whose repeater pass and size-up ran with ``4360865`` (the
-thirteenth pass) and
+``erc_top_final.png`` the routed top of ``make signoff`` at ``cdea527`` (the fourteenth pass)
+and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.
