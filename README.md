@@ -104,7 +104,7 @@ weaknesses of the flow:
 - `erc_top:goals:bench_lookup_latency_cycles` and the same row for `erc_top_eco`: `tool:`
   rows. The goal's point lies inside the design, which the sign-off bench may not reach;
   `make latency` stands in for it (6 cycles against 7). The sign-off command is still 1.6d,
-  with which the row was last tried at `5f3367f`; it was not tried again in this pass.
+  with which the row was last tried, at `5f3367f`.
 - `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: the
   top's ECO of the next stepping has not ended on the current top. In `make signoff` at
   `cdea527` its ECO session changed 0.88% of the cells and met setup (+2.1 ps at SS, 90 pins
@@ -112,14 +112,15 @@ weaknesses of the flow:
   for 110 ps, found 127 such pins and 165 nets, and its route left 145 violations in the
   router's own report (54 shorts) through three leftover rounds; after its second round
   (69 repeaters) 13 pins were over 110 ps at SS, setup read -4.2 ps in the flow, and the run
-  was stopped there, before the ECO's threshold swap. The rows keep the figures of `bcbf4fa` (setup -15.6 ps, 30 pins over 110 ps at SS,
-  on the previous top). The ECO has no route mend session of its own.
+  was stopped there, before the ECO's threshold swap. The rows keep the figures of `bcbf4fa`
+  (setup -15.6 ps, 30 pins over 110 ps at SS, on the previous top). The ECO has no route mend
+  session of its own.
 - The top meets setup by 0.018 ps, and its result moves by tens of ps with small changes: from
   the same placement, the columns' 15 ps clock lag alone moved the figure after the threshold
   swap from -33.0 to -5.6 ps (`runs/closure_twelfth_pass.rst`), and the one clock buffer of
   `4360865` moved it from -26.8 to +0.1 ps (`runs/closure_thirteenth_pass.rst`). Its hold at
-  FF fell from +5.7 to +3.9 ps with the repeater pass of this run, whose changes were not
-  timed one by one.
+  FF is +3.9 ps, against +5.7 ps at `4360865`; in the flow, the repeater pass of `cdea527`
+  took it from 8.1 to 3.9 ps, and its changes were not timed one by one.
 - The top's final round loses most of what it repairs on estimates, since it routes the whole
   top anew: at `cdea527`, as at `a81a777`, it repaired the routed -37.3 ps to -34.5 ps on
   estimates and read -75.5 ps extracted.
@@ -129,9 +130,9 @@ weaknesses of the flow:
 - The leftover rounds of a pass (`flow/lib/reroute.tcl`) still make the M3 and M5 strips
   beside a macro edge and print them, but the router of a session that has already routed
   does not take them in; only the route mend sessions of the top's final stage
-  (`flow/lib/route_mend.tcl`) route with them. The ECOs have no such session. In this run
-  the repeater pass's route left 7 violations in the router's own report, and the size-up's
-  route in the next session ended with none.
+  (`flow/lib/route_mend.tcl`) route with them. The ECOs have no such session. In `make
+  signoff` at `cdea527` the top's repeater pass left 7 violations in the router's own report,
+  and the size-up's route in the next session ended with none.
 - The column pin limits come from a ladder of drivers on the column's own layout, not from
   the top's nets: for the 113.8 ps at `u_column1/fill_data[233]` that the thirteenth pass's
   flat timing took to 151.0 ps at the column's load, the line between the ladder's BUFx2 and
