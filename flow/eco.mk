@@ -50,6 +50,20 @@ define eco_split
 		$(OPENROAD) flow/lib/split.tcl 2>&1 | tee $(2)/logs/split.log | { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
 	@test -f $(2)/reports/split_summary.txt
 	@cat $(2)/reports/split_summary.txt >> $(2)/reports/eco_summary.txt
+	$(call eco_route_mend,$(1),$(2),split,eco_drc.rpt split_drc_1.rpt split_drc_2.rpt split_drc_3.rpt)
+endef
+
+# Route again what the last route of the top's ECO left, in a session of its own
+# (flow/lib/route_mend.tcl), with the stepping's constraints. In make signoff at cdea527 the
+# top's ECO ended its repeater pass with 145 violations in the router's own report through
+# three leftover rounds inside the routing session.
+# $(1) level, $(2) ECO folder, $(3) tag, $(4) the router's reports of the passes before it
+define eco_route_mend
+	@echo "stage: route mend of the $(1) ECO ($(3))"
+	ROUTE_MEND_TAG=$(3) ROUTE_MEND_REPORTS="$(addprefix $(2)/reports/,$(4))" \
+		ROUTE_MEND_SDC=constraints/$(1)/eco_func.sdc DESIGN=$(1) BUILD_DIR=$(2) VIEWS_DIR=$(TOP_ECO) \
+		$(OPENROAD) flow/lib/route_mend.tcl 2>&1 | tee $(2)/logs/route_mend_$(3).log \
+		| { grep -E '^(route|final)[ :]|ERROR' || true; }
 endef
 
 # Run one level's ECO on its routed base database and sign-off's parasitics
@@ -116,6 +130,7 @@ define eco_last_round
 		| { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
 	@test -f $(2)/reports/split_last_summary.txt
 	@cat $(2)/reports/split_last_summary.txt >> $(2)/reports/eco_summary.txt
+	$(call eco_route_mend,$(1),$(2),last,mend_drc.rpt split_last_drc_1.rpt split_last_drc_2.rpt split_last_drc_3.rpt)
 	$(call swap_stage,$(1),$(2),SWAP_SDC=constraints/$(1)/eco_func.sdc VIEWS_DIR=$(TOP_ECO),_last)
 	$(call hold_sessions,$(1),$(2),$(2)/final.odb,$(2)/final.spef,$(2)/final.spef,last)
 	@cat $(2)/reports/hold_last_*.summary >> $(2)/reports/eco_summary.txt
@@ -179,8 +194,8 @@ $(TOP_ECO)/erc_column_inputs.txt: $(TOP_ECO)/erc_column_inputs.stamp
 $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP_PARASITICS)/SS.spef $(TOP_PARASITICS)/FF.spef $(TOP_ECO_VIEWS) \
 		$(TOP_ECO)/erc_column_inputs.txt \
 		$(LIB_COMMON) flow/lib/layout.tcl flow/lib/reroute.tcl flow/lib/eco.tcl flow/lib/hold_list.tcl flow/lib/swap.tcl \
-		flow/lib/mend.tcl flow/lib/split.tcl flow/erc_top/setup.tcl flow/erc_top/eco.tcl $(wildcard constraints/erc_top/*.sdc) \
-		flow/eco.mk FORCE
+		flow/lib/mend.tcl flow/lib/split.tcl flow/lib/route_mend.tcl flow/erc_top/setup.tcl flow/erc_top/eco.tcl \
+		$(wildcard constraints/erc_top/*.sdc) flow/eco.mk FORCE
 	$(call content_stamp)
 
 $(addprefix $(TOP_ECO)/,$(ECO_PRODUCTS)) &: $(TOP_ECO)/eco.stamp

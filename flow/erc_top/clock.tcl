@@ -481,6 +481,101 @@ proc column_latency {} {
 }
 
 set added_buffers {}
+
+# Repeaters along each root's own wire
+# The roots stand beside the clock pin, and the tree's first buffer near the middle of the
+# strip. In make signoff from a clean checkout of 11a03a7 the register tree's root net spanned
+# 125 um and read above the clock limit once routed, and the repeater put in on the routed top
+# delayed the whole register tree against the columns and the lite_clk branch, which this
+# script balances against it below. Repeaters put in here, before the tree's arrivals are
+# measured, count in every target below. A root's wire is cut into pieces of at most
+# root_span um, between the root and its one load.
+set root_span 50.0
+foreach iterm [$clock_net getITerms] {
+  set root [$iterm getInst]
+  set output [$root findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load getIoType] eq "INPUT"} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1} {
+    puts "clock: root [$root getName] drives [llength $loads] pins, no repeaters on its wire"
+    continue
+  }
+  set load [lindex $loads 0]
+  lassign [$output getAvgXY] ok root_x root_y
+  lassign [$load getAvgXY] ok load_x load_y
+  set root_x [expr {$root_x / double($unit)}]
+  set root_y [expr {$root_y / double($unit)}]
+  set load_x [expr {$load_x / double($unit)}]
+  set load_y [expr {$load_y / double($unit)}]
+  set span [expr {abs($load_x - $root_x) + abs($load_y - $root_y)}]
+  set count [expr {int(ceil($span / $root_span)) - 1}]
+  # Each repeater goes in front of the last, from the load back towards the root
+  for {set i $count} {$i >= 1} {incr i -1} {
+    set share [expr {double($i) / ($count + 1)}]
+    set load [add_clock_buffer $load BUFx12_ASAP7_75t_L [expr {$root_x + $share * ($load_x - $root_x)}] \
+      [expr {$root_y + $share * ($load_y - $root_y)}] clkbuf_root_${i}_[$root getName] clk_root_${i}_[$root getName]]
+  }
+  puts [format "clock: root %s spans %.1f um to its load, %d repeaters" [$root getName] $span [expr {max($count, 0)}]]
+}
+refresh_timing
+
+# Size up the tree's buffers whose loads read above the clock limit on the estimate
+# The route comes out longer than the estimate, so the tree is held to the clock limit less
+# the slew margin, as repair_design holds data nets. In make signoff from a clean checkout of
+# 11a03a7, fifth-level buffers of the register tree read up to 87.3 ps at their far leaf
+# buffers once routed; the copies of their drivers that the repeater pass then put in moved
+# half of each net's loads against the rest of the tree. A stronger driver at this point moves
+# all of its net's loads together, and the arrivals that the targets below are measured from
+# include it.
+proc tree_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set pin [get_pins [iterm_name $iterm]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+set tree_slew_target [expr {80.0 * (1.0 - $slew_margin / 100.0)}]
+set tree_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sized 0
+# The deepest nets go first, so that each buffer is judged with the inputs of the loads that
+# it finally drives.
+foreach net [lreverse [lindex [walk_tree $clock_net] 0]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  set index [lsearch -exact $tree_sizes $master]
+  set slew [tree_load_slew $net]
+  if {$index < 0 || $slew <= $tree_slew_target} {
+    continue
+  }
+  set chosen $master
+  foreach candidate [lrange $tree_sizes [expr {$index + 1}] end] {
+    replace_cell [$buffer getName] $candidate
+    lappend touched [$net getName] [[[$buffer findITerm A] getNet] getName]
+    refresh_timing
+    set chosen $candidate
+    if {[tree_load_slew $net] <= $tree_slew_target} {
+      break
+    }
+  }
+  incr sized
+  puts [format "clock: tree buffer %s %s to %s, loads %.1f to %.1f ps (estimate)" [$buffer getName] $master $chosen \
+    $slew [tree_load_slew $net]]
+}
+puts "clock: $sized tree buffers sized up to hold their loads to [format %.1f $tree_slew_target] ps"
 lassign [walk_tree $clock_net] tree_nets registers gates
 set core_mean [mean_arrival $registers]
 puts [format "clock: %d registers on clk, mean arrival %.1f ps" [llength $registers] $core_mean]

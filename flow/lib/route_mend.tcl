@@ -38,7 +38,11 @@ if {[llength $entries] == 0} {
 }
 
 # Read the final layout with its extraction
+# An ECO passes its own constraints in ROUTE_MEND_SDC, which the written views keep.
 set clock_tree_built 1
+if {[info exists ::env(ROUTE_MEND_SDC)]} {
+  set sdc_files(func) $::env(ROUTE_MEND_SDC)
+}
 load_stage final $place_flavors {slow fast}
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef

@@ -7,15 +7,11 @@
 # repair_design on the extracted layout changes nothing. This pass reads the routed layout
 # with its extraction and, on each data net above the transition limit at SS, puts a repeater
 # halfway between the driver and its far loads (those at least half as far from the driver as
-# the farthest), which then drives them alone. A clock net above the limit whose loads all
-# sit on one macro gets a clock buffer beside the macro's pins, outside the macro's edge
-# nearest them: the replay queue regfile's buffer stands where it leaves the tree, east of
-# the macro, and its 50 fF of pins on the west edge read 251 ps at SS. Moving that buffer
-# instead meant routing its tree net again, which moved the arrivals of the registers on
-# that net and cost 5.7 ps of hold at FF on a scan path. A clock net above the clock limit
-# with a single load gets a clock buffer halfway along it, and one with several loads a
-# second driver (below). A net into a column pin is held below the transition at which the
-# column's own input wire takes its loads to the limit (flow/erc_top/column_inputs.tcl).
+# the farthest), which then drives them alone. A clock net above the clock limit gets a
+# stronger driver, timed before it is kept (mend_clock_net), and no buffer: a buffer or a copy
+# of the driver would move some of the tree's loads against the rest. A net into a column pin
+# is held below the transition at which the column's own input wire takes its loads to the
+# limit (flow/erc_top/column_inputs.tcl).
 # Only the new cells are legalized and only their nets are routed again; every other wire
 # stays as routed. A round ends with extraction, and the next round, up to split_rounds, takes
 # the nets still above the limit.
@@ -51,8 +47,11 @@ set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 # The clock pins are held 2 ps below the SDC's 80 ps clock limit, for the difference between
 # the flow's extraction and sign-off's.
-foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L split_clock_buffer BUFx12_ASAP7_75t_L \
-    split_clock_limit 78.0} {
+# A clock mend is kept only if no load's arrival moves by more than split_clock_shift and setup
+# and hold stay above the floors of the size-up's clock drivers (flow/lib/resize.tcl).
+foreach {setting value} {split_rounds 1 split_buffer BUFx12f_ASAP7_75t_L \
+    split_clock_limit 78.0 split_clock_margin 0.0 split_clock_shift 5.0 split_clock_setup_floor 1.0 \
+    split_clock_hold_floor 3.0} {
   if {![info exists $setting]} {
     set $setting $value
   }
@@ -114,6 +113,10 @@ proc clock_nets_above {limit} {
     }
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || ![sta::is_clock $pin]} {
+      continue
+    }
+    if {[llength [get_pins -quiet $name]] != 1} {
+      puts [format "split: clock port %s at %.1f ps has no driver inside the block, left as it is" $name $slew]
       continue
     }
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
@@ -276,153 +279,146 @@ proc split_data_net {net buffer_cell name} {
   return 1
 }
 
-# Put a clock buffer beside the pins of a clock net whose loads sit on one macro, or halfway
-# along a clock net with a single load; returns 1 if it went in
-proc split_clock_net {net buffer_cell name} {
-  global unit
+proc net_loads {net} {
   set loads {}
-  set driver {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
+    if {[$iterm getIoType] eq "INPUT"} {
       lappend loads $iterm
     }
   }
-  set macros [lsort -unique [lmap iterm $loads {[$iterm getInst] getName}]]
-  if {[llength $loads] == 1 && $driver ne "" && [llength [$net getBTerms]] == 0
-      && ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    return [split_clock_wire $net $driver [lindex $loads 0] $buffer_cell $name]
-  }
-  if {[llength $macros] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
-      puts "split: clock net [$net getName] has a port or no driver, left for the size-up"
-      return 0
-    }
-    return [clone_clock_driver $net $driver $loads $name]
-  }
-  set box [[[lindex $loads 0] getInst] getBBox]
-  set sum_x 0.0
-  set sum_y 0.0
-  set pins {}
-  foreach iterm $loads {
-    lassign [pin_xy $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  set px [expr {$sum_x / [llength $loads]}]
-  set py [expr {$sum_y / [llength $loads]}]
-  set x0 [expr {[$box xMin] / double($unit)}]
-  set y0 [expr {[$box yMin] / double($unit)}]
-  set x1 [expr {[$box xMax] / double($unit)}]
-  set y1 [expr {[$box yMax] / double($unit)}]
-  set sides [list [list [expr {$px - $x0}] [expr {$x0 - 1.0}] $py] [list [expr {$x1 - $px}] [expr {$x1 + 1.0}] $py] \
-    [list [expr {$py - $y0}] $px [expr {$y0 - 1.0}]] [list [expr {$y1 - $py}] $px [expr {$y1 + 1.0}]]]
-  lassign [lindex [lsort -real -index 0 $sides] 0] - x y
-  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  # The resizer appends a number to the names that it is given, so the new net is found
-  # from a load pin
-  [[lindex $loads 0] getNet] setSigType CLOCK
-  puts [format "split: clock net %s, a clock buffer beside %s's pins at (%.1f, %.1f)" [$net getName] \
-    [lindex $macros 0] $x $y]
-  return 1
+  return $loads
 }
 
-# Put a clock buffer halfway between the driver and the single load of a clock net
-proc split_clock_wire {net driver load buffer_cell name} {
-  lassign [pin_xy $driver] dx dy
-  lassign [pin_xy $load] lx ly
-  set x [expr {($dx + $lx) / 2}]
-  set y [expr {($dy + $ly) / 2}]
-  insert_buffer -buffer_cell $buffer_cell -net [sta::find_net [$net getName]] \
-    -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  [$load getNet] setSigType CLOCK
-  puts [format "split: clock net %s, %.1f um from driver to load, a clock buffer at (%.1f, %.1f)" \
-    [$net getName] [expr {abs($lx - $dx) + abs($ly - $dy)}] $x $y]
-  return 1
+proc load_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Give a clock net with several loads a second driver for its far half
-# A leaf net of the register tree can come out of the route with its far loads above the clock
-# limit: in a run of make signoff at a81a777, six leaf buffers on clkbuf_5_10_0_clk_regs read up
-# to 86.6 ps at SS. A buffer in front of the far loads would clock them one stage later than
-# the rest of the tree. Instead a copy of the driver, on the same input nets, takes the loads
-# on the far side of the median along the wider spread of the loads, and stands halfway
-# between the driver and their centre; the driver keeps the near loads. Each half then sees
-# about half the wire and load, at the same depth of the tree. The net that loses its far
-# loads is routed again with the new ones (split_taken_nets).
-proc clone_clock_driver {net driver loads name} {
-  global unit split_taken_nets
-  set block [ord::get_db_block]
-  set points {}
+# Worst transition in ps and the late clock arrival of each of the given load pins, at SS
+proc clock_load_state {loads} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set arrivals {}
   foreach iterm $loads {
-    lappend points [list $iterm {*}[pin_xy $iterm]]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set sorted [lsort -real -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lrange $sorted 0 [expr {$half - 1}]]
-  set high [lrange $sorted $half end]
-  lassign [pin_xy $driver] dx dy
-  set centres {}
-  foreach group [list $low $high] {
-    set cx 0.0
-    set cy 0.0
-    foreach point $group {
-      set cx [expr {$cx + [lindex $point 1]}]
-      set cy [expr {$cy + [lindex $point 2]}]
+    set name [load_pin_name $iterm]
+    set pin [get_pins $name]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    # The tree's dummy loads (clkload*) drive nothing and have no arrival
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin $name] vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      lappend arrivals {}
+    } else {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
     }
-    lappend centres [list [expr {$cx / [llength $group]}] [expr {$cy / [llength $group]}]]
   }
-  set distances [lmap centre $centres {expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)}}]
-  set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
-  set group [lindex [list $low $high] $far]
-  lassign [lindex $centres $far] cx cy
-  set x [expr {($dx + $cx) / 2}]
-  set y [expr {($dy + $cy) / 2}]
+  return [list $worst $arrivals]
+}
 
-  # The copy takes the driver's master and every input net of the driver
-  set original [$driver getInst]
-  set master [$original getMaster]
-  set copy [odb::dbInst_create $block $master $name]
-  if {$copy eq "NULL"} {
-    utl::error FLW 98 "no copy $name of [$original getName] could be made"
+# Largest change of any arrival between two lists, in ps
+proc arrival_shift {before after} {
+  set shift 0.0
+  foreach a $before b $after {
+    if {$a ne {} && $b ne {}} {
+      set shift [expr {max($shift, abs($b - $a))}]
+    }
   }
-  foreach iterm [$original getITerms] {
-    set input_net [$iterm getNet]
-    if {$input_net eq "NULL" || [$input_net isSpecial] || ![$iterm isInputSignal]} {
+  return $shift
+}
+
+# Judge a trial mend of a clock net: returns {} if it is kept, or the reason why not
+# The loads must come under the clock limit less the margin, no load's arrival may move by
+# more than split_clock_shift (the tree stays balanced at the net's depth), and the worst setup
+# slack at SS and hold slack at SS and FF must stay at or above the lesser of their figures
+# before and the floors.
+proc clock_mend_verdict {net_name slew shift floors} {
+  global split_clock_limit split_clock_margin split_clock_shift
+  lassign $floors setup_floor hold_ss_floor hold_ff_floor
+  set setup [worst_slack_at slow max]
+  set hold_ss [worst_slack_at slow min]
+  set hold_ff [worst_slack_at fast min]
+  puts [format "split: clock net %s trial: loads %.1f ps, arrivals moved up to %.1f ps, setup %.1f ps, hold %.1f ps at SS, %.1f ps at FF" \
+    $net_name $slew $shift $setup $hold_ss $hold_ff]
+  set reasons {}
+  if {$slew > $split_clock_limit - $split_clock_margin} {
+    lappend reasons [format "loads at %.1f ps" $slew]
+  }
+  if {$shift > $split_clock_shift} {
+    lappend reasons [format "arrivals moved by %.1f ps" $shift]
+  }
+  if {$setup < $setup_floor} {
+    lappend reasons [format "setup %.1f ps" $setup]
+  }
+  if {$hold_ss < $hold_ss_floor || $hold_ff < $hold_ff_floor} {
+    lappend reasons [format "hold %.1f ps at SS, %.1f ps at FF" $hold_ss $hold_ff]
+  }
+  return [join $reasons ", "]
+}
+
+# Stronger buffers of a buffer's flavor, weakest first
+proc stronger_buffers {master} {
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|SL)$} $master -> strength flavor]} {
+    return {}
+  }
+  set candidates {}
+  foreach lib_cell [get_lib_cells -quiet */BUFx*_ASAP7_75t_$flavor] {
+    set name [get_name $lib_cell]
+    if {[get_property $lib_cell dont_use] || ![regexp "^BUFx(\[0-9\]+)f?_ASAP7_75t_$flavor\$" $name -> size]} {
       continue
     }
-    [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+    if {$size > $strength} {
+      lappend candidates [list $size $name]
+    }
   }
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $new_net setSigType CLOCK
-  [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
-  foreach point $group {
-    set iterm [lindex $point 0]
-    $iterm disconnect
-    $iterm connect $new_net
+  return [lmap candidate [lsort -integer -index 0 [lsort -unique $candidates]] {lindex $candidate 1}]
+}
+
+# Mend a clock net above the clock limit, timed before it is kept
+# In make signoff from a clean checkout of 11a03a7 this pass copied the register tree's first
+# branch buffer for two of its five loads and put a buffer halfway along the tree's root net,
+# untimed: the two halves of the tree then reached their leaves 22 ps apart at FF, and hold at
+# FF went from +3.0 to -17.5 ps. A copy of a driver, or a buffer in front of some loads, moves
+# those loads against the rest of the tree, so the pass now only tries the stronger buffers of
+# the driver's flavor, weakest first: the net keeps its wires and all its loads move together.
+# A trial is kept only as clock_mend_verdict allows. A net that no stronger driver mends stays
+# as it is, and is reported. Returns 1 if a stronger driver is kept.
+proc mend_clock_net {net} {
+  global split_clock_resized split_clock_hold_floor split_clock_setup_floor
+  set net_name [$net getName]
+  set loads [net_loads $net]
+  set driver [$net getFirstOutput]
+  if {[llength $loads] == 0 || $driver eq "NULL" || $driver eq "" || [llength [$net getBTerms]] > 0} {
+    puts "split: clock net $net_name has a port, no driver or no load, left as it is"
+    return 0
   }
-  $copy setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
-  $copy setPlacementStatus PLACED
-  lappend split_taken_nets $net
-  puts [format "split: clock net %s, %d of %d loads to a copy of %s (%s) at (%.1f, %.1f)" [$net getName] \
-    [llength $group] [llength $loads] [$original getName] [$master getName] $x $y]
-  return 1
+  lassign [clock_load_state $loads] slew_before arrivals_before
+  set floors [list [expr {min([worst_slack_at slow max], $split_clock_setup_floor)}] \
+    [expr {min([worst_slack_at slow min], $split_clock_hold_floor)}] \
+    [expr {min([worst_slack_at fast min], $split_clock_hold_floor)}]]
+  set inst [$driver getInst]
+  set original [[$inst getMaster] getName]
+  puts [format "split: clock net %s, %d loads up to %.1f ps, driver %s (%s)" $net_name [llength $loads] \
+    $slew_before [$inst getName] $original]
+  # The master is swapped in odb, which the timer follows; the resizer's replace_cell left the
+  # parasitic estimator in a state in which the next insert_buffer stopped (EST-0104).
+  foreach master [stronger_buffers $original] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lassign [clock_load_state $loads] slew arrivals
+    set reason [clock_mend_verdict $net_name $slew [arrival_shift $arrivals_before $arrivals] $floors]
+    if {$reason eq ""} {
+      lappend split_clock_resized [$inst getName]
+      puts "split: clock net $net_name, driver [$inst getName] $original to $master, kept"
+      return 1
+    }
+    puts "split: clock net $net_name, driver as $master not kept: $reason"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $original]
+  puts "split: clock net $net_name stays above the clock limit: no stronger driver was kept"
+  return 0
 }
 
 # One round: repeaters on the nets above the limit, the new cells legalized, their nets routed
 # and the layout written and extracted; returns the number of repeaters
 proc split_round {round} {
-  global build block split_buffer split_clock_buffer split_clock_limit split_clocks split_tag summary \
-    split_taken_nets
+  global build block split_buffer split_clock_limit split_clocks split_tag summary split_clock_resized
   lassign [nets_above_limit] data_nets clock_nets
   set limit [data_limit]
   foreach net [block_pin_nets [block_pin_limits $limit] $limit] {
@@ -446,13 +442,20 @@ proc split_round {round} {
     return 0
   }
   set instances_before [open_for_changes $build/final.spef $build/final.spef]
-  set split_taken_nets {}
+  set split_clock_resized {}
   set count 0
+  foreach net $clock_nets {
+    incr count [mend_clock_net $net]
+  }
+  # The swaps leave nets that the parasitic estimator has not seen change; it estimates every
+  # net again and the extracted wires are read back, as when the layout was opened.
+  if {[llength $clock_nets] > 0} {
+    estimate_parasitics -placement
+    read_spef -corner slow $build/final.spef
+    read_spef -corner fast $build/final.spef
+  }
   foreach net $data_nets {
     incr count [split_data_net $net [lindex [get_lib_cells */$split_buffer] 0] ${split_tag}_${round}_$count]
-  }
-  foreach net $clock_nets {
-    incr count [split_clock_net $net [lindex [get_lib_cells */$split_clock_buffer] 0] ${split_tag}_${round}_$count]
   }
   if {$count == 0} {
     global_route -end_incremental
@@ -462,19 +465,22 @@ proc split_round {round} {
 
   # Legalize only the new cells (flow/lib/eco.tcl)
   set changes [legalize_changed $instances_before]
-  foreach kind {resized moved removed} {
-    if {[llength [dict get $changes $kind]] > 0} {
-      utl::error FLW 83 "the split $kind [llength [dict get $changes $kind]] instances"
+  if {[llength [dict get $changes removed]] > 0} {
+    utl::error FLW 83 "the split removed [llength [dict get $changes removed]] instances"
+  }
+  # Only the clock drivers that it sized up may change master, and move when legalized
+  foreach kind {resized moved} {
+    foreach name [dict get $changes $kind] {
+      if {$name ni $split_clock_resized} {
+        utl::error FLW 83 "the split $kind $name, which is no clock driver that it sized up"
+      }
     }
   }
 
-  # Take up the wires of every net on a new cell, and of each net that lost loads to a copy,
-  # and route those nets again
+  # Take up the wires of every net on a new cell or a clock driver sized up, and route those
+  # nets again
   set nets [dict create]
-  foreach net $split_taken_nets {
-    dict set nets [$net getName] $net
-  }
-  foreach name [dict get $changes added] {
+  foreach name [concat [dict get $changes added] [dict get $changes resized]] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
