@@ -221,15 +221,30 @@ proc load_slew {cell} {
   return $worst
 }
 
+# Late arrivals in ps at the loads of a cell's output, at SS; a load that no clock reaches (the
+# tree's dummy loads) counts as 0
+proc load_arrivals {cell} {
+  sta::worst_slack_cmd max
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+  set arrivals {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0] rise max]
+    lappend arrivals [expr {$path eq "NULL" || $path eq "" ? 0.0 : [sta::time_sta_ui [$path arrival]]}]
+  }
+  return $arrivals
+}
+
 # Size up the clock buffers that drive a pin above the clock limit
 # Each such buffer tries the stronger buffers of its flavor in turn, weakest first, and keeps the first
 # that brings every load under the limit less the margin, provided that the worst setup slack
-# of the design stays at or above the lesser of its figure before and the setup floor, and
-# hold at SS and FF at or above the lesser of its figure before and the planned hold margin.
+# of the design stays at or above the lesser of its figure before and the setup floor, hold at
+# SS and FF at or above the lesser of its figure before and the planned hold margin, and no
+# load's arrival moves by more than the shift bound, as in the repeater pass (flow/lib/split.tcl),
+# so that the tree stays balanced at the buffer's depth.
 # A stronger buffer moves every register below it earlier, so the constraints are read again
 # for each trial and the port budgets count from the new arrivals. The flow's extraction gave
 # the same slews as sign-off, pin for pin, on the top of bcbf4fa.
-proc size_clock_drivers {limit margin setup_floor hold_floor} {
+proc size_clock_drivers {limit margin setup_floor hold_floor shift_bound} {
   set changed 0
   set tried {}
   set drivers [slow_clock_drivers $limit]
@@ -258,6 +273,7 @@ proc size_clock_drivers {limit margin setup_floor hold_floor} {
     set floor_setup [least [list $setup_before $setup_floor]]
     set floor_ss [least [list $hold_ss $hold_floor]]
     set floor_ff [least [list $hold_ff $hold_floor]]
+    set arrivals_before [load_arrivals $cell]
     set chosen $original
     foreach candidate $candidates {
       set master [lindex $candidate 1]
@@ -267,9 +283,14 @@ proc size_clock_drivers {limit margin setup_floor hold_floor} {
       set setup [worst_slack_at slow max]
       set new_ss [worst_slack_at slow min]
       set new_ff [worst_slack_at fast min]
-      puts [format "resize: clock driver %s as %s: loads up to %.1f ps, setup %.1f ps, hold %.1f ps at SS, %.1f ps at FF" \
-        $cell $master $new_slew $setup $new_ss $new_ff]
-      if {$new_slew <= $limit - $margin && $setup >= $floor_setup && $new_ss >= $floor_ss && $new_ff >= $floor_ff} {
+      set shift 0.0
+      foreach before $arrivals_before after [load_arrivals $cell] {
+        set shift [expr {max($shift, abs($after - $before))}]
+      }
+      puts [format "resize: clock driver %s as %s: loads up to %.1f ps, arrivals moved up to %.1f ps, setup %.1f ps, hold %.1f ps at SS, %.1f ps at FF" \
+        $cell $master $new_slew $shift $setup $new_ss $new_ff]
+      if {$new_slew <= $limit - $margin && $setup >= $floor_setup && $new_ss >= $floor_ss && $new_ff >= $floor_ff
+          && $shift <= $shift_bound} {
         set chosen $master
         break
       }
@@ -280,7 +301,7 @@ proc size_clock_drivers {limit margin setup_floor hold_floor} {
     } else {
       replace_cell $cell $original
       read_constraints func
-      puts [format "resize: clock driver %s kept as %s at %.1f ps, no stronger buffer met the limit within the floors" \
+      puts [format "resize: clock driver %s kept as %s at %.1f ps, no stronger buffer met the limit within the floors and the shift bound" \
         $cell $original $slew]
     }
   }
@@ -329,7 +350,7 @@ if {$phase eq "choose"} {
   # that the pass can be tried on a layout whose clock nets meet 80 ps.
   if {![info exists ::env(RESIZE_SDC)]} {
     set clock_limit [expr {[info exists ::env(RESIZE_CLOCK_LIMIT)] ? $::env(RESIZE_CLOCK_LIMIT) : 80.0}]
-    size_clock_drivers $clock_limit 2.0 1.0 3.0
+    size_clock_drivers $clock_limit 2.0 1.0 3.0 5.0
   }
   report_stage_timing "resize, chosen"
   set changes [instance_changes $instances_before]
