@@ -139,6 +139,12 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # After the threshold swap, the nets that the full route left above the transition limit get
 # repeaters (flow/lib/split.tcl), and the paths that still miss setup get larger cells
 # (flow/lib/resize.tcl), each on the extracted wires and with only the changed nets routed again.
+# The size-up judges the nets that it changes on estimates, and their route can come out
+# longer: in make signoff at 84ad71c it chose -22.2 ps, and once routed the tag regfile 1's read
+# into u_column0/access_read read -59.1 ps, its last net 137.8 ps at the column pin. The
+# repeater pass then runs once more, under names of its own, and a threshold swap after it
+# takes the paths that still miss to the faster flavor with every wire kept, as in the ECO's
+# last round (flow/eco.mk).
 TOP_FINAL_REPAIR ?= 1
 
 $(TOP)/final.stamp: $(TOP)/route.odb $(TOP)/erc_column_inputs.txt $(LIB_COMMON) flow/lib/layout.tcl \
@@ -150,7 +156,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.s
 # After the final round and after the size-up, the violations that the last route left are
 # routed again in a session of their own (flow/lib/route_mend.tcl).
 TOP_ROUTE_REPORTS = $(addprefix $(TOP)/reports/,final_drc.rpt route_mend_round_drc.rpt split_drc_1.rpt \
-	split_drc_2.rpt resize_drc.rpt)
+	split_drc_2.rpt resize_drc.rpt split_last_drc_1.rpt split_last_drc_2.rpt)
 
 # Route the violations that this stage's last route left, in a session of their own
 # $(1) tag
@@ -169,6 +175,10 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.s
 	DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/split.tcl 2>&1 | tee $(TOP)/logs/split.log \
 		| { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
 	$(call resize_stage,erc_top,$(TOP))
+	@echo "stage: last repeaters of erc_top"
+	SPLIT_TAG=split_last DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/split.tcl 2>&1 \
+		| tee $(TOP)/logs/split_last.log | { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
+	$(call swap_stage,erc_top,$(TOP),,_last)
 	$(call top_route_mend,last)
 
 # GDS with the kit's cells and the routed column's own GDS

@@ -152,7 +152,7 @@ provides.
 |---|---|
 | `make ci` | The test command: function checks of both levels (lock, design, bench, mutants and coverage), the column through global placement and scan stitching with its floorplan and scan checks, the top's synthesis, and the early sign-off of both levels |
 | `make column-final` | `erc_column` from synthesis to its routed database, netlist, SPEF, SDC and GDS under `build/erc_column/`, with a repair round on extracted wires when the routed column misses timing or slew (`FINAL_REPAIR=0` skips it), a pass that swaps cells on failing paths to the faster threshold flavor on the extracted wires, which needs no new route, and the repeater pass below |
-| `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session, each input's checks as a table over its transition), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then the repeater pass on the extracted layout (repeaters on data nets above the slew limit and on nets into column pins above each pin's limit from `erc_column_inputs.txt`; for clock nets above 78 ps a clock buffer halfway along a single-load net or a copy of the driver for the far half of a multi-load one) and a size-up round, in which the clock leaves of registers and columns that still miss setup may take a weaker buffer where hold allows. After the final round and after the size-up, what the last route left in the router's report is routed again in a session of its own |
+| `make top-final` | The same for `erc_top` under `build/erc_top/`, on views of the routed column (`make top-abstract` writes them, one corner a session, each input's checks as a table over its transition), written as routed (`TOP_FINAL_REPAIR=1` adds the repair round), with the same threshold swap, then the repeater pass on the extracted layout (repeaters on data nets above the slew limit and on nets into column pins above each pin's limit from `erc_column_inputs.txt`; for a clock net above 78 ps a stronger driver, kept only if no load's arrival moves by more than 5 ps and setup and hold stay above their floors) and a size-up round, in which the clock leaves of registers and columns that still miss setup may take a weaker buffer where hold allows. After the final round and after the size-up, what the last route left in the router's report is routed again in a session of its own |
 | `make signoff` | Both revisions from a clean checkout: both levels to GDS, `signoff run` on both configurations, the ECOs of the next stepping and their sign-off runs, the gate-level simulations, the latency run, flat timing and the own target checks. The steps run in two lanes of cores (the top's builds on cores 0-7, the column's sign-off runs, its ECO and the own checks on 8-14), and the summary goes to `build/signoff/make/summary.txt`. Each run record under `runs/` gives the steps and times of its runs; the latest run in which every step ended, at `bcbf4fa`, is in `runs/closure_twelfth_pass.rst`, and the latest run, at `cdea527`, whose top ECO did not end, in `runs/closure_fourteenth_pass.rst` |
 | `make handoff` | Collects both revisions from the builds as they stand into `build/handoff/base` and `build/handoff/next`: GDS and netlists of both levels, the column's LEF and Liberty at each corner, the sign-off SPEF of each corner, a standalone SDC per mode, OpenSTA setup, hold and transition reports per level, mode and corner, and a checked manifest. It fails if a product is missing. It ran after `make signoff` at `bcbf4fa` in the same clone (7 min, 41 files a revision, 0 faults), and its own timing reports repeat the sign-off figures (`runs/closure_twelfth_pass.rst`) |
 | `make gate-sims` | Scan shift through every chain of both final netlists and the four-state run of the top |
