@@ -141,8 +141,10 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 # (flow/lib/resize.tcl), each on the extracted wires and with only the changed nets routed again.
 # The size-up judges the nets that it changes on estimates, and their route can come out
 # longer: in make signoff at 84ad71c it chose -22.2 ps, and once routed the tag regfile 1's read
-# into u_column0/access_read read -59.1 ps, its last net 137.8 ps at the column pin. The
-# repeater pass then runs once more, under names of its own, and a threshold swap after it
+# into u_column0/access_read read -59.1 ps, its last net 137.8 ps at the column pin and 45.7 ps
+# of wire. The repeater pass then runs once more, under names of its own, and takes as well
+# each net of a path that misses setup whose wire to a load on the path takes over 25 ps
+# (SPLIT_WIRE_DELAY); a threshold swap after it
 # takes the paths that still miss to the faster flavor with every wire kept, as in the ECO's
 # last round (flow/eco.mk).
 TOP_FINAL_REPAIR ?= 1
@@ -176,7 +178,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.sdc $(TOP)/final.s
 		| { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
 	$(call resize_stage,erc_top,$(TOP))
 	@echo "stage: last repeaters of erc_top"
-	SPLIT_TAG=split_last DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/split.tcl 2>&1 \
+	SPLIT_TAG=split_last SPLIT_WIRE_DELAY=25 DESIGN=erc_top BUILD_DIR=$(TOP) $(OPENROAD) flow/lib/split.tcl 2>&1 \
 		| tee $(TOP)/logs/split_last.log | { grep -E '^(split|eco|route)[ :]|ERROR' || true; }
 	$(call swap_stage,erc_top,$(TOP),,_last)
 	$(call top_route_mend,last)

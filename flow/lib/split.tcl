@@ -33,6 +33,9 @@ if {[info exists ::env(SPLIT_SDC)]} {
 set split_clocks [expr {[info exists ::env(SPLIT_CLOCKS)] ? $::env(SPLIT_CLOCKS) : 1}]
 # A later pass on the same layout names its repeaters and reports by SPLIT_TAG.
 set split_tag [expr {[info exists ::env(SPLIT_TAG)] ? $::env(SPLIT_TAG) : "split"}]
+# With SPLIT_WIRE_DELAY, a net on a path that misses setup at SS gets a repeater too where its
+# wire from the driver to a load on the path takes more than that many ps (slow_wires).
+set split_wire_delay [expr {[info exists ::env(SPLIT_WIRE_DELAY)] ? $::env(SPLIT_WIRE_DELAY) : 0.0}]
 load_stage final $place_flavors {slow fast}
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
@@ -224,6 +227,38 @@ proc block_pin_nets {pin_limits limit} {
   }
   if {$checked > 0} {
     puts "split: $checked block pins checked against their limits for $limit ps, closest $closest"
+  }
+  return $nets
+}
+
+# Nets on the worst paths that miss setup at SS whose wire from the driver to a load on the path
+# takes more than split_wire_delay ps
+# The size-up judges the nets that it changes on estimates, and a net's route can come out
+# longer: on the top of 84ad71c, after the size-up, the net from rebuffer9188 to
+# u_column0/access_read took 45.7 ps of wire on a path 59.1 ps short.
+proc slow_wires {} {
+  global split_wire_delay
+  set nets {}
+  foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max 0] {
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne {}} {
+        lassign $previous driver driver_arrival
+        if {[get_property $driver direction] eq "output" && [get_property $pin direction] eq "input"
+            && $arrival - $driver_arrival > $split_wire_delay && [llength [get_pins -quiet $pin]] == 1} {
+          set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+          if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && $net ni $nets} {
+            lappend nets $net
+            puts [format "split: %s to %s, %.1f ps of wire on a path %.1f ps short" [get_full_name $driver] \
+              [get_full_name $pin] [expr {$arrival - $driver_arrival}] [expr {-[get_property $path slack]}]]
+          }
+        }
+      }
+      set previous [list $pin $arrival]
+    }
   }
   return $nets
 }
@@ -424,6 +459,13 @@ proc split_round {round} {
   foreach net [block_pin_nets [block_pin_limits $limit] $limit] {
     if {$net ni $data_nets} {
       lappend data_nets $net
+    }
+  }
+  if {$split_wire_delay > 0.0} {
+    foreach net [slow_wires] {
+      if {$net ni $data_nets} {
+        lappend data_nets $net
+      }
     }
   }
   foreach net [clock_nets_above $split_clock_limit] {
