@@ -453,7 +453,8 @@ proc mend_clock_net {net} {
 # One round: repeaters on the nets above the limit, the new cells legalized, their nets routed
 # and the layout written and extracted; returns the number of repeaters
 proc split_round {round} {
-  global build block split_buffer split_clock_limit split_clocks split_tag summary split_clock_resized
+  global build block split_buffer split_clock_limit split_clocks split_tag summary split_clock_resized \
+    split_wire_delay
   lassign [nets_above_limit] data_nets clock_nets
   set limit [data_limit]
   foreach net [block_pin_nets [block_pin_limits $limit] $limit] {
