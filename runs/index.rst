@@ -781,6 +781,37 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - not kept
      - closure_fourteenth_pass.rst
 
+   * - column, fifteenth pass (empty build folder; make signoff at 84ad71c)
+     - erc_column
+     - whole sign-off (SIGNOFF PASS, 27 passed)
+     - +10.0
+     - 0
+     - +4.4
+     - 0
+     - routing and drc pass
+     - 4,581.5 (sign-off's cell_area_um2)
+     - closure_fifteenth_pass.rst
+   * - column ECO, fifteenth pass (make signoff at 84ad71c)
+     - erc_column_eco
+     - whole sign-off (SIGNOFF PASS, 28 passed; 1.9077% of cells changed)
+     - +6.0
+     - 0
+     - +4.2 (10 ps uncertainty)
+     - 0
+     - routing and drc pass
+     - 4,629.9 (sign-off's cell_area_um2)
+     - closure_fifteenth_pass.rst
+   * - top, fifteenth pass (final stage at 84ad71c, last repeater pass and swap at 47a77b7)
+     - erc_top
+     - whole sign-off (SIGNOFF FAIL, 25 passed: slack, and levels on a copied column folder; goals open on the tool row)
+     - -28.0
+     - -37.3
+     - +2.1 (shift; +5.2 func)
+     - 0
+     - routing and drc pass, 0 in the router's report
+     - 3,622.3 (sign-off's cell_area_um2)
+     - closure_fifteenth_pass.rst
+
 Other records: ``synthesis_counts.rst`` (the cell counts behind ``NORM_LANES``),
 ``protocol_models.rst`` (the Murphi runs), ``bench.rst`` (the testbench and mutants),
 ``ci_checks.rst`` (each check of the flow seen to fail once), ``column_clock_tree_trial.rst``
@@ -806,9 +837,11 @@ top's timing) and ``closure_tenth_pass.rst`` (the tenth, with the run of ``make 
 change, with the run of ``make signoff`` at ``bcbf4fa``) and ``closure_thirteenth_pass.rst``
 (the thirteenth, on the top's clock nets over the 80 ps clock limit) and
 ``closure_fourteenth_pass.rst`` (the fourteenth, on the router marker, clock nets with several
-loads and the column input wires, with the run of ``make signoff`` at ``cdea527``).
+loads and the column input wires, with the run of ``make signoff`` at ``cdea527``) and
+``closure_fifteenth_pass.rst`` (the fifteenth, with timed and balanced clock mends and both
+levels laid out again from an empty build folder).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of ``make signoff`` at ``cdea527`` (the fourteenth pass)
+``erc_top_final.png`` the routed top of the fifteenth pass (``47a77b7``)
 and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.

@@ -3,52 +3,52 @@ erc_column,bench_cycles,2160
 erc_column,bench_hit_rows_per_cycle,1
 erc_column,bench_hit_window_end_ns,2932.7
 erc_column,bench_hit_window_start_ns,894
-erc_column,cell_area_um2,4585.48
+erc_column,cell_area_um2,4581.47
 erc_column,core_area_um2,13571.6
 erc_column,die_area_um2,13875.8
 erc_column,excepted_endpoints,0
 erc_column,exceptions,2
-erc_column,hold_slack_ns,0.004132
+erc_column,hold_slack_ns,0.004358
 erc_column,period_ns,0.943
-erc_column,power_mw,54.7027
-erc_column,setup_slack_ns,0.007198
+erc_column,power_mw,54.685
+erc_column,setup_slack_ns,0.009987
 erc_column,synth_cells,26183
 erc_column,timed_endpoints,21888
-erc_column,wire_length_um,230481
+erc_column,wire_length_um,230731
 erc_column_eco,bench_cycles,2160
 erc_column_eco,bench_hit_rows_per_cycle,1
 erc_column_eco,bench_hit_window_end_ns,2932.7
 erc_column_eco,bench_hit_window_start_ns,894
-erc_column_eco,cell_area_um2,4631.15
-erc_column_eco,changed_cells_pct,1.78386
+erc_column_eco,cell_area_um2,4629.89
+erc_column_eco,changed_cells_pct,1.90773
 erc_column_eco,core_area_um2,13571.6
 erc_column_eco,die_area_um2,13875.8
 erc_column_eco,excepted_endpoints,0
 erc_column_eco,exceptions,2
-erc_column_eco,hold_slack_ns,0.001657
+erc_column_eco,hold_slack_ns,0.004243
 erc_column_eco,period_ns,0.943
-erc_column_eco,power_mw,54.8066
-erc_column_eco,setup_slack_ns,0.008075
+erc_column_eco,power_mw,54.8011
+erc_column_eco,setup_slack_ns,0.005963
 erc_column_eco,synth_cells,26183
 erc_column_eco,timed_endpoints,21888
-erc_column_eco,wire_length_um,230325
+erc_column_eco,wire_length_um,230460
 erc_top,bench_cycles,2160
 erc_top,bench_hit_rows_per_cycle,1
 erc_top,bench_hit_window_end_ns,2932.7
 erc_top,bench_hit_window_start_ns,894
-erc_top,cell_area_um2,3596.93
+erc_top,cell_area_um2,3622.34
 erc_top,core_area_um2,80913.2
 erc_top,die_area_um2,81532.2
 erc_top,excepted_endpoints,3390
 erc_top,exceptions,8
-erc_top,hold_slack_ns,0.003873
+erc_top,hold_slack_ns,0.002112
 erc_top,max_delays_ns,3.943
 erc_top,period_ns,0.943
-erc_top,power_mw,257.907
-erc_top,setup_slack_ns,1.8e-05
+erc_top,power_mw,257.986
+erc_top,setup_slack_ns,-0.027996
 erc_top,synth_cells,21230
 erc_top,timed_endpoints,18895
-erc_top,wire_length_um,299757
+erc_top,wire_length_um,304616
 erc_top_eco,bench_cycles,2160
 erc_top_eco,bench_hit_rows_per_cycle,1
 erc_top_eco,bench_hit_window_end_ns,2932.7
