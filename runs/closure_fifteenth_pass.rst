@@ -200,4 +200,19 @@ The rerun of the top's final stage
 The second ``make signoff`` in the first clone found the top's final stage out of date, since
 the repeater pass's script had changed after that stage began, and ran it again from the
 routed database at ``47a77b7``, with the last repeater pass and swap now in its recipe, on
-the same 8 threads. RERUN_RESULT
+the same 8 threads (78 min). Its ``final.odb``, ``final.v``, ``final.def`` and ``final.sdc``
+came out byte for byte as the layout that the sign-off runs above judged, and its
+``final.spef`` differed only in its date line: the top of this pass is what a clean build of
+``47a77b7`` gives at 8 threads. The top's sign-off then ran again in that clone, on that
+layout, with the column's finished sign-off run in place and the pending rows of this pass:
+**SIGNOFF OPEN**, 26 passed, open on slack (its pending row) and goals (the latency tool row),
+19 min with ``-j 12``: setup -28.0 ps at SS, hold +5.2 ps func FF and +2.1 ps shift FF, IR
+drop 2.427%, 258.0 mW, levels, routing, drc and lvs pass, 115,342 logic cells over both
+levels. Its figures went to ``runs/signoff.csv`` with ``--record``, the same as those of the
+copy's runs.
+
+That second ``make signoff`` itself did not end: its column lane repeated the column's
+sign-off (SIGNOFF PASS, 27 passed, the same figures) and found the column ECO out of date
+only because the sign-off SPEF's date line had changed; that ECO and the repeated column ECO
+sign-off were stopped by hand to free the cores, and with a failed step make ended after the
+one then running, the top's final stage, without its later steps.

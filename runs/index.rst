@@ -803,7 +803,7 @@ worst slack at FF. The records beside this table give the cause and fix behind e
      - closure_fifteenth_pass.rst
    * - top, fifteenth pass (final stage at 84ad71c, last repeater pass and swap at 47a77b7)
      - erc_top
-     - whole sign-off (SIGNOFF FAIL, 25 passed: slack, and levels on a copied column folder; goals open on the tool row)
+     - whole sign-off (SIGNOFF OPEN, 26 passed; slack open on its pending row, goals on the tool row)
      - -28.0
      - -37.3
      - +2.1 (shift; +5.2 func)

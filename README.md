@@ -16,14 +16,16 @@ The design is **not signed off**. The latest figures come from the fifteenth clo
 with the clock mends now timed and balanced, at `47a77b7`. The column gives **SIGNOFF PASS**
 (setup +10.0 ps at SS, hold +4.4 ps at FF), and so does its ECO of the next stepping (1.9077%
 of cells changed, setup +6.0 ps, hold +4.2 ps with 10 ps). The top meets hold (+5.2 ps at FF
-in the flow) and routes clean, but misses setup by **28.0 ps** at SS on 3 endpoints (the tag
-regfile 1's read into `u_column0/access_read`), and one clock net, the tag regfile 1's tap
-net, stays above the 80 ps clock limit (95.3 ps at SS in flat timing). Flat timing fails on
-the same causes (setup -10.4 ps, the tap net, and one data net at 150.18 ps inside column 1),
-and `make targets` on the tap net. The top's ECO of the next stepping was started on this
-top and had not ended when this pass closed. This top was laid out once in this pass; no
-`make signoff` has yet run to its end from a clean checkout of `47a77b7` (see Open items).
-Release 1.0 has not been made.
+in the functional mode, +2.1 ps in shift) and routes clean, but misses setup by **28.0 ps**
+at SS on 3 endpoints (the tag regfile 1's read into `u_column0/access_read`); its sign-off
+gives **SIGNOFF OPEN** (26 checks), open on that miss's pending row and on the latency goal's
+`tool:` row. One clock net, the tag regfile 1's tap net, stays above the 80 ps clock limit
+(95.3 ps at SS in flat timing). Flat timing fails on the same causes (setup -10.4 ps, the tap
+net, and one data net at 150.18 ps inside column 1), and `make targets` on the tap net. The
+top's ECO of the next stepping was started on this top and had not ended when this pass
+closed. A second build of the top's final stage at `47a77b7` from its routed database gave
+the same layout byte for byte, but no `make signoff` has yet run to its end from a clean
+checkout of the current commit (see Open items). Release 1.0 has not been made.
 Every open item of the sign-off runs and of the project's own checks is listed in
 `signoff/pending`. Limits that break although neither reports them are under Known issues.
 
@@ -45,7 +47,7 @@ record under `runs/` and the commit whose files produced it.
 | Hold, top | at or above 0 with 6 ps uncertainty | +5.2 ps at FF in the functional mode, +2.1 ps in shift | same run | 47a77b7 |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
 | Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open as a `tool:` row; tried again with signoff 1.6d at `bf83441`, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_fifteenth_pass.rst`) | 84ad71c |
-| Placed cells | about 117,000 | 115,342 logic cells over both levels (18,710 in the top and 24,158 in each column, from each level's sign-off); 4 x 31,275 + 25,858 = 150,958 placed standard cells with trees, hold and repair buffers | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
+| Placed cells | about 117,000 | 115,342 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,275 + 25,858 = 150,958 placed standard cells with trees, hold and repair buffers | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
 | Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals in `make signoff` | b88711e |
@@ -54,14 +56,14 @@ record under `runs/` and the commit whose files produced it.
 | Hold buffers | under 10% of cell area | column 6.1% (2,760 buffers), top 4.5% (1,592) | `make targets` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router violation, open or short at either level | sign-off routing check (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 21.8 ps, top 35.6 ps) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.427% with each column at its own run's 54.68 mW (both pass; the top's whole run read 2.067% without the columns' power, see Sign-off below) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
+| Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.427% (both pass) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Slew | 150 ps on data nets, 80 ps on clock nets | column: no data net over 150 ps and no clock net over 80 ps at SS or FF (`make targets`); top: sign-off's electrical check passes (it judges every pin against 150 ps); `make targets` finds **1 clock net over 80 ps** at SS and at FF (the tag regfile 1's tap net, 95.3 ps at SS in flat timing) and no data net over 150 ps; flat timing finds that net and **1 data net at 150.18 ps** inside column 1 | top sign-off, `make targets` and `make flat-timing` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage of both levels (`runs/closure_fifteenth_pass.rst`), and in CI | 47a77b7 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants of both levels (`runs/bench.rst`, `runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass (3 of 3): 4 chains in the column, 20 at the top, four-state at the top, on the routed netlists | `make gate-sims` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Flat timing across the levels | setup and hold met in both modes | **fail**: setup -10.4 ps at SS (the same path into column 0); hold +4.7 ps at FF in both modes (+0.7 ps with the next stepping's 10 ps); 1 data net over 150 ps (150.18 ps inside column 1) and 1 clock net over 80 ps (the tag regfile 1's tap net) | `make flat-timing` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (27 passed); top: **SIGNOFF FAIL**, 25 passed, failed on slack (-28.0 ps) and levels, open on the latency goal's `tool:` row; levels failed only because the column's sign-off folder in that clone had been copied during a run, and passed with `--only levels` once the column's finished run was in place, where slack stands open on its pending row | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 84ad71c, 47a77b7 |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (27 passed); top: **SIGNOFF OPEN**, 26 passed, open on slack (-28.0 ps, its pending row) and on the latency goal's `tool:` row; not signed off | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 84ad71c, 47a77b7 |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (28 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps). Top: not ended on this pass's top (ECO session 0.92% of cells changed, setup -36.5 ps at SS with the stepping's constraints; see Open items); the last top ECO that ended, on the top of `bcbf4fa`: `erc_top_eco` **SIGNOFF OPEN**, 27 passed (2.2799% changed; setup **-15.6 ps** on 2 endpoints; hold +3.7 ps at FF with 10 ps; **30 pins over 110 ps** at SS) | `runs/closure_fifteenth_pass.rst`, `runs/closure_twelfth_pass.rst` | 84ad71c, 47a77b7, bcbf4fa |
 
 ## Known issues
@@ -105,9 +107,11 @@ weaknesses of the flow:
   alone; `runs/closure_fourteenth_pass.rst`), on a build folder that a clean checkout does
   not reproduce: a clean run of `11a03a7` gave setup -19.3 ps and hold -17.5 ps at the top.
 - No `make signoff` has run to its end from a clean checkout of the current commit. This
-  pass's top was laid out once, in one clone with an empty build folder, by two invocations
-  of `make signoff` and by hand for the recipe's last repeater pass and swap, which were added
-  during the run; the record says which step ran at which commit.
+  pass's layouts came from one clone with an empty build folder, by two invocations of `make
+  signoff` and by hand for the recipe's last repeater pass and swap, which were added during
+  the run; the second invocation rebuilt the top's final stage from its routed database with
+  the full recipe and gave the same layout byte for byte. The record says which step ran at
+  which commit.
 - `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: the
   top's ECO of the next stepping has not ended on a top of this pass (its ECO session changed
   0.92% of the cells and read -36.5 ps at SS; its repeater pass took 240 nets). The rows
