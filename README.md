@@ -91,8 +91,8 @@ clock net with a pin above 78 ps at SS in the flow's extraction and tries the st
 of its driver's flavor, weakest first; it keeps one only if the loads come under 78 ps, no
 load's clock arrival moves by more than 5 ps, and setup and hold stay above their floors. It
 puts in no clock buffer and copies no driver, since either moves some of a tree's loads
-against the rest. On this net every stronger driver left the pin above 78 ps (BUFx24: 79.0,
-81.4 and 82.3 ps in the three passes that tried it), so the net stayed as it was. The size-up
+against the rest. On this net every stronger driver left the pin above 78 ps (BUFx24: 79.0 to
+82.6 ps in the five rounds of the three passes that tried it), so the net stayed as it was. The size-up
 obeys the same rule.
 
 ## Open items
