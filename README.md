@@ -103,9 +103,9 @@ weaknesses of the flow:
 - `erc_top:slack`, `erc_top_targets` and `erc_top_flat_timing`: the top of this pass misses
   setup by 28.0 ps at SS (flat timing: 10.4 ps), keeps the tag regfile 1's tap net above the
   80 ps clock limit, and flat timing finds one data net at 150.18 ps inside column 1. The
-  base revision was last signed off at `cdea527` (top **SIGNOFF OPEN** on the latency row
-  alone; `runs/closure_fourteenth_pass.rst`), on a build folder that a clean checkout does
-  not reproduce: a clean run of `11a03a7` gave setup -19.3 ps and hold -17.5 ps at the top.
+  base top last met setup and hold at `cdea527` (**SIGNOFF OPEN** on the latency row alone;
+  `runs/closure_fourteenth_pass.rst`), on a build folder that a clean checkout does not
+  reproduce: a clean run of `11a03a7` gave setup -19.3 ps and hold -17.5 ps at the top.
 - No `make signoff` has run to its end from a clean checkout of the current commit. This
   pass's layouts came from one clone with an empty build folder, by two invocations of `make
   signoff` and by hand for the recipe's last repeater pass and swap, which were added during
