@@ -88,7 +88,7 @@ database, since the repeater pass's script had changed under it; see the end of 
      - pass
      - 83 min, and 25 min for the last pass
      - see below
-   * - erc_top
+   * - erc_top, on the copy in the second clone
      - **SIGNOFF FAIL**, 25 passed; failed: slack, levels; open: goals
      - 47 min (beside the top ECO and the rerun below)
      - setup **-28.0 ps** at SS on 3 of 8,822 endpoints (TNS -37.3 ps), hold +5.2 ps func FF and
@@ -166,7 +166,8 @@ Causes of the top's setup miss
 ------------------------------
 
 - The final round routes every signal net again and lost 83.6 ps between its estimate and
-  the extraction (-19.4 against -103.0 ps), more than in any earlier pass (35 to 46 ps).
+  the extraction (-19.4 against -103.0 ps), against 41.0 ps at ``cdea527`` and the 35 to
+  46 ps that the flow's notes give for the second and third passes.
 - The size-up judged on estimates the nets that its 20 width changes touched, and the route
   of one of them, into ``u_column0/access_read``, came out with 137.8 ps at the pin. The
   column's view then asks for more setup at that transition.
