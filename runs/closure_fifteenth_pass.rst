@@ -167,7 +167,7 @@ Causes of the top's setup miss
 
 - The final round routes every signal net again and lost 83.6 ps between its estimate and
   the extraction (-19.4 against -103.0 ps), against 41.0 ps at ``cdea527`` and the 35 to
-  46 ps that the flow's notes give for the second and third passes.
+  46 ps that the comments of ``flow/lib/resize.tcl`` give for earlier runs.
 - The size-up judged on estimates the nets that its 20 width changes touched, and the route
   of one of them, into ``u_column0/access_read``, came out with 137.8 ps at the pin. The
   column's view then asks for more setup at that transition.
