@@ -1,8 +1,8 @@
 Fifteenth closure pass
 ======================
 
-A run of ``make signoff`` from a clean checkout of ``11a03a7``, made elsewhere, did not sign
-off the top: its repeater pass had copied the register tree's first branch buffer and put a
+A run of ``make signoff`` from a clean checkout of ``11a03a7``, on a machine of 8 cores, did
+not sign off the top: its repeater pass had copied the register tree's first branch buffer and put a
 buffer halfway along the tree's root net, untimed, which took hold at FF from +3.0 to
 -17.5 ps and setup at SS to -19.3 ps, and its top ECO changed 4.70% of the top's cells. This
 pass makes every clock mend timed and keeps the tree balanced, mends the root net where the
