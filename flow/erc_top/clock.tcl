@@ -337,6 +337,21 @@ proc hang_clock_pin {iterms target tree_nets buffer_master {out_reach 0.0} {outl
   connect_pin $load $net
   refresh_timing
 
+  # Hold the wire from the tap and the pins' own net to the clock build aim, and measure the
+  # arrival again with the sizes kept
+  global clock_build_slew
+  foreach driver [list $tap $buffer] {
+    if {$driver ne ""} {
+      set driven [[$driver findITerm Y] getNet]
+      set slew [size_tree_net $driven $clock_build_slew]
+      if {$slew > $clock_build_slew} {
+        puts [format "clock: %s at %.1f ps (estimate), above the %.1f ps aim with its strongest driver" \
+          [$driven getName] $slew $clock_build_slew]
+      }
+    }
+  }
+  set arrival [clock_arrival $name]
+
   lassign [delay_clock_pin $load $name $x $y $tag $target $arrival] arrival load
   puts [format "clock: %s at %.1f ps, target %.1f ps, from %s%s" $name $arrival $target [$net getName] \
     [expr {$tap eq "" ? "" : [format " tapped at (%.1f, %.1f)" $x $y]}]]
@@ -526,14 +541,20 @@ foreach iterm [$clock_net getITerms] {
 }
 refresh_timing
 
-# Size up the tree's buffers whose loads read above the clock limit on the estimate
-# The route comes out longer than the estimate, so the tree is held to the clock limit less
-# the slew margin, as repair_design holds data nets. In make signoff from a clean checkout of
-# 11a03a7, fifth-level buffers of the register tree read up to 87.3 ps at their far leaf
-# buffers once routed; the copies of their drivers that the repeater pass then put in moved
-# half of each net's loads against the rest of the tree. A stronger driver at this point moves
-# all of its net's loads together, and the arrivals that the targets below are measured from
-# include it.
+# Hold the tree's nets to the clock build aim on the estimate
+# The tree is built and balanced on placement estimates, and its routed wires come out slower:
+# in make signoff from a clean checkout of 145e4f4, clknet_5_10_0_clk_regs (BUFx12, 8 leaf
+# buffers) read up to 86.3 ps at SS once routed where its estimate had stayed under the 64 ps
+# aim then in use, at least 1.35 times its estimate. Once routed, only a stronger driver can
+# mend such a net without moving its loads against the rest of the tree, and on that net even
+# a BUFx24 gave 79.4 ps. So the tree is held here, before any arrival is measured, to the 80 ps
+# clock limit divided by 1.45 (55 ps): a net above it first tries stronger drivers of its
+# buffer's kind, and a net that even the strongest leaves above it, whose slew is then the
+# wire's, has its loads split in two halves along their wider spread, each half driven by a
+# buffer of the net's own size at its middle. The deepest nets go first, so that each buffer is
+# judged with the inputs of the loads that it finally drives, and the arrivals that the targets
+# below are measured from include every change.
+set clock_build_slew 55.0
 proc tree_load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -544,38 +565,120 @@ proc tree_load_slew {net} {
   }
   return $worst
 }
-set tree_slew_target [expr {80.0 * (1.0 - $slew_margin / 100.0)}]
+
+# The middle of a list of instance pins, in um
+proc pins_middle {iterms} {
+  global unit
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs [expr {$x / double($unit)}]
+    lappend ys [expr {$y / double($unit)}]
+  }
+  return [list [mean $xs] [mean $ys]]
+}
+
+# Split a tree net's loads in two halves along their wider spread, and drive the second half
+# from a copy of the net's driver beside its own middle. Returns the new net.
+proc split_tree_net {net} {
+  global unit block touched
+  set buffer [[$net getFirstOutput] getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap load [lrange $sorted 0 [expr {$half - 1}]] {lindex $load 0}]
+  set second [lmap load [lrange $sorted $half end] {lindex $load 0}]
+  set name [$buffer getName]_split
+  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  connect_pin [$copy findITerm A] [[$buffer findITerm A] getNet]
+  connect_pin [$copy findITerm Y] $copy_net
+  foreach iterm $second {
+    connect_pin $iterm $copy_net
+  }
+  lassign [pins_middle $first] x y
+  $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  lassign [pins_middle $second] x y
+  $copy setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  $copy setPlacementStatus PLACED
+  lappend touched [[[$buffer findITerm A] getNet] getName] [$net getName]
+  return $copy_net
+}
+
+# Try the stronger drivers of a tree net's buffer, from the next size up, until its loads come
+# within the aim; the buffer keeps its size where none does. Returns the loads' worst slew.
 set tree_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc size_tree_net {net aim} {
+  global tree_sizes touched
+  set buffer [[$net getFirstOutput] getInst]
+  set master [[$buffer getMaster] getName]
+  set index [lsearch -exact $tree_sizes $master]
+  set slew [tree_load_slew $net]
+  if {$index < 0 || $slew <= $aim} {
+    return $slew
+  }
+  foreach candidate [lrange $tree_sizes [expr {$index + 1}] end] {
+    replace_cell [$buffer getName] $candidate
+    lappend touched [$net getName] [[[$buffer findITerm A] getNet] getName]
+    refresh_timing
+    set sized [tree_load_slew $net]
+    if {$sized <= $aim} {
+      puts [format "clock: %s %s to %s, loads %.1f to %.1f ps (estimate)" [$buffer getName] $master $candidate \
+        $slew $sized]
+      return $sized
+    }
+  }
+  replace_cell [$buffer getName] $master
+  lappend touched [$net getName] [[[$buffer findITerm A] getNet] getName]
+  refresh_timing
+  return $slew
+}
+
 set sized 0
-# The deepest nets go first, so that each buffer is judged with the inputs of the loads that
-# it finally drives.
+set split 0
 foreach net [lreverse [lindex [walk_tree $clock_net] 0]] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || $driver eq ""} {
     continue
   }
-  set buffer [$driver getInst]
-  set master [[$buffer getMaster] getName]
-  set index [lsearch -exact $tree_sizes $master]
   set slew [tree_load_slew $net]
-  if {$index < 0 || $slew <= $tree_slew_target} {
+  if {$slew <= $clock_build_slew} {
     continue
   }
-  set chosen $master
-  foreach candidate [lrange $tree_sizes [expr {$index + 1}] end] {
-    replace_cell [$buffer getName] $candidate
-    lappend touched [$net getName] [[[$buffer findITerm A] getNet] getName]
-    refresh_timing
-    set chosen $candidate
-    if {[tree_load_slew $net] <= $tree_slew_target} {
-      break
-    }
+  set after [size_tree_net $net $clock_build_slew]
+  if {$after <= $clock_build_slew} {
+    incr sized
+    continue
   }
-  incr sized
-  puts [format "clock: tree buffer %s %s to %s, loads %.1f to %.1f ps (estimate)" [$buffer getName] $master $chosen \
-    $slew [tree_load_slew $net]]
+  set load_count [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm getIoType}] INPUT]]
+  if {$load_count < 2} {
+    puts [format "clock: %s drives one load at %.1f ps (estimate), above the %.1f ps aim" [$net getName] $slew \
+      $clock_build_slew]
+    continue
+  }
+  set copy_net [split_tree_net $net]
+  refresh_timing
+  incr split
+  set halves {}
+  foreach half [list $net $copy_net] {
+    lappend halves [format %.1f [size_tree_net $half $clock_build_slew]]
+  }
+  puts [format "clock: %s split, %d loads at %.1f ps, halves at %s ps (estimate)" [$net getName] $load_count $slew \
+    [join $halves { and }]]
 }
-puts "clock: $sized tree buffers sized up to hold their loads to [format %.1f $tree_slew_target] ps"
+puts "clock: $sized tree nets sized and $split split to hold their loads to [format %.1f $clock_build_slew] ps"
 lassign [walk_tree $clock_net] tree_nets registers gates
 set core_mean [mean_arrival $registers]
 puts [format "clock: %d registers on clk, mean arrival %.1f ps" [llength $registers] $core_mean]
@@ -773,9 +876,12 @@ foreach gate $gates {
 # regfile 0 into u_column0/access_read -48.7 ps with its clock on target, the replay queue into
 # slot_set_q -34.2 ps), while every path from a register into a regfile had at least 90.9 ps of
 # setup at SS, and an earlier capture only adds to those paths' hold. Both tag regfiles take the
-# same lead, so the path from one tag read into the other's write enable keeps its time.
+# same lead, so the path from one tag read into the other's write enable keeps its time. With a
+# lead of 40 ps the tag regfile 1's read into u_column0/access_read still missed setup at SS on
+# the routed top (-28.0 ps at 47a77b7, -2.6 ps in a clean run of 145e4f4); a lead of 60 ps
+# leaves the paths into the regfiles some 30 ps of the 90.9 ps above.
 set regfile_clock_reach 10.0
-set regfile_clock_lead 40.0
+set regfile_clock_lead 60.0
 set regfile_tap_reach 40.0
 foreach inst [find_instances fakeregfile_128x64] {
   set pins {}
@@ -790,4 +896,18 @@ foreach inst [find_instances fakeregfile_128x64] {
   hang_clock_pin $pins [expr {[mean_arrival [neighbour_registers $inst]] - $regfile_clock_lead}] $tree_nets \
     BUFx16f_ASAP7_75t_L $regfile_clock_reach $outline BUFx8_ASAP7_75t_L $regfile_tap_reach
 }
+
+# Report the clock nets whose loads read above the clock build aim on the estimate
+set above {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [$net getFirstOutput] ne ""} {
+    set slew [tree_load_slew $net]
+    if {$slew > $clock_build_slew} {
+      lappend above [list [$net getName] $slew]
+    }
+  }
+}
+puts [format "clock: %d clock nets above the %.1f ps aim (estimate)%s" [llength $above] $clock_build_slew \
+  [join [lmap entry [lrange [lsort -real -decreasing -index 1 $above] 0 9] \
+    {format " %s %.1f ps" {*}$entry}] ,]]
 global_connect

@@ -101,6 +101,10 @@ proc mend_launch_hold {lists margin setup_file} {
         if {$load_name eq $name || [get_property $load direction] ne "input"} {
           continue
         }
+        # A top input port is a point of the path too, but no buffer goes in front of a port
+        if {[llength [get_pins -quiet $load_name]] != 1} {
+          continue
+        }
         set slack [get_property $load slack_max]
         if {$slack ne "" && $slack - 60 >= 45.0 * $count} {
           set found $load_name

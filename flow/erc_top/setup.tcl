@@ -65,9 +65,13 @@ set place_density 0.55
 set place_routability 0
 set max_fanout 24
 set setup_margin 0
-# Slew is repaired to 120 ps, a fifth inside the 150 ps limit, because the extracted wires of
-# the final layout come out slower than the estimates that each repair works from.
-set slew_margin 20
+# Slew is repaired to 90 ps, 40% inside the 150 ps limit. The extracted wires of the final
+# layout come out slower than the estimates that each repair works from, and the next stepping
+# holds data nets to 110 ps with a change budget of 3% of the top's instances. Repaired to
+# 120 ps, the routed top left its ECO 204 pins over 110 ps at SS after the ECO's own session,
+# and its repeater passes then took 240 and 116 more nets (make signoff at 47a77b7); at 90 ps
+# the base layout already keeps most nets inside the next stepping's limit.
+set slew_margin 40
 # After the size-up on the extracted layout, clock leaves of registers that still miss setup
 # may take a weaker buffer (flow/lib/resize.tcl)
 set resize_leaf_skew 1
