@@ -116,6 +116,7 @@ $(COLUMN)/chains.odb: $(COLUMN)/chains.stamp
 	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/chains.tcl)
 
 $(COLUMN)/place.stamp: $(COLUMN)/chains.odb $(LIB_COMMON) flow/lib/place.tcl \
+		flow/lib/mirror.tcl flow/lib/mirror_cells.tcl \
 		flow/erc_column/setup.tcl constraints/erc_column/func.sdc FORCE
 	$(call content_stamp)
 
@@ -123,6 +124,7 @@ $(COLUMN)/place.odb: $(COLUMN)/place.stamp
 	$(call openroad_stage,erc_column,$(COLUMN),flow/lib/place.tcl)
 
 $(COLUMN)/cts.stamp: $(COLUMN)/place.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/cts.tcl \
+		flow/lib/mirror.tcl flow/lib/mirror_cells.tcl \
 		flow/erc_column/setup.tcl flow/erc_column/clock.tcl constraints/erc_column/func.sdc FORCE
 	$(call content_stamp)
 

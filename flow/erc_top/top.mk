@@ -105,6 +105,7 @@ $(TOP)/chains.odb: $(TOP)/chains.stamp
 
 # Repair and detailed placement
 $(TOP)/place.stamp: $(TOP)/chains.odb $(LIB_COMMON) flow/lib/place.tcl \
+		flow/lib/mirror.tcl flow/lib/mirror_cells.tcl \
 		flow/erc_top/setup.tcl constraints/erc_top/func.sdc FORCE
 	$(call content_stamp)
 
@@ -113,6 +114,7 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 
 # Clock tree, setup and hold repair
 $(TOP)/cts.stamp: $(TOP)/place.odb $(LIB_COMMON) flow/lib/layout.tcl flow/lib/cts.tcl flow/lib/hold_mode.tcl \
+		flow/lib/mirror.tcl flow/lib/mirror_cells.tcl \
 		flow/erc_top/setup.tcl flow/erc_top/clock.tcl constraints/erc_top/func.sdc constraints/erc_top/shift.sdc FORCE
 	$(call content_stamp)
 

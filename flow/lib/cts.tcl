@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/layout.tcl
 source flow/lib/report.tcl
+source flow/lib/mirror.tcl
 
 # Latest clock arrival at a pin, in ps
 proc pin_arrival {name} {
@@ -373,7 +374,7 @@ puts [format "hold: %d hold buffers, %.1f um2, %.1f%% of cell area" $hold_cells 
 
 # Legalize and report
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing "clock tree repaired"

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/layout.tcl
 source flow/lib/report.tcl
+source flow/lib/mirror.tcl
 load_stage chains $place_flavors
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $place_dont_use
@@ -17,7 +18,7 @@ report_stage_timing "repair design"
 
 # Legalize
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing "detailed placement"
