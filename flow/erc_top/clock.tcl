@@ -646,39 +646,126 @@ proc size_tree_net {net aim} {
   return $slew
 }
 
-set sized 0
-set split 0
-foreach net [lreverse [lindex [walk_tree $clock_net] 0]] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || $driver eq ""} {
-    continue
+# Size or split the nets of a list, in its order, whose loads read above an aim on the
+# parasitics in use
+proc hold_tree_nets {nets aim label} {
+  set sized 0
+  set split 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      continue
+    }
+    set slew [tree_load_slew $net]
+    if {$slew <= $aim} {
+      continue
+    }
+    set after [size_tree_net $net $aim]
+    if {$after <= $aim} {
+      incr sized
+      continue
+    }
+    set load_count [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm getIoType}] INPUT]]
+    if {$load_count < 2} {
+      puts [format "clock: %s drives one load at %.1f ps (%s), above the %.1f ps aim" [$net getName] $slew $label $aim]
+      continue
+    }
+    set copy_net [split_tree_net $net]
+    refresh_timing
+    incr split
+    set halves {}
+    foreach half [list $net $copy_net] {
+      lappend halves [format %.1f [size_tree_net $half $aim]]
+    }
+    puts [format "clock: %s split, %d loads at %.1f ps, halves at %s ps (%s)" [$net getName] $load_count $slew \
+      [join $halves { and }] $label]
   }
-  set slew [tree_load_slew $net]
-  if {$slew <= $clock_build_slew} {
-    continue
-  }
-  set after [size_tree_net $net $clock_build_slew]
-  if {$after <= $clock_build_slew} {
-    incr sized
-    continue
-  }
-  set load_count [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm getIoType}] INPUT]]
-  if {$load_count < 2} {
-    puts [format "clock: %s drives one load at %.1f ps (estimate), above the %.1f ps aim" [$net getName] $slew \
-      $clock_build_slew]
-    continue
-  }
-  set copy_net [split_tree_net $net]
-  refresh_timing
-  incr split
-  set halves {}
-  foreach half [list $net $copy_net] {
-    lappend halves [format %.1f [size_tree_net $half $clock_build_slew]]
-  }
-  puts [format "clock: %s split, %d loads at %.1f ps, halves at %s ps (estimate)" [$net getName] $load_count $slew \
-    [join $halves { and }]]
+  puts "clock: $sized tree nets sized and $split split to hold their loads to [format %.1f $aim] ps ($label)"
+  return [expr {$sized + $split}]
 }
-puts "clock: $sized tree nets sized and $split split to hold their loads to [format %.1f $clock_build_slew] ps"
+hold_tree_nets [lreverse [lindex [walk_tree $clock_net] 0]] $clock_build_slew estimate
+
+# Hold the tree's nets to the clock route aim on a global route
+# The placement estimate takes each net's wire as a Steiner tree, and misses the detours that
+# the router takes. On the routed top of make signoff at d03d2ac, against the flow's extraction
+# at the routing stage, the placement estimate read clknet_5_10_0_clk_regs at 41.5 ps for
+# 79.7 ps extracted, clknet_0_clk_regs at 33.8 for 73.4 ps and clknet_5_11_0_clk_regs at 43.8
+# for 68.9 ps, while a global route of the same database read them at 68.2, 66.1 and 66.5 ps;
+# over the nets above 50 ps the extracted figure was at most 1.18 times the global route's.
+# (The same clknet_5_10_0_clk_regs read 86.3 ps in a clean run of 145e4f4.) So the design is
+# routed globally here, and each net whose loads read above 60 ps on that route takes one
+# step: its driver goes to the next stronger buffer of its kind, or, where it is the strongest
+# already, its loads are split in two halves as above. A changed net loses its global route
+# (the estimate falls back to the Steiner tree), so every step is judged on a new global
+# route, for up to four rounds. The global route is dropped afterwards, and the targets below
+# are measured on the placement estimate as before. On a trial top (d03d2ac with a placed
+# column's views), BUFx24 in place of the BUFx12 of clknet_5_10_0_clk_regs took it from 71.7
+# to 58.9 ps on a new global route; each global route gives somewhat other figures, since the
+# router's detours change with the design.
+set clock_route_slew 60.0
+proc route_estimate {} {
+  global min_routing_layer max_routing_layer route_adjustment
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# The clock nets above an aim, worst first, as pairs of net and slew
+# With a list of nets, only those are looked at, in their order.
+proc clock_nets_above {aim {nets {}}} {
+  global block
+  if {$nets eq {}} {
+    set nets [$block getNets]
+  }
+  set above {}
+  foreach net $nets {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [$net getFirstOutput] ne ""} {
+      set slew [tree_load_slew $net]
+      if {$slew > $aim} {
+        lappend above [list $net $slew]
+      }
+    }
+  }
+  return $above
+}
+
+# One step for each net above the aim: a stronger driver, or with split allowed a split
+# Returns the number of nets changed.
+proc route_step {above allow_split label} {
+  global tree_sizes touched
+  set changed 0
+  foreach entry $above {
+    lassign $entry net slew
+    set buffer [[$net getFirstOutput] getInst]
+    set master [[$buffer getMaster] getName]
+    set index [lsearch -exact $tree_sizes $master]
+    if {$index >= 0 && $index < [llength $tree_sizes] - 1} {
+      set stronger [lindex $tree_sizes [expr {$index + 1}]]
+      replace_cell [$buffer getName] $stronger
+      lappend touched [$net getName] [[[$buffer findITerm A] getNet] getName]
+      puts [format "clock: %s %s to %s, loads at %.1f ps (%s)" [$buffer getName] $master $stronger $slew $label]
+      incr changed
+    } elseif {$allow_split && [llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm getIoType}] INPUT]] >= 2} {
+      split_tree_net $net
+      puts [format "clock: %s split, loads at %.1f ps (%s)" [$net getName] $slew $label]
+      incr changed
+    } else {
+      puts [format "clock: %s left at %.1f ps (%s), no stronger driver%s" [$net getName] $slew $label \
+        [expr {$allow_split ? " and one load" : ""}]]
+    }
+  }
+  return $changed
+}
+for {set round 1} {$round <= 4} {incr round} {
+  route_estimate
+  set above [clock_nets_above $clock_route_slew [lreverse [lindex [walk_tree $clock_net] 0]]]
+  puts "clock: global route round $round, [llength $above] tree nets above [format %.1f $clock_route_slew] ps"
+  if {[llength $above] == 0 || [route_step $above 1 "global route, round $round"] == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+set touched {}
 lassign [walk_tree $clock_net] tree_nets registers gates
 set core_mean [mean_arrival $registers]
 puts [format "clock: %d registers on clk, mean arrival %.1f ps" [llength $registers] $core_mean]
@@ -897,17 +984,19 @@ foreach inst [find_instances fakeregfile_128x64] {
     BUFx16f_ASAP7_75t_L $regfile_clock_reach $outline BUFx8_ASAP7_75t_L $regfile_tap_reach
 }
 
-# Report the clock nets whose loads read above the clock build aim on the estimate
-set above {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL" && [$net getFirstOutput] ne ""} {
-    set slew [tree_load_slew $net]
-    if {$slew > $clock_build_slew} {
-      lappend above [list [$net getName] $slew]
-    }
+# Hold every clock net to the clock route aim on a global route, and report those above it
+# The taps, trunks and pin buffers added above come after the tree's rounds, so each clock net
+# still above the aim on a new global route takes the stronger drivers of its kind, a step a
+# round for up to three rounds; a split would move loads that are balanced by now.
+for {set round 1} {$round <= 4} {incr round} {
+  route_estimate
+  set above [lsort -real -decreasing -index 1 [clock_nets_above $clock_route_slew]]
+  puts [format "clock: %d clock nets above the %.1f ps aim on a global route%s" [llength $above] $clock_route_slew \
+    [join [lmap entry [lrange $above 0 9] {format " %s %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]}] ,]]
+  if {$round == 4 || [llength $above] == 0 || [route_step $above 0 "clock nets, round $round"] == 0} {
+    break
   }
 }
-puts [format "clock: %d clock nets above the %.1f ps aim (estimate)%s" [llength $above] $clock_build_slew \
-  [join [lmap entry [lrange [lsort -real -decreasing -index 1 $above] 0 9] \
-    {format " %s %.1f ps" {*}$entry}] ,]]
+estimate_parasitics -placement
+set touched {}
 global_connect
