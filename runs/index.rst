@@ -839,9 +839,11 @@ change, with the run of ``make signoff`` at ``bcbf4fa``) and ``closure_thirteent
 ``closure_fourteenth_pass.rst`` (the fourteenth, on the router marker, clock nets with several
 loads and the column input wires, with the run of ``make signoff`` at ``cdea527``) and
 ``closure_fifteenth_pass.rst`` (the fifteenth, with timed and balanced clock mends and both
-levels laid out again from an empty build folder).
+levels laid out again from an empty build folder) and
+``closure_sixteenth_pass.rst`` (the sixteenth, with the mirroring in a process of its own and
+one ``make signoff`` from an empty build folder at ``d03d2ac``).
 ``erc_top_placed.png`` is the top placement of ``bcb046e`` (``make top-picture``),
-``erc_top_final.png`` the routed top of the fifteenth pass (``47a77b7``)
+``erc_top_final.png`` the routed top of the sixteenth pass (``d03d2ac``, ``make signoff``)
 and
 ``erc_column_final.png`` the routed column of ``abebc4a`` (scratch), both written by the
 scripts of ``make top-final-picture`` and ``make column-picture``.

@@ -11,21 +11,19 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 ![erc_top after routing](runs/erc_top_final.png)
 
-The design is **not signed off**. The latest figures come from the fifteenth closure pass
-(`runs/closure_fifteenth_pass.rst`): both levels laid out again from an empty build folder,
-with the clock mends now timed and balanced, at `47a77b7`. The column gives **SIGNOFF PASS**
-(setup +10.0 ps at SS, hold +4.4 ps at FF), and so does its ECO of the next stepping (1.9077%
-of cells changed, setup +6.0 ps, hold +4.2 ps with 10 ps). The top meets hold (+5.2 ps at FF
-in the functional mode, +2.1 ps in shift) and routes clean, but misses setup by **28.0 ps**
-at SS on 3 endpoints (the tag regfile 1's read into `u_column0/access_read`); its sign-off
-gives **SIGNOFF OPEN** (26 checks), open on that miss's pending row and on the latency goal's
-`tool:` row. One clock net, the tag regfile 1's tap net, stays above the 80 ps clock limit
-(95.3 ps at SS in flat timing). Flat timing fails on the same causes (setup -10.4 ps, the tap
-net, and one data net at 150.18 ps inside column 1), and `make targets` on the tap net. The
-top's ECO of the next stepping was started on this top and had not ended when this pass
-closed. A second build of the top's final stage at `47a77b7` from its routed database gave
-the same layout byte for byte, but no `make signoff` has yet run to its end from a clean
-checkout of the current commit (see Open items). Release 1.0 has not been made.
+The design is **not signed off**. The latest figures come from the sixteenth closure pass
+(`runs/closure_sixteenth_pass.rst`): one `make signoff` from an empty build folder at
+`d03d2ac`, stopped in the top's ECO of the next stepping when the pass closed. The column
+gives **SIGNOFF PASS** (setup +10.0 ps at SS, hold +4.4 ps at FF), and so does its ECO of the
+next stepping (1.9077% of cells changed, setup +6.0 ps, hold +4.2 ps with 10 ps); a second
+clean build of the column on other cores gave the same products byte for byte. The top meets
+setup (+3.9 ps at SS) and hold (+4.0 ps at FF) in its sign-off's timing reports; its
+verdict is under Open items. Flat timing of the functional mode finds no clock net over
+80 ps and no data net over 150 ps, meets hold with 6 ps, and misses setup by 3.4 ps on two
+output ports whose budget counts from the flat design's mean clock arrival. The top's ECO of
+the next stepping did not run in this pass. The commit after the run, `2ea03b7`, changes the
+top's clock tree script (nets held to 60 ps on a global route); no `make signoff` has run with
+it. Release 1.0 has not been made.
 Every open item of the sign-off runs and of the project's own checks is listed in
 `signoff/pending`. Limits that break although neither reports them are under Known issues.
 
@@ -41,12 +39,12 @@ record under `runs/` and the commit whose files produced it.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (routed -50.9 ps, final round +0.5 ps extracted, threshold swap of 23 cells; the repeater pass found no net) | column sign-off in `make signoff` (`runs/closure_fifteenth_pass.rst`) | 84ad71c |
-| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | 84ad71c |
-| Core clock at SS, top | 943 ps, WNS at or above 0 | **-28.0 ps** at SS on 3 endpoints (the tag regfile 1's read into `u_column0/access_read`); flow: routed -67.9 ps, final round -103.0 ps extracted, threshold swap -74.6 ps, repeaters -38.9 ps, size-up -59.1 ps once routed, last repeaters -34.3 ps, last swap -28.0 ps | top sign-off on the layout of `runs/closure_fifteenth_pass.rst` | 47a77b7 |
-| Hold, top | at or above 0 with 6 ps uncertainty | +5.2 ps at FF in the functional mode, +2.1 ps in shift | same run | 47a77b7 |
+| Core clock at SS, column | 943 ps, WNS at or above 0 | +10.0 ps at SS, both modes (routed -50.9 ps, final round +0.5 ps extracted, threshold swap of 23 cells; the repeater pass found no net) | column sign-off in `make signoff` from an empty build folder (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Hold, column | at or above 0 with 6 ps uncertainty | +4.4 ps at FF, both modes | same run | d03d2ac |
+| Core clock at SS, top | 943 ps, WNS at or above 0 | +3.9 ps at SS in the top sign-off's timing reports (func SS); flow: routed -47.3 ps, final round -39.8 ps extracted, threshold swap -1.8 ps, size-up +3.9 ps once routed | top sign-off in `make signoff` from an empty build folder (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Hold, top | at or above 0 with 6 ps uncertainty | +4.0 ps at FF in the functional mode (sign-off's timing reports) | same run | d03d2ac |
 | Hit throughput | at least 1.0 row a cycle, bags of four or more | 1.0 (2160 lookups in 2160 offered cycles) | sign-off bench `test=workload`, top sign-off in `make signoff` | b88711e |
-| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open as a `tool:` row; tried again with signoff 1.6d at `bf83441`, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_fifteenth_pass.rst`) | 84ad71c |
+| Lookup latency | at most 7 cycles port to accumulator | 6 cycles, all 2,160 hits of the workload run (measured by `make latency`; the sign-off bench may not reach inside the design, so the locked goal stays open as a `tool:` row; tried again with signoff 1.6d at `bf83441`, same result) | latency step of `make signoff` (`runs/bench.rst`, `runs/closure_sixteenth_pass.rst`) | d03d2ac |
 | Placed cells | about 117,000 | 115,342 logic cells over both levels (sign-off's `all_levels_cells`); 4 x 31,275 + 25,858 = 150,958 placed standard cells with trees, hold and repair buffers | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | SRAMs | 23 | 23: 16 `fakeram_256x128`, 7 `fakeregfile_128x64` | synthesis | bcb046e |
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
@@ -57,14 +55,14 @@ record under `runs/` and the commit whose files produced it.
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router violation, open or short at either level | sign-off routing check (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 21.8 ps, top 35.6 ps) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.427% (both pass) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: no data net over 150 ps and no clock net over 80 ps at SS or FF (`make targets`); top: sign-off's electrical check passes (it judges every pin against 150 ps); `make targets` finds **1 clock net over 80 ps** at SS and at FF (the tag regfile 1's tap net, 95.3 ps at SS in flat timing) and no data net over 150 ps; flat timing finds that net and **1 data net at 150.18 ps** inside column 1 | top sign-off, `make targets` and `make flat-timing` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
+| Slew | 150 ps on data nets, 80 ps on clock nets | column: no data net over 150 ps and no clock net over 80 ps at SS or FF (`make targets`, fifteenth pass, on the same column); top, flat timing of the functional mode: no clock net over 80 ps and no data net over 150 ps at SS or FF (the register tree's `clknet_5_10_0_clk_regs` read 79.7 ps at the routing stage and took a BUFx24 in the final stage); shift mode and `make targets` below | `make flat-timing` by hand on the run's sign-off products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage of both levels (`runs/closure_fifteenth_pass.rst`), and in CI | 47a77b7 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants of both levels (`runs/bench.rst`, `runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass (3 of 3): 4 chains in the column, 20 at the top, four-state at the top, on the routed netlists | `make gate-sims` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Flat timing across the levels | setup and hold met in both modes | **fail**: setup -10.4 ps at SS (the same path into column 0); hold +4.7 ps at FF in both modes (+0.7 ps with the next stepping's 10 ps); 1 data net over 150 ps (150.18 ps inside column 1) and 1 clock net over 80 ps (the tag regfile 1's tap net) | `make flat-timing` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (27 passed); top: **SIGNOFF OPEN**, 26 passed, open on slack (-28.0 ps, its pending row) and on the latency goal's `tool:` row; not signed off | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 84ad71c, 47a77b7 |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (28 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps, no pin over 110 ps). Top: not ended on this pass's top (ECO session 0.92% of cells changed, setup -36.5 ps at SS with the stepping's constraints; see Open items); the last top ECO that ended, on the top of `bcbf4fa`: `erc_top_eco` **SIGNOFF OPEN**, 27 passed (2.2799% changed; setup **-15.6 ps** on 2 endpoints; hold +3.7 ps at FF with 10 ps; **30 pins over 110 ps** at SS) | `runs/closure_fifteenth_pass.rst`, `runs/closure_twelfth_pass.rst` | 84ad71c, 47a77b7, bcbf4fa |
+| Flat timing across the levels | setup and hold met in both modes | **fail**, functional mode: setup **-3.4 ps** at SS on 2 endpoints (`m_axis_tdata[224]` and `[246]` from `u_bag_control.u_result_stream.beat_select[4]`, output budgets counted from the flat mean arrival); hold +1.9 ps at SS and +4.0 ps at FF with 6 ps (-2.1 ps at SS with the next stepping's 10 ps on 1 endpoint); shift mode in the run record | `make flat-timing` by hand on the run's sign-off products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (27 passed); top: verdict in Open items (its timing reports: setup +3.9 ps at SS, hold +4.0 ps at FF); not signed off | sign-off of both levels in `make signoff` (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (28 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps), `make signoff` at d03d2ac. Top: not run on the top of d03d2ac (the run was stopped in the top's sign-off when the pass closed); the last top ECO that ended, on the top of `bcbf4fa`: `erc_top_eco` **SIGNOFF OPEN**, 27 passed (2.2799% changed; setup **-15.6 ps** on 2 endpoints; hold +3.7 ps at FF with 10 ps; **30 pins over 110 ps** at SS) | `runs/closure_sixteenth_pass.rst`, `runs/closure_twelfth_pass.rst` | d03d2ac, bcbf4fa |
 
 ## Known issues
 
@@ -100,34 +98,30 @@ obeys the same rule.
 Each has its figure and cause in `signoff/pending`, but for the last five, which are
 weaknesses of the flow:
 
-- `erc_top:slack`, `erc_top_targets` and `erc_top_flat_timing`: the top of this pass misses
-  setup by 28.0 ps at SS (flat timing: 10.4 ps), keeps the tag regfile 1's tap net above the
-  80 ps clock limit, and flat timing finds one data net at 150.18 ps inside column 1. The
-  base top last met setup and hold at `cdea527` (**SIGNOFF OPEN** on the latency row alone;
-  `runs/closure_fourteenth_pass.rst`), on a build folder that a clean checkout does not
-  reproduce: a clean run of `11a03a7` gave setup -19.3 ps and hold -17.5 ps at the top.
-- No `make signoff` has run to its end from a clean checkout of the current commit. This
-  pass's layouts came from one clone with an empty build folder, by two invocations of `make
-  signoff` and by hand for the recipe's last repeater pass and swap, which were added during
-  the run; the second invocation rebuilt the top's final stage from its routed database with
-  the full recipe and gave the same layout byte for byte. The record says which step ran at
-  which commit.
-- `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: the
-  top's ECO of the next stepping has not ended on a top of this pass (its ECO session changed
-  0.92% of the cells and read -36.5 ps at SS; its repeater pass took 240 nets). The rows
-  keep the figures of `cdea527` and `bcbf4fa`. A clean run of `11a03a7` gave setup -36.1 ps
-  and 4.70% of the top's cells changed.
+- The top's sign-off verdict in the run of `d03d2ac`: the run's `signoff/pending` still held
+  the row `erc_top:slack` of the previous top, which this top no longer misses (+3.9 ps at SS
+  in sign-off's timing reports); the row is gone at the commit after the run. The verdict
+  line is in `runs/closure_sixteenth_pass.rst`.
+- `erc_top_flat_timing`: flat timing misses setup by 3.4 ps on two output ports
+  (`m_axis_tdata[224]` and `[246]`), whose output budget counts from the mean clock arrival
+  over every register of the flat design, the columns' included.
+- `erc_top_targets`, `erc_top_eco:slack`, `erc_top_eco:electrical` and
+  `next_stepping_flat_timing_targets`: `make targets`, the top's ECO of the next stepping and
+  its checks did not run on this top; the run was stopped when the pass closed.
+- No `make signoff` has run to its end. The run at `d03d2ac` was stopped in the top's
+  sign-off; `2ea03b7`, after it, changes the top's clock tree (global-route check of the
+  tree's nets), so the top at the current commit has not been laid out.
 - `erc_top:goals:bench_lookup_latency_cycles` and the same row for `erc_top_eco`: `tool:`
   rows. The goal's point lies inside the design, which the sign-off bench may not reach;
   `make latency` stands in for it (6 cycles against 7). Tried again at `bf83441` with signoff
   1.6d: the design check failed on `bench/inside` at the same 15 places.
-- The top's final round loses most of what it repairs on estimates, since it routes the whole
-  top anew: in this pass it repaired the routed -67.9 ps to -19.4 ps on estimates and read
-  -103.0 ps extracted. The size-up has the same weakness on the nets that it changes: it chose
-  -22.2 ps and read -59.1 ps once they were routed.
-- The root repeaters and the tree buffer sizing act on the placement estimate; no tree buffer
-  read above 64 ps there, while the tap net of the tag regfile 1 reads 95 ps once routed.
-  A clock net that no stronger driver mends within the 5 ps shift bound stays above the limit.
+- The top's final round routes the whole top anew and loses part of what it repairs on
+  estimates: 11.2 ps in the sixteenth pass (-28.6 ps on estimates, -39.8 ps extracted), 83.6 ps
+  in the fifteenth.
+- The placement estimate misses the router's detours on a few clock nets: at the routing
+  stage of `d03d2ac`, `clknet_5_10_0_clk_regs` read 41.5 ps on it and 79.7 ps extracted
+  (68.2 ps on a global route). `2ea03b7` holds the tree to 60 ps on a global route; it has run
+  only in the clock tree stage of a trial top.
 - The routed register tree comes out about 30 ps slower than its placement estimate, while
   the buffer chains that time the `lite_clk` branch and the columns do not; the clock script
   aims those 25 and 15 ps behind the register mean, figures read from one layout.
