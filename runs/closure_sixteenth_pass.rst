@@ -145,8 +145,18 @@ simulations. Functional mode: setup **-3.4 ps** at SS on 2 endpoints, ``m_axis_t
 the mean clock arrival over every register of the flat design, the columns' included); hold
 +1.9 ps at SS and +4.0 ps at FF with 6 ps, and -2.1 ps at SS on 1 endpoint with the next
 stepping's 10 ps; **no clock net over 80 ps** and no data net over 150 ps at SS or FF; 285
-input pins over 110 ps at SS (13 in the top, 68 in each column) and 5 at FF. The shift mode
-had not ended when the pass closed.
+input pins over 110 ps at SS (13 in the top, 68 in each column) and 5 at FF. Shift mode:
+setup met, hold +2.9 ps at SS and +4.0 ps at FF with 6 ps (-1.1 ps at SS on 1 endpoint with
+10 ps), no clock net over 80 ps, no data net over 150 ps. The step reads FAIL on the
+functional mode's setup alone.
+
+``make targets`` then ran by hand in the same way (the second clone's column and top
+floorplan databases and views are byte-identical to the first clone's) and **passed** for the
+base revision: the column with SLVT 9.7%, hold buffers 6.1% and no clock net over 80 ps or
+data net over 150 ps at SS and FF; the top with channels of 10.304 um, SLVT 8.7%, hold
+buffers 3.9% (1,458), register clock arrivals at SS 573.6 to 623.8 ps, **no clock net over
+80 ps** and no data net over 150 ps at SS and FF, and 9 data nets over the next stepping's
+110 ps at SS (0 at FF).
 
 Not done
 --------
@@ -154,7 +164,7 @@ Not done
 - The end of ``make signoff``: the top's sign-off verdict, the gate simulations, the run's own
   flat-timing and targets steps, the top's ECO of the next stepping, its sign-off, and the
   next stepping's flat timing and targets. The run was stopped when the pass closed.
-- ``make targets`` on this top, so the TT corner of its clock pins was not read.
+- The TT corner of the top's clock pins (``make targets`` reads SS and FF).
 - ``2ea03b7`` (the tree's nets held to 60 ps on a global route) ran only in the clock tree
   stage of a trial top built on a placed column's views, where three tree nets read above
   60 ps on the first global route and were each sized to BUFx24 and then split. No top has

@@ -18,9 +18,10 @@ gives **SIGNOFF PASS** (setup +10.0 ps at SS, hold +4.4 ps at FF), and so does i
 next stepping (1.9077% of cells changed, setup +6.0 ps, hold +4.2 ps with 10 ps); a second
 clean build of the column on other cores gave the same products byte for byte. The top meets
 setup (+3.9 ps at SS) and hold (+4.0 ps at FF) in its sign-off's timing reports; its
-verdict is under Open items. Flat timing of the functional mode finds no clock net over
-80 ps and no data net over 150 ps, meets hold with 6 ps, and misses setup by 3.4 ps on two
-output ports whose budget counts from the flat design's mean clock arrival. The top's ECO of
+verdict is under Open items. `make targets` passes at both levels, with no clock net over
+80 ps and no data net over 150 ps at SS or FF. Flat timing meets hold in both modes and finds
+no net over its limit, but misses setup by 3.4 ps on two output ports whose budget counts
+from the flat design's mean clock arrival. The top's ECO of
 the next stepping did not run in this pass. The commit after the run, `2ea03b7`, changes the
 top's clock tree script (nets held to 60 ps on a global route); no `make signoff` has run with
 it. Release 1.0 has not been made.
@@ -50,17 +51,17 @@ record under `runs/` and the commit whose files produced it.
 | Column start utilization | 52% | 52.2% at the floorplan, 60.6% routed (column 64.00 x 216.81 um, 13,876 um2 against the locked 13,900) | `make targets` in `make signoff` | b88711e |
 | Channels between columns | at most 12 um | 10.304 um (die 299.872 x 271.89 um, 81,532 um2 against the locked 81,600) | `make targets`, top sign-off goals in `make signoff` | b88711e |
 | Pins | south edge only | every column and top pin on the south edge | column and top floorplans | b2124c3 |
-| SLVT share | at most 25% of cells | column 9.7%, top 8.2% | `make targets` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Hold buffers | under 10% of cell area | column 6.1% (2,760 buffers), top 4.5% (1,592) | `make targets` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
+| SLVT share | at most 25% of cells | column 9.7%, top 8.7% | `make targets` by hand on the run's products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Hold buffers | under 10% of cell area | column 6.1% (2,760 buffers), top 3.9% (1,458) | same | d03d2ac |
 | Routing layers | M6 column, M7 top | column on M2 to M6 (clock nets on M5 and M6), top on M2 to M7; no router violation, open or short at either level | sign-off routing check (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Clock skew at port registers | within 5% of the period of the mean | sign-off clocks check passes at both levels (column port skew 21.8 ps, top 35.6 ps) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Static IR drop | 0.5% column, 2.5% top | column 0.351%, top 2.427% (both pass) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Slew | 150 ps on data nets, 80 ps on clock nets | column: no data net over 150 ps and no clock net over 80 ps at SS or FF (`make targets`, fifteenth pass, on the same column); top, flat timing of the functional mode: no clock net over 80 ps and no data net over 150 ps at SS or FF (the register tree's `clknet_5_10_0_clk_regs` read 79.7 ps at the routing stage and took a BUFx24 in the final stage); shift mode and `make targets` below | `make flat-timing` by hand on the run's sign-off products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Slew | 150 ps on data nets, 80 ps on clock nets | `make targets` passes at both levels: no clock net over 80 ps and no data net over 150 ps at SS or FF; flat timing agrees in both modes (the register tree's `clknet_5_10_0_clk_regs` read 79.7 ps at the routing stage and took a BUFx24 in the final stage); TT not read | `make targets` and `make flat-timing` by hand on the run's products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
 | DRC and LVS | clean | drc and lvs pass at both levels (SRAMs as LEF pins; the kit has no LVS deck) | sign-off of both levels (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Coverage | 90% of lines and branches | column 100% and 100%; top 100% of lines, 99.7% of branches | sign-off coverage of both levels (`runs/closure_fifteenth_pass.rst`), and in CI | 47a77b7 |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants of both levels (`runs/bench.rst`, `runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass (3 of 3): 4 chains in the column, 20 at the top, four-state at the top, on the routed netlists | `make gate-sims` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
-| Flat timing across the levels | setup and hold met in both modes | **fail**, functional mode: setup **-3.4 ps** at SS on 2 endpoints (`m_axis_tdata[224]` and `[246]` from `u_bag_control.u_result_stream.beat_select[4]`, output budgets counted from the flat mean arrival); hold +1.9 ps at SS and +4.0 ps at FF with 6 ps (-2.1 ps at SS with the next stepping's 10 ps on 1 endpoint); shift mode in the run record | `make flat-timing` by hand on the run's sign-off products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Flat timing across the levels | setup and hold met in both modes | **fail** on setup alone: functional mode **-3.4 ps** at SS on 2 endpoints (`m_axis_tdata[224]` and `[246]` from `u_bag_control.u_result_stream.beat_select[4]`, output budgets counted from the flat mean arrival); hold met with 6 ps in both modes (func +1.9 ps at SS, +4.0 ps at FF; shift +2.9 and +4.0 ps); with the next stepping's 10 ps, -2.1 ps (func) and -1.1 ps (shift) at SS on 1 endpoint | `make flat-timing` by hand on the run's sign-off products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
 | Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (27 passed); top: verdict in Open items (its timing reports: setup +3.9 ps at SS, hold +4.0 ps at FF); not signed off | sign-off of both levels in `make signoff` (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
 | Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (28 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps), `make signoff` at d03d2ac. Top: not run on the top of d03d2ac (the run was stopped in the top's sign-off when the pass closed); the last top ECO that ended, on the top of `bcbf4fa`: `erc_top_eco` **SIGNOFF OPEN**, 27 passed (2.2799% changed; setup **-15.6 ps** on 2 endpoints; hold +3.7 ps at FF with 10 ps; **30 pins over 110 ps** at SS) | `runs/closure_sixteenth_pass.rst`, `runs/closure_twelfth_pass.rst` | d03d2ac, bcbf4fa |
 
@@ -74,24 +75,20 @@ named as a sign-off report would name them. At `cdea527` the TT corner and the s
 read in a separate OpenSTA session on sign-off's parasitics, which is not part of the
 repository; in this pass the TT corner was not read.
 
-| Item | At `cdea527` | At `47a77b7` (this pass) |
+| Item | At `47a77b7` (fifteenth pass) | At `d03d2ac` (sixteenth pass) |
 |---|---|---|
-| `erc_top:electrical:slew/func/SS` | 0 (worst clock pin 73.5 ps) | 1 clock pin over 80 ps: `clkbuf_u_lookup_control_u_tag_array_g_macro1_u_tags_u_macro/A` at 95.3 ps (flat timing) |
-| `erc_top:electrical:slew/func/FF` | 0 | the same pin at 84.9 ps (flat timing) |
-| `erc_top:electrical:slew/shift/SS`, `shift/FF` | 0 | the same net, 1 clock net over 80 ps at SS and at FF (flat timing) |
-| `erc_top:electrical:slew/*/TT` | 0 | not read in this pass |
-| `erc_column:electrical:slew/*` | 0 (no clock pin over 70 ps) | 0 at SS and FF (`make targets`) |
+| `erc_top:electrical:slew/func/SS` | 1 clock pin over 80 ps: `clkbuf_u_lookup_control_u_tag_array_g_macro1_u_tags_u_macro/A` at 95.3 ps (flat timing) | 0 (`make targets`, flat timing) |
+| `erc_top:electrical:slew/func/FF` | the same pin at 84.9 ps (flat timing) | 0 (`make targets`, flat timing) |
+| `erc_top:electrical:slew/shift/SS`, `shift/FF` | the same net (flat timing) | 0 (flat timing) |
+| `erc_top:electrical:slew/*/TT` | not read | not read |
+| `erc_column:electrical:slew/*` | 0 at SS and FF (`make targets`) | 0 at SS and FF (`make targets`) |
 
-The pin is the input of the BUFx16f beside the tag regfile 1's clock pins, and its net comes
-from the tap buffer (BUFx8) that the clock script puts on the register tree up to 40 um away.
 The repeater pass that ends the final stage of both levels (`flow/lib/split.tcl`) takes every
 clock net with a pin above 78 ps at SS in the flow's extraction and tries the stronger buffers
 of its driver's flavor, weakest first; it keeps one only if the loads come under 78 ps, no
-load's clock arrival moves by more than 5 ps, and setup and hold stay above their floors. It
-puts in no clock buffer and copies no driver, since either moves some of a tree's loads
-against the rest. On this net every stronger driver left the pin above 78 ps (BUFx24: 79.0 to
-82.6 ps in the five rounds of the three passes that tried it), so the net stayed as it was. The size-up
-obeys the same rule.
+load's clock arrival moves by more than 5 ps, and setup and hold stay above their floors. In
+the sixteenth pass it kept a BUFx24 for `clknet_5_10_0_clk_regs` (loads 74.2 ps, arrivals
+moved 2.3 ps). The size-up obeys the same rule.
 
 ## Open items
 
@@ -105,9 +102,10 @@ weaknesses of the flow:
 - `erc_top_flat_timing`: flat timing misses setup by 3.4 ps on two output ports
   (`m_axis_tdata[224]` and `[246]`), whose output budget counts from the mean clock arrival
   over every register of the flat design, the columns' included.
-- `erc_top_targets`, `erc_top_eco:slack`, `erc_top_eco:electrical` and
-  `next_stepping_flat_timing_targets`: `make targets`, the top's ECO of the next stepping and
-  its checks did not run on this top; the run was stopped when the pass closed.
+- `erc_top_eco:slack`, `erc_top_eco:electrical` and `next_stepping_flat_timing_targets`: the
+  top's ECO of the next stepping and its checks did not run on this top; the run was stopped
+  when the pass closed. The base top has 9 data nets over the stepping's 110 ps at SS in
+  `make targets` (204 pins were left over 110 ps after the ECO session on the previous top).
 - No `make signoff` has run to its end. The run at `d03d2ac` was stopped in the top's
   sign-off; `2ea03b7`, after it, changes the top's clock tree (global-route check of the
   tree's nets), so the top at the current commit has not been laid out.
