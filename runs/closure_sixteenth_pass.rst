@@ -41,7 +41,7 @@ The run
 build folder, on this machine of 15 cores (the top's lane on cores 0 to 7, the column's on 8 to
 14), started at 15:29. No file of the clone changed during the run. A second clone of
 ``d03d2ac`` built the column to its final stage on cores 8 to 14, and the top to its routing
-stage, for comparison (below). The run was stopped at the end of this pass, in the top's ECO;
+stage, for comparison (below). The run was stopped at the end of this pass, after the top's sign-off;
 the steps after the top's sign-off were run by hand on its products where the run had not
 reached them, as the table says.
 
@@ -129,13 +129,13 @@ Final stage, at SS in the flow's own extraction:
 The top's sign-off and flat timing
 ----------------------------------
 
-The top's sign-off (``erc_top``) started at 20:09 and had not given its verdict when the pass
-closed at 20:50. Its own timing reports, read while it ran: setup **+3.9 ps** at SS in the
-functional mode (worst slack 0.0039 ns in ``timing/func/SS/setup.rpt``), hold **+4.0 ps** at FF
-(``timing/func/FF/hold.rpt``). The run's ``signoff/pending`` still held the row
-``erc_top:slack`` of the previous top, which this top no longer misses; a row that covers no
-miss fails the run, so the verdict of this run is expected to be FAIL on that row alone. The
-row is removed at the commit after the run.
+The top's sign-off (``erc_top``, 35 min) gave **SIGNOFF FAIL**, 26 passed, failed: slack,
+open: goals. The one failing item was ``pending/*``: "nothing fails under the pending row
+erc_top:slack: remove the row"; the run's ``signoff/pending`` still held that row of the
+previous top, which this top no longer misses. Figures: setup **+3.94 ps** at SS, hold
+**+4.01 ps** at FF, 258.4 mW, wire length 303,360 um, cell area 3,770.1 um2; routing, drc,
+lvs, IR drop and levels passed. The row is removed at the commit after the run, and
+``runs/signoff.csv`` holds the run's recorded figures.
 
 ``make flat-timing`` ran by hand in the second clone, on cores 8 to 14, on the run's sign-off
 netlists and parasitics (``build/signoff/erc_top`` and ``build/signoff/erc_column`` of the
@@ -161,8 +161,8 @@ buffers 3.9% (1,458), register clock arrivals at SS 573.6 to 623.8 ps, **no cloc
 Not done
 --------
 
-- The end of ``make signoff``: the top's sign-off verdict, the gate simulations, the run's own
-  flat-timing and targets steps, the top's ECO of the next stepping, its sign-off, and the
+- The end of ``make signoff``: the gate simulations, the run's own flat-timing and targets
+  steps, the top's ECO of the next stepping, its sign-off, and the
   next stepping's flat timing and targets. The run was stopped when the pass closed.
 - The TT corner of the top's clock pins (``make targets`` reads SS and FF).
 - ``2ea03b7`` (the tree's nets held to 60 ps on a global route) ran only in the clock tree

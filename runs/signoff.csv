@@ -36,19 +36,19 @@ erc_top,bench_cycles,2160
 erc_top,bench_hit_rows_per_cycle,1
 erc_top,bench_hit_window_end_ns,2932.7
 erc_top,bench_hit_window_start_ns,894
-erc_top,cell_area_um2,3622.34
+erc_top,cell_area_um2,3770.1
 erc_top,core_area_um2,80913.2
 erc_top,die_area_um2,81532.2
 erc_top,excepted_endpoints,3390
 erc_top,exceptions,8
-erc_top,hold_slack_ns,0.002112
+erc_top,hold_slack_ns,0.004012
 erc_top,max_delays_ns,3.943
 erc_top,period_ns,0.943
-erc_top,power_mw,257.986
-erc_top,setup_slack_ns,-0.027996
+erc_top,power_mw,258.4
+erc_top,setup_slack_ns,0.00394
 erc_top,synth_cells,21230
 erc_top,timed_endpoints,18895
-erc_top,wire_length_um,304616
+erc_top,wire_length_um,303363
 erc_top_eco,bench_cycles,2160
 erc_top_eco,bench_hit_rows_per_cycle,1
 erc_top_eco,bench_hit_window_end_ns,2932.7

@@ -13,16 +13,17 @@ the hardened partition `erc_column` and 23 SRAM macros in all.
 
 The design is **not signed off**. The latest figures come from the sixteenth closure pass
 (`runs/closure_sixteenth_pass.rst`): one `make signoff` from an empty build folder at
-`d03d2ac`, stopped in the top's ECO of the next stepping when the pass closed. The column
+`d03d2ac`, stopped after the top's sign-off, before the top's ECO of the next stepping, when the pass closed. The column
 gives **SIGNOFF PASS** (setup +10.0 ps at SS, hold +4.4 ps at FF), and so does its ECO of the
 next stepping (1.9077% of cells changed, setup +6.0 ps, hold +4.2 ps with 10 ps); a second
 clean build of the column on other cores gave the same products byte for byte. The top meets
-setup (+3.9 ps at SS) and hold (+4.0 ps at FF) in its sign-off's timing reports; its
-verdict is under Open items. `make targets` passes at both levels, with no clock net over
+setup (+3.9 ps at SS) and hold (+4.0 ps at FF); its sign-off gave **SIGNOFF FAIL**, 26
+passed, failed only because the run's `signoff/pending` still held the row `erc_top:slack` of
+the previous top, which covered no miss (the row is gone at the commit after the run). `make targets` passes at both levels, with no clock net over
 80 ps and no data net over 150 ps at SS or FF. Flat timing meets hold in both modes and finds
 no net over its limit, but misses setup by 3.4 ps on two output ports whose budget counts
 from the flat design's mean clock arrival. The top's ECO of
-the next stepping did not run in this pass. The commit after the run, `2ea03b7`, changes the
+the next stepping did not run in this pass. A later commit, `2ea03b7`, changes the
 top's clock tree script (nets held to 60 ps on a global route); no `make signoff` has run with
 it. Release 1.0 has not been made.
 Every open item of the sign-off runs and of the project's own checks is listed in
@@ -62,8 +63,8 @@ record under `runs/` and the commit whose files produced it.
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | top: 90% (27 of 30) and 95% (19 of 20); column: 96.7% (29 of 30) and 100% | sign-off mutants of both levels (`runs/bench.rst`, `runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Scan shift and four-state simulations | every chain shifts; no control output unknown after reset | pass (3 of 3): 4 chains in the column, 20 at the top, four-state at the top, on the routed netlists | `make gate-sims` (`runs/closure_fifteenth_pass.rst`) | 47a77b7 |
 | Flat timing across the levels | setup and hold met in both modes | **fail** on setup alone: functional mode **-3.4 ps** at SS on 2 endpoints (`m_axis_tdata[224]` and `[246]` from `u_bag_control.u_result_stream.beat_select[4]`, output budgets counted from the flat mean arrival); hold met with 6 ps in both modes (func +1.9 ps at SS, +4.0 ps at FF; shift +2.9 and +4.0 ps); with the next stepping's 10 ps, -2.1 ps (func) and -1.1 ps (shift) at SS on 1 endpoint | `make flat-timing` by hand on the run's sign-off products (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
-| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (27 passed); top: verdict in Open items (its timing reports: setup +3.9 ps at SS, hold +4.0 ps at FF); not signed off | sign-off of both levels in `make signoff` (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
-| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (28 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps), `make signoff` at d03d2ac. Top: not run on the top of d03d2ac (the run was stopped in the top's sign-off when the pass closed); the last top ECO that ended, on the top of `bcbf4fa`: `erc_top_eco` **SIGNOFF OPEN**, 27 passed (2.2799% changed; setup **-15.6 ps** on 2 endpoints; hold +3.7 ps at FF with 10 ps; **30 pins over 110 ps** at SS) | `runs/closure_sixteenth_pass.rst`, `runs/closure_twelfth_pass.rst` | d03d2ac, bcbf4fa |
+| Sign-off | SIGNOFF PASS at both levels | column: **SIGNOFF PASS** (27 passed); top: **SIGNOFF FAIL**, 26 passed, failed only on the stale pending row `erc_top:slack` ("nothing fails under the pending row"), open on the latency goal's `tool:` row; setup +3.94 ps, hold +4.01 ps, 258.4 mW; not signed off | sign-off of both levels in `make signoff` (`runs/closure_sixteenth_pass.rst`) | d03d2ac |
+| Change order ECO | under 3% of instances, WNS at SS at or above zero | column: **SIGNOFF PASS** `erc_column_eco` (28 passed; 1.9077% of cells changed; setup +6.0 ps, hold +4.2 ps at FF with 10 ps), `make signoff` at d03d2ac. Top: not run on the top of d03d2ac (the run was stopped after the top's sign-off when the pass closed); the last top ECO that ended, on the top of `bcbf4fa`: `erc_top_eco` **SIGNOFF OPEN**, 27 passed (2.2799% changed; setup **-15.6 ps** on 2 endpoints; hold +3.7 ps at FF with 10 ps; **30 pins over 110 ps** at SS) | `runs/closure_sixteenth_pass.rst`, `runs/closure_twelfth_pass.rst` | d03d2ac, bcbf4fa |
 
 ## Known issues
 
@@ -95,10 +96,10 @@ moved 2.3 ps). The size-up obeys the same rule.
 Each has its figure and cause in `signoff/pending`, but for the last five, which are
 weaknesses of the flow:
 
-- The top's sign-off verdict in the run of `d03d2ac`: the run's `signoff/pending` still held
-  the row `erc_top:slack` of the previous top, which this top no longer misses (+3.9 ps at SS
-  in sign-off's timing reports); the row is gone at the commit after the run. The verdict
-  line is in `runs/closure_sixteenth_pass.rst`.
+- The top's sign-off in the run of `d03d2ac` gave SIGNOFF FAIL on one item: the run's
+  `signoff/pending` still held the row `erc_top:slack` of the previous top, which this top no
+  longer misses (+3.94 ps at SS). The row is gone at the commit after the run; no sign-off
+  has run with the file as it is now.
 - `erc_top_flat_timing`: flat timing misses setup by 3.4 ps on two output ports
   (`m_axis_tdata[224]` and `[246]`), whose output budget counts from the mean clock arrival
   over every register of the flat design, the columns' included.
@@ -106,7 +107,7 @@ weaknesses of the flow:
   top's ECO of the next stepping and its checks did not run on this top; the run was stopped
   when the pass closed. The base top has 9 data nets over the stepping's 110 ps at SS in
   `make targets` (204 pins were left over 110 ps after the ECO session on the previous top).
-- No `make signoff` has run to its end. The run at `d03d2ac` was stopped in the top's
+- No `make signoff` has run to its end. The run at `d03d2ac` was stopped after the top's
   sign-off; `2ea03b7`, after it, changes the top's clock tree (global-route check of the
   tree's nets), so the top at the current commit has not been laid out.
 - `erc_top:goals:bench_lookup_latency_cycles` and the same row for `erc_top_eco`: `tool:`
